@@ -1,0 +1,87 @@
+module efc_sensor_if (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        por_rst_n,
+
+  input  logic        sen_valid,
+  input  logic        sen_pol,
+  input  logic [7:0]  sen_x,
+  input  logic [7:0]  sen_y,
+
+  output logic        fifo_valid,
+  output logic [17:0] fifo_data,
+  input  logic        fifo_ready,
+
+  output logic [15:0] dropped_gray
+);
+
+  logic [1:0]  armed;
+  logic        input_valid;
+  logic        input_pol;
+  logic [7:0]  input_x;
+  logic [7:0]  input_y;
+  logic        in_range;
+  logic        drop;
+  logic [15:0] dropped_count;
+
+  // two cycles of arming after the reset release keep the first four
+  // sen_clk edges after rst_n from taking an event
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= '0;
+    end else begin
+      armed <= {armed[0], 1'b1};
+    end
+  end
+
+  // input registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= sen_valid && armed[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_pol <= sen_pol;
+    input_x <= sen_x;
+    input_y <= sen_y;
+  end
+
+  // range check
+  assign in_range = input_x < 8'd240 && input_y < 8'd180;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_valid <= 1'b0;
+    end else begin
+      fifo_valid <= input_valid && in_range;
+    end
+  end
+
+  // the event takes 17 of the 18 bits of a fifo word
+  always_ff @(posedge clk) begin
+    fifo_data <= {1'b0, input_pol, input_y, input_x};
+  end
+
+  // drop counter
+  assign drop = fifo_valid && !fifo_ready;
+
+  always_ff @(posedge clk or negedge por_rst_n) begin
+    if (!por_rst_n) begin
+      dropped_count <= '0;
+    end else if (drop && dropped_count != 16'hFFFF) begin
+      dropped_count <= dropped_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge por_rst_n) begin
+    if (!por_rst_n) begin
+      dropped_gray <= '0;
+    end else begin
+      dropped_gray <= dropped_count ^ (dropped_count >> 1);
+    end
+  end
+
+endmodule
