@@ -1,0 +1,30 @@
+include = ["signoff/kolyma_efc.limits.toml", "signoff/kolyma_efc.timing.toml"]
+design = "design.json"
+patience = 4
+
+# the locked ceiling is twice the planned 31,000 cells; hold synthesis to 1.5 times the plan
+[limits]
+size_ratio = 0.75
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/kolyma_efc/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/kolyma_efc/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/kolyma_efc/base/6_final.gds"
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
