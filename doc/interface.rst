@@ -204,11 +204,11 @@ After ``rst_n`` rises:
 - Both sets are cleared (720 cycles), then ``STATUS.READY`` is set, ``IRQ_STATUS.READY`` is set, and window 0 begins.
 - With ``test_mode`` high and ``scan_en`` low the memory BIST starts first, and the sets are cleared after it.
 
-``CTRL.SEN_RST`` stops the sensor interface within 4 ``sen_clk`` cycles of the write. Events presented while it is set are ignored and not counted. The event FIFO is emptied, so events that were accepted but not yet written into the bitmap are lost without a count. The core datapath goes on, so the current window continues with the events that it has. After the bit is cleared, events are dropped and counted for at most 12 cycles of the slower clock, and then accepted.
+``CTRL.SEN_RST`` stops the sensor interface within 4 ``sen_clk`` cycles of the write. Events presented while it is set are ignored and not counted. The event FIFO is emptied, so events that were accepted but not yet written into the bitmap are lost without a count. The core datapath goes on, so the current window continues with the events that it has. After the bit is cleared, events in the first 4 ``sen_clk`` cycles are ignored, later ones are dropped and counted until the FIFO has been released, and events are accepted again at most 12 cycles of the slower clock after the write.
 
 ``CTRL.DP_RST`` stops the datapath within 4 ``clk`` cycles of the write. A packet that is being written into the output FIFO is lost, and one that is being sent is cut off: ``out_valid`` falls at once and the rest of the packet is never sent. The event FIFO is emptied, both sets become dirty and the clear pass starts (720 cycles), during which the sensor interface drops and counts every event. The datapath starts again once the clear pass has ended and the bit is 0, in either order. The window number starts again at 0 and the Huffman table in use is kept. Setting the bit again during a clear pass starts the pass again.
 
-``rst_n`` together with either register bit acts as ``rst_n``, which also clears the bits.
+``rst_n`` together with either register bit acts as ``rst_n``, which also clears the bits. Both sets become dirty when ``DP_RST`` changes from 0 to 1. Writing 1 again while it is set does not start a new clear pass.
 
 Sensor bus
 ----------
@@ -225,7 +225,7 @@ The bitmap has two sets. The writer sets the bits of the active set, while the s
 - With ``CTRL.SYNC_EN`` = 0, the timer requests a close ``WINDOW_CYCLES`` cycles after the last swap (or after the datapath started), and ``win_sync`` is ignored.
 - With ``CTRL.SYNC_EN`` = 1, a rising edge of ``win_sync`` requests a close, and so does the timer. The timer restarts at every swap, so it acts as a time-out. A timer request and a ``win_sync`` edge in one cycle, or while a close is waiting, make one close. ``win_sync`` is synchronized to ``clk`` and must stay high and low for at least 3 ``clk`` cycles each. Its edge reaches the window logic 3 to 4 cycles later.
 
-A close is served at once if the idle set is clear. Otherwise it waits until the scan of the idle set has ended. The window then lasts longer, ``DEFERRED_CLOSES`` counts the waiting close, and ``IRQ_STATUS.DEFERRED`` is set. Further close requests while a close waits are merged into it and not counted.
+The window is exactly ``WINDOW_CYCLES`` cycles from swap to swap when closes come from the timer. Writing a ``WINDOW_CYCLES`` below the time already spent in the current window closes it at once. A ``win_sync`` that is already high when the datapath starts, or when ``SYNC_EN`` is set, gives no edge. A close is served at once if the idle set is clear. Otherwise it waits until the scan of the idle set has ended. The window then lasts longer, ``DEFERRED_CLOSES`` counts the waiting close, and ``IRQ_STATUS.DEFERRED`` is set. Further close requests while a close waits are merged into it and not counted.
 
 An event belongs to the window whose set is active when the writer decodes it. From the ``sen_clk`` edge that takes an event to its decode takes 4 to 9 ``clk`` cycles when the FIFO is nearly empty. An event taken 16 or more ``clk`` cycles before a close request reaches the window logic is in the closing window, and one taken 16 or more cycles after it is in the next window. Events in between may fall into either window.
 
@@ -236,7 +236,7 @@ Processing
 
 The packet of a window is computed from the window's bitmap as follows. ``B(x, y, p)`` is 1 if an event of polarity ``p`` at pixel ``(x, y)`` belongs to the window. Pixels outside 0 <= x <= 239 and 0 <= y <= 179 read as 0.
 
-1. Filter. A set pixel survives if at least ``FILTER_MIN`` of its eight neighbours ``B(x+dx, y+dy, p)`` of the same polarity are set. ``FILTER_MIN`` is taken at the swap that starts the window's scan, so a write during a scan applies to the next window.
+1. Filter. A set pixel survives if at least ``FILTER_MIN`` of its eight neighbours ``B(x+dx, y+dy, p)`` of the same polarity are set. ``FILTER_MIN`` is taken at the first read of the window's scan, 5 cycles after the swap, so a write during a scan applies to the next window.
 2. Count. Cell ``(cx, cy)``, for 0 <= cx <= 59 and 0 <= cy <= 44, counts the surviving pixels of both polarities with 4cx <= x <= 4cx+3 and 4cy <= y <= 4cy+3. A count is 0 to 32.
 3. Pool. Symbol ``(px, py)``, for 0 <= px <= 29 and 0 <= py <= 22, is the largest count of the cells ``(2px, 2py)``, ``(2px+1, 2py)``, ``(2px, 2py+1)`` and ``(2px+1, 2py+1)``. Row ``py`` = 22 covers cell row 44 alone. A window gives 690 symbols of 0 to 32.
 4. Code. The symbols are coded in raster order (``py`` outer, ``px`` inner) with the canonical Huffman code of the table in use.
@@ -316,7 +316,7 @@ A write takes effect within 8 ``clk`` cycles after its 24th edge, so a read in t
 Registers
 ---------
 
-Registers are 16 bits wide. Bits not listed read 0 and ignore writes. Addresses not listed read 0 and ignore writes.
+Registers are 16 bits wide. Bits not listed read 0 and ignore writes. Addresses not listed read 0 and ignore writes. A read whose register access has not ended by edge 16 returns 0, which can only happen with ``clk`` stopped or far below its specified frequency.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +402,7 @@ Registers are 16 bits wide. Bits not listed read 0 and ignore writes. Addresses 
      - 6
      - bits 3:0, code length of symbol 0 to 32
 
-Writes to ``WINDOW_CYCLES`` below 16 store 16. Writes to ``FILTER_MIN`` store 1 for 0 and 8 for values above 8. ``STATUS.RUNNING`` is 1 while the core datapath is out of reset.
+Writes to ``WINDOW_CYCLES`` below 16 store 16. Writes to ``FILTER_MIN`` store 1 for 0 and 8 for values above 8. ``STATUS.RUNNING`` is 1 while the core datapath is out of reset. ``STATUS.READY`` is 1 once the clear pass has ended, whatever the value of ``DP_RST``, and ``IRQ_STATUS.READY`` is set at every rise of it (after ``rst_n``, after a datapath reset and after a BIST run).
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its enable. ``IRQ_STATUS.EVENT_DROPPED`` is set when ``DROPPED_EVENTS`` increases.
 
@@ -415,7 +415,7 @@ Where a register write and an update by the chip meet in one cycle:
 Memory BIST
 -----------
 
-The memory BIST runs a March C- test on all nine macros at 100 MHz through their functional ports, over every address of each macro: ascending writes of 0, then ascending (read 0, write 1), ascending (read 1, write 0), descending (read 0, write 1), descending (read 1, write 0), and ascending reads of 0. Data words are all zeros or all ones. A run takes at most 10,400 ``clk`` cycles.
+The memory BIST runs a March C- test on all nine macros at 100 MHz through their functional ports, over every address of each macro: ascending writes of 0, then ascending (read 0, write 1), ascending (read 1, write 0), descending (read 0, write 1), descending (read 1, write 0), and ascending reads of 0. Data words are all zeros or all ones. A run takes 6,160 ``clk`` cycles, and ``bist_pass`` rises at most 6,200 cycles after ``rst_n`` in ``mbist``. A run stops a clear pass that is in progress, takes the macros only once the datapath is held in reset, and marks both sets dirty at its start, so ``STATUS.READY`` stays 0 until the run and the clear pass after it have ended.
 
 - In ``mbist`` the run starts when ``rst_n`` rises with ``test_mode`` high and ``scan_en`` low.
 - In ``func`` the host starts a run by writing ``CTRL`` with ``BIST_START`` = 1 and ``DP_RST`` = 1. A ``BIST_START`` with ``DP_RST`` = 0, or while a run is busy, is ignored. The datapath stays in reset during the run even if ``DP_RST`` is cleared.

@@ -110,6 +110,15 @@ Each set is dirty, being cleared, active (the writer's), draining (swapped out, 
 
 At a close the sets swap if the idle set is clear. The scanner waits 4 cycles, because the last event decoded for the old set writes at edge ``t + 4``. It then reads address ``a`` of the four macros on port A and clears address ``a`` on port B two cycles later, once its data are registered. The set is handed back only when every word is clear.
 
+The ownership model (``model/ownership.m``) and the pipeline model (``model/rmw.m``) settled these rules, which the RTL follows. The models, their limits and their counterexamples are described in ``models.rst``.
+
+- An event decoded in the swap cycle belongs to the new set. The old set's last write lands 3 edges after the swap and its first scan read is at the 5th, and a drain of 3 is the least that passes, so the drain of 4 leaves one cycle of margin.
+- Both history stages are needed. Without the second, an event 3 cycles behind another to the same word reads at the edge of that write and keeps an undefined word.
+- Each bank compares only its own events, so a match by macro and address is enough. A compare shared by both sets must also match the set, or an event just after a swap takes a word of the old window.
+- A BIST start stops a clear pass in progress, takes the macros one cycle after the write that starts it, when the datapath is already held, and marks both sets dirty, so bitmap ready stays low during the run.
+- A rise of ``DP_RST`` marks both sets dirty, and its level does not. A datapath reset drops a pending close.
+- The longest wait of a close is one that arrives in the cycle after a swap, which is served when the scan ends, 727 cycles after that swap.
+
 Scan timing
 ~~~~~~~~~~~
 

@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by readers who had no part in it. Each finding below is a case that fails on the plan as first written. Every one was fixed in the specification before the RTL of the part concerned was written, and each names the bench run (``+test=NAME``) or sign-off item that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The macros power up with arbitrary data and nothing clears a set before its first window, so all-ones contents make every cell count 32 and an idle set that is never clear defers every close. A datapath reset at scan address 300 leaves rows 75 to 179 of a window in place for the window after next, and a BIST run leaves its last background.
+     - high
+     - Both sets are marked dirty by ``rst_n``, a datapath reset and the end of a BIST run, and a clear pass zeroes all eight macros before the datapath starts. The sensor interface drops and counts events and the timer is stopped until it ends. A ready bit and interrupt report the end.
+     - gate-level runs from random and all-ones memories (sign-off gatesim); ``datapath_reset``; ownership model
+   * - An SPI read has its address at the 8th rising edge and its first data bit at 320 ns, which leaves no time to cross into ``clk`` and back, and MISO launched on the falling edge has 2 ns for about 5.2 ns of delay. ``spi_cs_n`` can rise before the ``clk`` side has taken a write.
+     - high
+     - One turnaround byte before the read data. MISO is launched on the rising edge (21.7 ns of budget). Request, address and write data sit in registers that ``spi_cs_n`` does not reset.
+     - ``spi``; ``func`` setup and hold of ``spi_miso`` at both corners
+   * - A reset synchronizer on ``spi_sck`` needs clock edges, which come only inside a frame, so the first two bits after every reset are lost.
+     - high
+     - No synchronizer there. The SPI shift logic is reset by ``rst_n`` low or ``spi_cs_n`` high and released by the falling edge of ``spi_cs_n``, timed as recovery and removal, with least times from ``rst_n`` high to ``spi_cs_n`` low and from ``spi_cs_n`` low to the first edge.
+     - ``spi`` and ``chip_reset`` (a frame 100 ns after ``rst_n``); recovery and removal slack of ``spi_cs_n``
+   * - A reset of one side of the event FIFO makes the reset pointer jump through several Gray bits, the other side samples a mixed value, up to 21 entries of a 16-entry FIFO are replayed and the full test never fires.
+     - high
+     - A reset of either side empties both pointers, and the write side accepts nothing until both sides run again (refined by case 3 of the second review).
+     - ``sensor_reset``; ``datapath_reset``
+   * - A Huffman commit at swap + 400 codes rows 0 to 11 with the old table and the rest with the new, with no mark in the header. Lengths of 5 for all 33 symbols give symbol 32 the code of symbol 0. A ``FILTER_MIN`` write splits a window between thresholds.
+     - medium
+     - Shadow table checked on commit (lengths 1 to 15, Kraft sum at most 1), switched at the first symbol of a packet and named in a header bit. ``FILTER_MIN`` is taken at the start of each scan.
+     - ``tables`` (commit in mid-packet, invalid table); ``edges`` (``FILTER_MIN`` during a scan); the model decodes every packet
+   * - A BIST start in mid-traffic sends march data inside a packet, collides with the writer's write-backs and fails a good macro, and leaves stale words in the output FIFO.
+     - medium
+     - BIST starts only with the datapath reset bit written as 1. At the end the output FIFO is empty and the clear pass runs before the datapath starts.
+     - ``bist``; BIST simulation on the final netlist
+   * - The 1.7:1 ratio was applied to the core, so the 0.37 mm pad ring made the die 1.49:1.
+     - medium
+     - The die is 1.7:1, and the core follows from it (about 1.68 x 3.37 mm at 52%).
+     - floorplan check on the placed database
+   * - The 5 pF board load is above the output pads' Liberty limit (2.1 pF at the slow corner), so the electrical check fails on every output.
+     - low
+     - The load stays. Each output pad pin is listed as a macro pin with the board load as its reason, which holds it to the pads' delay tables.
+     - sign-off electrical check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A table is committed just after a packet's first symbol, so the coder takes it up to one window later. Length writes for the next table that arrive meanwhile reach the shadow copy, and the coder takes a mixture that was never checked.
+     - high
+     - From an accepted commit until the coder takes the table, length writes and further commits are refused with status bits, and ``STATUS.TABLE_PENDING`` shows the state.
+     - ``tables``
+   * - In ``mbist`` the reset synchronizers were bypassed, so the release of ``rst_n`` reached the BIST state at an arbitrary clock phase and some bits left reset a cycle before others.
+     - high
+     - No synchronizer is bypassed. With ``test_mode`` high the sensor and SPI logic take their reset from the ``clk`` synchronizer, which stays out of the scan chain.
+     - ``mbist``; recovery and removal in ``mbist``; sign-off crossings
+   * - A reset of one domain cleared the other, running domain's FIFO pointers asynchronously, so the writer could take an address mixed from two entries, and the sensor side's drop decision could change at a clock edge.
+     - high
+     - FIFO pointers are cleared asynchronously only by ``rst_n``. A reset of one domain empties the FIFO by a handshake that stops each side through a synchronizer in its own clock before any pointer is cleared. The minimum reset length covers it.
+     - ``sensor_reset``; ``datapath_reset`` (resets swept over the phases of a pointer transfer)
+   * - BIST in ``func`` needs the banks' read registers and the clear pass, which the required datapath reset held, so the march read constants and a host that waits for ready before clearing the bit waited forever.
+     - medium
+     - Bank port multiplexers, read-data registers and the clear controller use the ``rst_n`` reset alone. The datapath starts once the clear pass has ended and the bit is 0, in either order.
+     - ``bist`` (bit cleared before and after ready)
+   * - The coder's table in use was undefined after ``rst_n``, so the first packets were coded before any table could be loaded, and a datapath reset would clear a table that the host expects to keep.
+     - medium
+     - ``rst_n`` alone resets the table in use to lengths of 6 (a valid code, symbol ``s`` coded as ``s``), and a datapath reset keeps it.
+     - ``tables``; ``datapath_reset``
+
+Protocol models
+---------------
+
+The models found three cases in the BIST hand-over and one in the forwarding compare. They are rules of the plan (Bitmap memory, Set ownership) and bench cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A BIST start soon after ``rst_n`` lands inside the first clear pass, and both write the macros.
+     - high
+     - A BIST start stops the clear pass, which runs again after the march.
+     - ownership model; ``bist``
+   * - A BIST start in the cycle of a swap meets the writer and scanner.
+     - high
+     - BIST takes the macros only one cycle after the write, once the datapath is held.
+     - ownership model; ``bist``
+   * - Clearing ``DP_RST`` during a run let the datapath start while BIST held the macros.
+     - high
+     - BIST busy holds the datapath and marks both sets dirty at the start.
+     - ownership model; ``bist``
+   * - A forwarding compare shared by both sets matched an event of the old window after a swap.
+     - medium
+     - Each bank compares only its own events.
+     - pipeline model; ``hazards``
