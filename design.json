@@ -64,7 +64,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hazards",
+      "+test=sensor_reset",
+      "+test=datapath_reset",
+      "+test=chip_reset",
+      "+test=spi",
+      "+test=tables",
+      "+test=bist",
+      "+test=mbist",
+      "+test=edges",
+      "+test=windows"
     ]
   },
   "spec": "doc/interface.rst",
