@@ -1,0 +1,117 @@
+ifeq ($(FLOW_HOME),)
+  $(error FLOW_HOME must point at OpenROAD-flow-scripts)
+endif
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+WORK_HOME = $(CURDIR)/build/flow
+RESULTS = $(WORK_HOME)/results/ihp-sg13g2/kolyma_efc/$(FLOW_VARIANT)
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+CHECK = openroad -exit -no_init checks/floorplan.tcl
+
+.PHONY: synth floorplan place ci-flow check-floorplan test-floorplan-check report-place ir-estimate image doc-image
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+ci-flow:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-floorplan CHECK_INPUT=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) test-floorplan-check
+
+CHECK_INPUT ?= $(RESULTS)/3_place.odb
+
+check-floorplan:
+	CHECK_INPUT=$(CHECK_INPUT) CHECK_SETTINGS=flow/config.mk $(CHECK)
+
+# the bad case must fail in every group
+test-floorplan-check:
+	@CHECK_INPUT=tests/cases/bad_floorplan.def CHECK_SETTINGS=flow/config.mk $(CHECK) \
+		> $(WORK_HOME)/bad_floorplan.log 2>&1; status=$$?; cat $(WORK_HOME)/bad_floorplan.log; \
+	test $$status -ne 0 || { echo "the floorplan check passed a bad floorplan"; exit 1; }; \
+	for group in utilization keep-out pads macros scan supply routing; do \
+		grep -q "^FAIL $$group:" $(WORK_HOME)/bad_floorplan.log \
+			|| { echo "the floorplan check missed the bad $$group"; exit 1; }; \
+	done; \
+	echo "the floorplan check failed the bad case in every group, as it must"
+
+MODE ?= func
+CORNER ?= slow
+
+report-place:
+	REPORT_DB=$(RESULTS)/3_place.odb REPORT_SDC=constraints/$(MODE).sdc REPORT_CORNER=$(CORNER) \
+		openroad -exit -no_init flow/report_timing.tcl
+
+IR_SETTINGS = FLOW_KEEPOUT FLOW_IR_LOGIC_W FLOW_IR_SCANNED_W FLOW_IR_WRITTEN_W FLOW_IR_FIFO_W
+setting = $(shell sed -n 's/^export $(1) *?*= *//p' flow/config.mk)
+
+ir-estimate:
+	mkdir -p $(WORK_HOME)/ir
+	IR_DB=$(CHECK_INPUT) IR_DIR=$(WORK_HOME)/ir FLOW_DIR=$(CURDIR)/flow \
+		$(foreach name,$(IR_SETTINGS),$(name)=$(call setting,$(name))) \
+		openroad -exit -no_init flow/ir_estimate.tcl
+
+# needs xvfb-run
+image:
+	IMAGE_DB=$(CHECK_INPUT) IMAGE_FILE=$(WORK_HOME)/kolyma_efc_place.png IMAGE_RESOLUTION=4 \
+		xvfb-run -a openroad -no_init -exit flow/image.tcl
+
+doc-image:
+	IMAGE_DB=$(CHECK_INPUT) IMAGE_FILE=$(CURDIR)/doc/images/placement.png IMAGE_RESOLUTION=8 \
+		xvfb-run -a openroad -no_init -exit flow/image.tcl
+
+# own checks of what signoff does not judge, with their logs under build/checks
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+CHECKS_BAD = $(CURDIR)/build/checks/bad
+NETLIST ?=
+NETLIST_ARG = $(if $(NETLIST),--netlist $(NETLIST))
+
+.PHONY: checks check-scan check-reset check-bist check-current check-tm2 check-final-floorplan checks-bad
+
+checks: check-scan check-reset check-bist check-current check-tm2 check-final-floorplan
+
+check-scan:
+	$(PYTHON) checks/scan_shift $(NETLIST_ARG)
+
+check-reset:
+	$(PYTHON) checks/reset_x $(NETLIST_ARG)
+
+check-bist:
+	$(PYTHON) checks/bist_netlist $(NETLIST_ARG)
+
+check-current:
+	$(PYTHON) checks/current_density
+
+check-tm2:
+	$(PYTHON) checks/tm2_spacing
+
+check-final-floorplan:
+	$(MAKE) check-floorplan CHECK_INPUT=$(RESULTS)/6_final.odb
+
+# A bad case passes here only if its check fails, and for the reason given.
+# The BIST case runs on the final netlist, or on NETLIST.
+define expect_fail
+	@mkdir -p $(CHECKS_BAD)
+	@$(2) > $(CHECKS_BAD)/$(1).log 2>&1; status=$$?; tail -n 1 $(CHECKS_BAD)/$(1).log; \
+	test $$status -ne 0 || { echo "$(1): the check passed a bad input"; exit 1; }; \
+	grep -q "^FAIL .*$(3)" $(CHECKS_BAD)/$(1).log || { echo "$(1): the check failed for another reason"; exit 1; }
+endef
+
+checks-bad:
+	$(call expect_fail,scan_cut,$(PYTHON) checks/scan_shift --netlist tests/cases/bad_scan_cut.v --out $(CHECKS_BAD)/scan_cut,the chain stops after 4 flops)
+	$(call expect_fail,scan_swapped,$(PYTHON) checks/scan_shift --netlist tests/cases/bad_scan_swapped.v --out $(CHECKS_BAD)/scan_swapped,3 scan flops are off the chain)
+	$(call expect_fail,scan_gate,$(PYTHON) checks/scan_shift --netlist tests/cases/bad_scan_gate.v --out $(CHECKS_BAD)/scan_gate,scan_out is not scan_in delayed by 8 shifts)
+	$(call expect_fail,reset_rtl,$(PYTHON) checks/reset_x --only rtl --replace rtl/efc_output_port.sv=tests/cases/bad_reset_output_port.sv --out $(CHECKS_BAD)/reset_rtl,out_valid on the RTL)
+	$(call expect_fail,bist_stuck,$(PYTHON) checks/bist_netlist --stuck $(NETLIST_ARG) --out $(CHECKS_BAD)/bist_stuck,bist_pass stayed low)
+	$(call expect_fail,current_over,$(PYTHON) checks/current_density --ir tests/cases/bad_current_over --shapes tests/cases/current_shapes.tsv --out $(CHECKS_BAD)/current_over,VDD Metal5 at 107%)
+	$(call expect_fail,current_line,$(PYTHON) checks/current_density --ir tests/cases/bad_current_line --shapes tests/cases/current_shapes.tsv --out $(CHECKS_BAD)/current_line,VDD.current.csv:6 cannot be read)
+	$(PYTHON) tests/cases/make_tm2_cases.py $(CHECKS_BAD)/tm2
+	$(call expect_fail,tm2_4um,$(PYTHON) checks/tm2_spacing --gds $(CHECKS_BAD)/tm2/bad_tm2_4um.gds --out $(CHECKS_BAD)/tm2_4um,closer than 5.0 um)
+	$(PYTHON) checks/tm2_spacing --gds $(CHECKS_BAD)/tm2/tm2_5um.gds --out $(CHECKS_BAD)/tm2_5um
+	@echo "every bad case failed as it must, and the 5 um TopMetal2 case passed"

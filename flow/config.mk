@@ -1,0 +1,90 @@
+export DESIGN_NAME = kolyma_efc
+export DESIGN_NICKNAME = kolyma_efc
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export FLOW_DIR
+
+# sources
+export DESIGN_JSON ?= $(PROJECT_DIR)/design.json
+ifeq ($(wildcard $(DESIGN_JSON)),)
+  $(error $(DESIGN_JSON) not found)
+endif
+DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+DESIGN_INCLUDES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON))
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
+export VERILOG_INCLUDE_DIRS = $(addprefix $(PROJECT_DIR)/,$(DESIGN_INCLUDES))
+
+export FLOW_SDC ?= $(PROJECT_DIR)/constraints/kolyma_efc.sdc
+export SDC_FILE = $(FLOW_SDC)
+
+# kit views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS += $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS += $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS += $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS += $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS += $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+export POST_SYNTH_TCL = $(FLOW_DIR)/check_constraints.tcl
+
+# floorplan
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export REMOVE_ABC_BUFFERS = 1
+export DONT_BUFFER_PORTS = 1
+
+# the flow initializes a provisional outline, and floorplan.tcl replaces it
+# with the one derived from the measured cell area
+export DIE_AREA = 0 0 2420 4110
+export CORE_AREA = 370 370 2050 3740
+export FLOW_UTILIZATION = 52
+export FLOW_UTILIZATION_BAND = 3
+export FLOW_ASPECT = 1.7
+export FLOW_PAD_RING = 370
+export FLOW_KEEPOUT = 350
+export FLOW_CELL_AREA_UM2 ?=
+export FLOW_SOUTH_BAND = 360
+export FLOW_CHANNEL = 100
+export FLOW_NORTH_BAND = 100
+export FLOW_MACRO_GAP = 100
+export FLOW_FIFO_SPACE = 10
+export FLOW_MACRO_HALO = 10
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pad_supply.tcl
+export FLOW_RING_WIDTH = 10
+export FLOW_RING_SPACING = 5
+export FLOW_RING_OFFSET = 10
+export FLOW_STRAP_WIDTH = 10
+export FLOW_STRAP_PITCH = 60
+export FLOW_SRAM_STRAP_WIDTH = 2
+export FLOW_SRAM_STRAP_PITCH = 40
+# peak power estimate for ir-estimate, in watts: 60 pJ a port access at 100 MHz
+export FLOW_IR_LOGIC_W = 0.040
+export FLOW_IR_SCANNED_W = 0.0087
+export FLOW_IR_WRITTEN_W = 0.003
+export FLOW_IR_FIFO_W = 0.005
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
