@@ -19,7 +19,7 @@ The mutant makes the case item of the gap state match the drain state in the log
      - 26 of 30
    * - mutants caught, control logic
      - 17 of 20
-     - 17 of 20
+     - 18 of 20
    * - lines covered
      - 99.5%
      - 99.5%
@@ -33,12 +33,12 @@ The mutant makes the case item of the gap state match the drain state in the log
      - 0
      - 0
 
-The after column is ``signoff run signoff/kolyma_efc.toml --only lock,design,bench,coverage,mutants`` at commit ``edcf849``.
+The after column is ``signoff run signoff/kolyma_efc.toml --only lock,design,bench,coverage,mutants`` with the ``edges`` run changed as described below. Mutant 99 of the control draw, the port-B enable of a set-1 macro stuck at 1, zeroed address 0 of that macro (row 0, columns 32 to 47) in every idle cycle, and no run had a surviving event there in a set-1 window. One corner blob of the ``edges`` run now moves along row 0 at 16 pixels a window, so every word of the first row is set in both sets, and the mutant is caught.
 
 Surviving mutants
 -----------------
 
-Seven mutants survive, and each was read against the RTL.
+Six mutants survive, and each was read against the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -55,9 +55,7 @@ Seven mutants survive, and each was read against the RTL.
      - the held value toggles on every step, and the number of steps from the first read to its use is even, so the value used is unchanged
    * - 93, ``efc_scanner`` first-read flag inverted
      - the settings are then taken at every read after the first, but they are used at the first middle item, 5 reads in, so only a ``FILTER_MIN`` write in those 5 cycles would show
-   * - 99, port-B enable of one set-1 macro stuck at 1
-     - the macro writes zero to the clear controller's idle address (0) in every idle cycle, and that word (row 0, columns 32 to 47) holds no event that survives the filter in a set-1 window of any run
    * - 100, line buffer row-0 tag compare stuck at 1
      - the settings are then also latched at later segments of row 0 of the same window, with the same values
 
-Mutants 5, 25 and 28 change no output. Mutant 16 can not change one at the specified rates. Mutants 93, 99 and 100 can, and are listed as weaknesses of the bench: a run with events on every word of the first and last rows in both sets, and a ``FILTER_MIN`` write in the first cycles of a scan, would catch them.
+Mutants 5, 25 and 28 change no output. Mutant 16 can not change one at the specified rates. Mutants 93 and 100 can, and are listed as weaknesses of the bench: a ``FILTER_MIN`` write in the first five cycles of a scan would catch them, and the bench cannot yet place an SPI write that exactly.

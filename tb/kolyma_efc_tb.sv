@@ -2576,7 +2576,8 @@ module kolyma_efc_tb;
       scene_clear();
       noise_percent = 10;
       out_of_range_percent = 10;
-      scene_blob(0.0, 0.0, 0.0, 0.0, 2.5);
+      // one corner blob sweeps row 0, so every word of the first row is set in both sets
+      scene_blob(0.0, 0.0, 16.0, 0.0, 2.5);
       scene_blob(239.0, 0.0, 0.0, 0.0, 2.5);
       scene_blob(0.0, 179.0, 0.0, 0.0, 2.5);
       scene_blob(239.0, 179.0, 0.0, 0.0, 2.5);
