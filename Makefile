@@ -1,15 +1,12 @@
-ifeq ($(FLOW_HOME),)
-  $(error FLOW_HOME must point at OpenROAD-flow-scripts)
-endif
-NUM_CORES ?= 8
+NUM_CORES = 8
 FLOW_VARIANT ?= base
 WORK_HOME = $(CURDIR)/build/flow
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/kolyma_efc/$(FLOW_VARIANT)
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(if $(FLOW_HOME),,$(error FLOW_HOME must point at OpenROAD-flow-scripts))$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 CHECK = openroad -exit -no_init checks/floorplan.tcl
 
-.PHONY: synth floorplan place ci-flow check-floorplan test-floorplan-check report-place ir-estimate image doc-image
+.PHONY: synth floorplan place cts route eco final seal-fill views signoff ci-flow check-floorplan test-floorplan-check report-place ir-estimate image doc-image doc-layout-image
 
 synth:
 	$(ORFS) synth
@@ -19,6 +16,77 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+# the output bus judged one corner at a time on the routes, and its delay
+# chains rebuilt on the routed database
+ECO_DIR = $(WORK_HOME)/eco
+
+eco:
+	mkdir -p $(ECO_DIR)
+	cp $(RESULTS)/5_route.odb $(ECO_DIR)/5_route_before.odb
+	rm -f $(ECO_DIR)/bus_slow.txt $(ECO_DIR)/bus_fast.txt
+	for corner in slow fast; do \
+		BUS_DB=$(ECO_DIR)/5_route_before.odb BUS_CORNER=$$corner BUS_OUT=$(ECO_DIR)/bus_$$corner.txt FLOW_DIR=$(CURDIR)/flow \
+		openroad -exit -no_init -threads 4 flow/bus_timing.tcl > $(ECO_DIR)/bus_$$corner.log 2>&1 & \
+	done; wait
+	test -s $(ECO_DIR)/bus_slow.txt && test -s $(ECO_DIR)/bus_fast.txt
+	ECO_DB=$(ECO_DIR)/5_route_before.odb ECO_OUT=$(RESULTS)/5_route.odb ECO_SLOW=$(ECO_DIR)/bus_slow.txt \
+	ECO_FAST=$(ECO_DIR)/bus_fast.txt ECO_REPORTS=$(ECO_DIR) FLOW_DIR=$(CURDIR)/flow \
+	MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
+	FILL_CELLS="$(call setting,FILL_CELLS)" FLOW_KEEPOUT=$(call setting,FLOW_KEEPOUT) \
+		openroad -exit -no_init flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	grep "^eco:" $(ECO_DIR)/eco.log
+
+# the flow's GDS, then the kit's seal ring and the fill in the top cell
+KLAYOUT_ENV = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2
+KEEPOUT = $(shell python3 -c 'import sys; r, k = (float(sys.argv[1]), float(sys.argv[2])); print(f"{r},{r},{r + k},{r + k}")' \
+	$(call setting,FLOW_PAD_RING) $(call setting,FLOW_KEEPOUT))
+
+# do- targets, so that an ECO on 5_route.odb is not routed over again
+final:
+	$(ORFS) do-finish do-gds
+	$(MAKE) seal-fill
+
+seal-fill:
+	die=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' $(RESULTS)/6_final.def); \
+	set -- $$die; test -n "$$2" || { echo "no DIEAREA in 6_final.def"; exit 1; }; \
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+		-rd width=$$(($$2 / 1000)) -rd height=$$(($$1 / 1000)) \
+		-rd input=$(RESULTS)/6_final.gds -rd output=$(RESULTS)/6_final_seal.gds
+	klayout -zz -r flow/fill.py -rd input=$(RESULTS)/6_final_seal.gds -rd output=$(RESULTS)/6_final_fill.gds \
+		-rd keepout=$(KEEPOUT)
+
+# hand-off views, a corner a session, from constraints without the board's driver
+VIEWS = $(CURDIR)/build/flow/views
+VIEW_SDC_DIR = $(VIEWS)/sdc
+
+views:
+	mkdir -p $(VIEW_SDC_DIR)
+	cp constraints/*.sdc $(VIEW_SDC_DIR)/
+	sed -i '/^set_driving_cell/d' $(VIEW_SDC_DIR)/common.sdc
+	! grep -q set_driving_cell $(VIEW_SDC_DIR)/*.sdc
+	for corner in slow typ fast; do \
+		VIEW_CORNER=$$corner VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
+		VIEW_SDC=$(VIEW_SDC_DIR)/func.sdc VIEW_DIR=$(VIEWS) \
+		openroad -exit -no_init -threads 4 flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(RESULTS)/6_final_fill.gds $(VIEWS)/kolyma_efc.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/kolyma_efc.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/kolyma_efc.spef
+
+# from a clean checkout: the flow to the filled GDS, sign-off and the own checks
+SIGNOFF_OUT = build/signoff/kolyma_efc
+
+signoff:
+	$(MAKE) synth floorplan place route eco final views
+	signoff run signoff/kolyma_efc.toml -j 6 --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) -k checks || status=1; exit $$status
 
 ci-flow:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
@@ -64,6 +132,10 @@ image:
 
 doc-image:
 	IMAGE_DB=$(CHECK_INPUT) IMAGE_FILE=$(CURDIR)/doc/images/placement.png IMAGE_RESOLUTION=8 \
+		xvfb-run -a openroad -no_init -exit flow/image.tcl
+
+doc-layout-image:
+	IMAGE_DB=$(RESULTS)/6_final.odb IMAGE_FILE=$(CURDIR)/doc/images/layout.png IMAGE_RESOLUTION=5 IMAGE_ROUTING=1 \
 		xvfb-run -a openroad -no_init -exit flow/image.tcl
 
 # own checks of what signoff does not judge, with their logs under build/checks
@@ -115,3 +187,22 @@ checks-bad:
 	$(call expect_fail,tm2_4um,$(PYTHON) checks/tm2_spacing --gds $(CHECKS_BAD)/tm2/bad_tm2_4um.gds --out $(CHECKS_BAD)/tm2_4um,closer than 5.0 um)
 	$(PYTHON) checks/tm2_spacing --gds $(CHECKS_BAD)/tm2/tm2_5um.gds --out $(CHECKS_BAD)/tm2_5um
 	@echo "every bad case failed as it must, and the 5 um TopMetal2 case passed"
+
+# protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+# continuous integration: function, the flow through global placement, early constraints
+SIGNOFF_CORES ?= 8
+CI_OUT = $(CURDIR)/build/ci
+
+.PHONY: ci ci-function ci-early
+
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff run signoff/kolyma_efc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function
+
+ci-early: ci-flow
+	signoff run signoff/kolyma_efc.toml --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out $(CI_OUT)/early

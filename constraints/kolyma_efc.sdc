@@ -8,6 +8,7 @@ if {![file exists [file join $constraints common.sdc]]} {
 source [file join $constraints common.sdc]
 source [file join $constraints interfaces.sdc]
 source [file join $constraints test.sdc]
+source [file join $constraints scan.sdc]
 
 # test_mode and scan_en are left free here, so that the flow also repairs the shift and test paths.
 # Each sensor and SPI pin then meets both its own clock and clk, and only the matching pairs are real.

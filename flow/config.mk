@@ -84,7 +84,28 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export FLOW_SCAN_STRIPE = 50
+
+# timing repair at both corners
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# clock tree. Liberty allows a fanout of 8, clock nets included.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
+export FLOW_OUTPUT_DELAY_CELL = sg13g2_dlygate4sd3_1
+export FLOW_OUTPUT_DELAY_CELLS = 4
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# final. The core grid has no block pins, so the flow's own drop analysis
+# finds no source and is left to sign-off, which is given the pads.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -7,3 +7,12 @@ bands,bands,place,1.135,0.000,-0.310,GPL 21.20% of tiles; global route overflow 
 strap_pitch_60,p60,place,0.802,0.000,-0.320,GPL 21.36% of tiles,not run,507414,TopMetal1 and TopMetal2 straps at 60 um per net
 no_fences,nofence,place,1.080,0.000,-0.389,GPL 20.74% of tiles; global route 0,not run,500720,same RTL and grid as the fenced run
 final,base,place,1.153,0.000,-0.316,GPL 18.19% of tiles; global route 0,not run,501315,north band 100 um and datapath band 1076 um; straps at 60 um; 4859 scan flops
+scan_stitched,base,cts,-1.429,-2.273,-1.014,not run,not run,,chain of 4789 flops stitched after global placement; flow constraints at slow_1p08V_125C and fast_1p32V_m40C one corner at a time with placement parasitics; scan_out bist_pass spi_miso miss against clk; out bus hold at fast
+out_bus_chains,base,cts failed,,,,not run,not run,,four dlygate4sd3_1 a bit marked dont_touch before global_connect; 136 supply pins on no net
+out_bus_chains_connected,base,cts,-0.604,-1.651,0.072,not run,not run,,func and mbist at slow_1p08V_125C; bist_pass -0.604 and out_data[7] -0.449 setup; out bus hold 0.072 at fast
+port_registers,base,cts,-0.357,-0.827,0.067,not run,not run,,output registers beside their pads; mbist spi_miso -0.055; 29 clock pins over 0.15 ns slew
+routed,base,route,-0.330,-0.400,0.124,global route 0 after 10 extra iterations,0,,global route figures for slack (bist_pass in mbist); detailed route 0 markers after 17 iterations and two antenna rounds; out bus 1.036 setup and 0.124 hold extracted
+bus_eco,base,route,,,0.360,,0,,make eco on the routed database: one more dlygate4sd3_1 in each of 17 chains; out bus 0.450 setup at slow and 0.360 hold at fast extracted
+signoff,base,sign-off,-0.773,-2.155,0.087,global route 0,"0 router; deck: density, TopVia2, slits",603517,6_final_fill.gds with seal ring and fill; sign-off setup miss on 5 out_data bits and spi_cs_n in mbist; 33487 cells with 1035 diodes; utilization 55.1%
+fill_combined,base,fill,,,,,density deck: Metal1 34.01% Metal2 29.89%,,experiment outside the flow on 6_final_seal.gds: GatPoly over each Activ fill square and 1.2 um metal squares in the leftovers; Metal1 and Metal2 still under 35%
+fill_half_micron,base,fill,,,,,density deck: Metal1 34.79% Metal2 31.74%,,same with 0.5 um from other metal; Metal1 and Metal2 still under 35%

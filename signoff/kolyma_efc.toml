@@ -9,7 +9,14 @@ size_ratio = 0.75
 [files]
 synth = "build/flow/results/ihp-sg13g2/kolyma_efc/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/kolyma_efc/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/kolyma_efc/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/kolyma_efc/base/6_final_fill.gds"
+
+# the ten core supply pads, where their joins leave the pads for the ring
+[power]
+sources.VDD = [["TopMetal2", 1048.0, 286.5], ["TopMetal2", 1560.0, 286.5],
+               ["TopMetal2", 400.0, 3734.5], ["TopMetal2", 1120.0, 3734.5], ["TopMetal2", 1840.0, 3734.5]]
+sources.VSS = [["TopMetal1", 1165.0, 305.0], ["TopMetal1", 1704.0, 305.0],
+               ["TopMetal1", 505.0, 3716.0], ["TopMetal1", 1225.0, 3716.0], ["TopMetal1", 1945.0, 3716.0]]
 
 [[corner]]
 name = "slow_1p08V_125C"
