@@ -44,8 +44,8 @@ output_ns = [-1.0, 4.0]
 # synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_event_fifo.write_gray*", "u_core.u_event_fifo.read_gray*"]
-reason = "the event FIFO's Gray pointers, one efc_sync a bit"
+from = ["u_core.u_event_fifo.write_gray*", "u_core.u_event_fifo.read_gray*", "u_core.u_event_fifo.write_binary[4]", "u_core.u_event_fifo.read_binary[4]"]
+reason = "the event FIFO's Gray pointers, one efc_sync a bit; synthesis merges each pointer's Gray top bit with the equal top bit of its binary count"
 
 [[crossing]]
 scheme = "synchroniser"
