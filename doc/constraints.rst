@@ -246,5 +246,11 @@ Exceptions
    * - ``set_false_path`` from ``sen_clk`` or ``spi_sck`` through the sensor and SPI input pads to ``clk``, the reverse pairs, and the two pairs through the ``spi_miso`` pad
      - ``kolyma_efc.sdc``
      - flow only
+   * - ``set_multicycle_path 4 -setup`` and ``3 -hold`` to ``scan_out``
+     - ``scan.sdc``
+     - flow only: the chain's last flop reaches ``scan_out`` only while shifting at 40 ns, four periods of the flow's 10 ns ``clk``; the scan shift simulation on the final netlist (``checks/scan_shift``) shifts the whole chain at 40 ns and passes
+   * - ``set_false_path`` to ``scan_out``
+     - ``mbist.sdc``
+     - ``scan_out`` is the chain's last flop gated by ``test_mode``, which is high in ``mbist``, but the tester strobes it only in ``scan_shift``; the BIST result leaves on ``bist_pass``
 
 The flow leaves ``test_mode`` and ``scan_en`` free, so that it also repairs the shift paths and the test-mode paths of the sensor and SPI pins. Each of those pins then reaches its registers under both its own clock and ``clk``, and only the matching pairs are real. The false paths of the flow cut the mixed pairs at the pads. Between registers, the crossing bounds already cover the pairs that meet behind a clock multiplexer, where the two clocks never run at once. ``test_mode`` itself is static and has no delay in the flow.

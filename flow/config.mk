@@ -54,7 +54,8 @@ export FLOW_UTILIZATION_BAND = 3
 export FLOW_ASPECT = 1.7
 export FLOW_PAD_RING = 370
 export FLOW_KEEPOUT = 350
-export FLOW_CELL_AREA_UM2 ?=
+# scan-replaced cell area at RTL freeze
+export FLOW_CELL_AREA_UM2 ?= 441358
 export FLOW_SOUTH_BAND = 360
 export FLOW_CHANNEL = 100
 export FLOW_NORTH_BAND = 100

@@ -38,7 +38,7 @@ The whole sign-off ran on ``6_final_fill.gds`` and ``6_final.odb`` of the routed
      - 25 items
    * - drc
      - fail
-     - density on Metal1 and Metal2, TopVia2 at the north VSS pad joins, slits in the pad joins
+     - density on Metal1 and Metal2, TopVia2 at the north VSS pad joins, slits in the pad joins; two of the six groups of extra rules were still running after 70 minutes
 
 The timing that sign-off extracted differs from the flow's in one place that matters. ``flow/bus_timing.tcl`` gave the bus 0.45 ns of setup at the slow corner, and sign-off gave ``out_data[7]`` -0.773 ns::
 
@@ -79,7 +79,7 @@ The register drives its delay chain and a scan link of 154 fF, and with sign-off
      - 0.165
      - 0.087
 
-Each miss is a row of ``signoff/pending`` with its figure and cause. The project's own checks ran on the same netlist, database and GDS:
+Each miss is a row of ``signoff/pending`` with its figure and cause. The extra rules include the fill rules (AFil, GFil), and GFil.j is expected to fail on the fill as laid (see the record on the seal ring and fill), but those two groups had not ended when this record was written, so their markers are not listed. The project's own checks ran on the same netlist, database and GDS:
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +92,8 @@ Each miss is a row of ``signoff/pending`` with its figure and cause. The project
      - pass on the RTL and the final netlist
    * - BIST on the final netlist
      - pass: all 9 macros, ``bist_pass`` 6163 cycles after ``rst_n``
+   * - current density
+     - pass: 1,251,632 segments of VDD and VSS within 70% of the limits at 1.25 times 48.57 mW, the worst a TopVia2 cut of a south VSS pad join at 13.7% (currents from a separate ``--only power,ir`` run)
    * - TopMetal2 spacing
      - pass
    * - final floorplan
