@@ -79,7 +79,7 @@ The register drives its delay chain and a scan link of 154 fF, and with sign-off
      - 0.165
      - 0.087
 
-Each miss is a row of ``signoff/pending`` with its figure and cause. The extra rules include the fill rules (AFil, GFil), and GFil.j is expected to fail on the fill as laid (see the record on the seal ring and fill), but those two groups had not ended when this record was written, so their markers are not listed. The project's own checks ran on the same netlist, database and GDS:
+Each miss is a row of ``signoff/pending`` with its figure and cause. The extra rules include the fill rules (AFil, GFil), and GFil.j is expected to fail on the fill as laid (see the record on the seal ring and fill), but those two groups had not ended after about 75 minutes when the session that ran them ended, which stopped the run. The run therefore wrote no verdict and no ``report.json``, the markers of those two groups are unknown, and the drc item has no complete result. Every other check had finished and is listed above. The project's own checks ran on the same netlist, database and GDS:
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Kolyma-EFC is an event-vision filter and compressor chip in IHP SG13G2. It sits 
 
 ![routed layout](doc/images/layout.png)
 
-The design is **not signed off**. It has been taken to a routed, sealed and filled GDS, and the whole sign-off has run on it. Function, equivalence, LVS, the grid, static drop and most of timing pass; the misses are listed in `signoff/pending` and below. The RTL is frozen (`runs/rtl_freeze.rst`).
+The design is **not signed off**. It has been taken to a routed, sealed and filled GDS, and the whole sign-off has run on it, all but two groups of DRC's extra rules, which had not finished when the run was stopped. Function, equivalence, LVS, the grid, static drop and most of timing pass; the misses are listed in `signoff/pending` and below. The RTL is frozen (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ Figures come from the whole sign-off run recorded in `runs/signoff_run.rst`, unl
 | reset | no control output unknown | pass on RTL and final netlist | `checks/reset_x` |
 | coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off mutants, `runs/function.rst` |
-| DRC | no marker | density on Metal1 and Metal2, TopVia2 and slits at the pad joins | sign-off drc |
+| DRC | no marker | density on Metal1 and Metal2, TopVia2 and slits at the pad joins; two groups of the extra rules (fill rules among them) did not finish, so DRC has no complete verdict | sign-off drc |
 
 ## Use
 
