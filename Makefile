@@ -8,19 +8,59 @@ CHECK = openroad -exit -no_init checks/floorplan.tcl
 
 .PHONY: synth floorplan place cts route eco final seal-fill views signoff ci-flow check-floorplan test-floorplan-check report-place ir-estimate image doc-image doc-layout-image
 
+# ORFS redoes a stage by file dates alone. The scripts and settings of each
+# stage are hashed together with the hash of the stage before, and a stage
+# whose hash changed is cleaned first, so that the later ones follow.
+STAMPS = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+DESIGN_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+STAGES = synth floorplan place cts route
+STAGE_INPUTS_synth = flow/config.mk design.json $(DESIGN_SOURCES) constraints/kolyma_efc.sdc flow/check_constraints.tcl
+STAGE_INPUTS_floorplan = flow/setup.tcl flow/check_layout.tcl flow/scan.tcl flow/floorplan.tcl flow/tracks.tcl flow/pdn.tcl flow/pad_supply.tcl
+STAGE_INPUTS_place = flow/global_place.tcl flow/stitch.tcl flow/place.tcl
+STAGE_INPUTS_cts = flow/clock.tcl
+STAGE_INPUTS_route = flow/route.tcl flow/global_route.tcl
+stage_hash = { cat $(STAMPS)/$(2).hash 2>/dev/null; cat $(STAGE_INPUTS_$(1)); } | sha256sum | cut -d' ' -f1
+
+define stamp_stages
+	@mkdir -p $(STAMPS); previous=none; for stage in $(STAGES); do \
+		$(MAKE) --no-print-directory stamp-stage STAGE=$$stage PREVIOUS=$$previous || exit 1; \
+		test $$stage = $(1) && break; previous=$$stage; \
+	done
+endef
+
+.PHONY: stamp-stage stamps-record
+stamp-stage:
+	@hash=$$($(call stage_hash,$(STAGE),$(PREVIOUS))); \
+	if [ -n "$(RECORD)" ]; then echo $$hash > $(STAMPS)/$(STAGE).hash; \
+	elif [ "$$hash" != "$$(cat $(STAMPS)/$(STAGE).hash 2>/dev/null)" ]; then \
+		echo "$(STAGE): inputs changed, the stage and those after it are redone"; \
+		$(ORFS) clean_$(STAGE) > /dev/null; echo $$hash > $(STAMPS)/$(STAGE).hash; \
+	fi
+
+# records the present inputs as built, for results made before the stamps
+stamps-record:
+	@mkdir -p $(STAMPS); previous=none; for stage in $(STAGES); do \
+		$(MAKE) --no-print-directory stamp-stage STAGE=$$stage PREVIOUS=$$previous RECORD=1 || exit 1; previous=$$stage; \
+	done
+
 synth:
+	$(call stamp_stages,synth)
 	$(ORFS) synth
 
 floorplan:
+	$(call stamp_stages,floorplan)
 	$(ORFS) floorplan
 
 place:
+	$(call stamp_stages,place)
 	$(ORFS) place
 
 cts:
+	$(call stamp_stages,cts)
 	$(ORFS) cts
 
 route:
+	$(call stamp_stages,route)
 	$(ORFS) route
 
 # the output bus judged one corner at a time on the routes, and its delay

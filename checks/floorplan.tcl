@@ -123,12 +123,16 @@ foreach inst [$::chip_block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0) / $::dbu / $::dbu}]
+set placed [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $::env(FLOW_KEEPOUT) ** 2)}]
 set area_note "cells measured"
+
+# The band holds the starting utilization, so with the cell area of the
+# frozen netlist pinned the measured figure is only reported.
 if {$::env(FLOW_CELL_AREA_UM2) ne ""} {
   set cell_area $::env(FLOW_CELL_AREA_UM2)
-  set area_note "cells taken from FLOW_CELL_AREA_UM2"
+  set area_note [format "cells taken from FLOW_CELL_AREA_UM2; %.1f%% with the cells placed here" $placed]
 }
-set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0) / $::dbu / $::dbu}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $::env(FLOW_KEEPOUT) ** 2)}]
 set faults {}
 if {abs($utilization - $::env(FLOW_UTILIZATION)) > $::env(FLOW_UTILIZATION_BAND)} {

@@ -5,6 +5,159 @@ source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
+# The tree builder holds leaves to CTS_CLUSTER_SIZE, but the root of a gated
+# branch can drive more than the Liberty fanout of 8. Such loads are split by
+# x into groups of eight or fewer, each behind a buffer of its own.
+set split_master [[ord::get_db] findMaster sg13g2_buf_16]
+set splits 0
+foreach net [$::chip_block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  set driven 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set count [llength $loads]
+  if {!$driven || $count <= 8} {
+    continue
+  }
+  set groups [expr {($count + 7) / 8}]
+  set size [expr {($count + $groups - 1) / $groups}]
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < $count} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set name "clock_split_[incr splits]"
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set buffer [odb::dbInst_create $::chip_block $split_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $::chip_block ${name}_out]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach load $group {
+      [lindex $load 2] connect $branch
+    }
+  }
+  puts "clock: [$net getName] drove $count loads, split into $groups branches"
+}
+
+# Some leaves of the tree drive registers 600 um and more away, beside the
+# SRAMs and the output pads, and their clock pins then see over 150 ps of
+# slew at the typical corner. Far loads get a buffer beside them, one for
+# each group within 60 um.
+set far_master [[ord::get_db] findMaster sg13g2_buf_8]
+set far_distance [um 250]
+set far_radius [um 60]
+set far_buffers 0
+foreach net [$::chip_block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq {}} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $far_distance} {
+      lappend far [list $distance $x $y $iterm]
+    }
+  }
+  set far [lsort -integer -decreasing -index 0 $far]
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] distance seed_x seed_y
+    set group {}
+    set rest {}
+    foreach load $far {
+      lassign $load distance x y
+      if {[llength $group] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= $far_radius} {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set far $rest
+    set name "clock_far_[incr far_buffers]"
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+    set buffer [odb::dbInst_create $::chip_block $far_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $::chip_block ${name}_out]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach load $group {
+      [lindex $load 3] connect $branch
+    }
+  }
+}
+puts "clock: $far_buffers buffers beside far clock loads"
+
+# The registers moved beside the output pads hang on short branches at the
+# die edge, where clk arrives well before the mean over all its registers.
+# Buffers ahead of their clock pins bring them to 0.3 ns before it, inside
+# the 0.5 ns band, which leaves them the most of the output budget.
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock == 1"] {
+  if {![string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts "clock: mean clk arrival [format %.3f $mean] ns at [llength $arrivals] registers"
+set delay_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set delayed 0
+foreach pad [chip_pads] {
+  set path [pad_driver_path $pad]
+  if {$path eq {}} {
+    continue
+  }
+  set register [lindex $path end]
+  set clock_pin [$register findITerm CLK]
+  set pin_name "[$register getName]/CLK"
+  set early [expr {$mean - [get_property [sta::find_pin $pin_name] arrival_max_rise]}]
+  if {$early < 0.35} {
+    continue
+  }
+  for {set index 0} {$index < 12 && $early > 0.3} {incr index} {
+    set name "[$register getName]_clock_delay$index"
+    set buffer [odb::dbInst_create $::chip_block $delay_buffer [regsub -all {[^A-Za-z0-9_.]} $name _]]
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $::chip_block [$buffer getName]_out]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    [$buffer findITerm X] connect $branch
+    $clock_pin connect $branch
+    estimate_parasitics -placement
+    set early [expr {$mean - [get_property [sta::find_pin $pin_name] arrival_max_rise]}]
+  }
+  puts "clock: [$register getName] delayed by $index buffers, now [format %.3f $early] ns before the mean"
+  incr delayed
+}
+
 # The host holds the output bus for 1.0 ns after out_clk, which leaves from
 # the same tree as the output registers. The hold is made up by a chain of
 # delay cells between each register and its pad. With both corners loaded the

@@ -104,6 +104,7 @@ export FLOW_OUTPUT_DELAY_CELLS = 4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # final. The core grid has no block pins, so the flow's own drop analysis

@@ -8,6 +8,8 @@ set via [$::chip_tech findVia TopVia2EWNS]
 set via_pitch [um 1.96]
 set via_margin [um 1.5]
 set spacing [um 5.0]
+set strip_width [um 25.0]
+set via_clearance [um 1.6]
 set pad_layers {sg13g2_IOPadVdd {VDD vdd TopMetal2} sg13g2_IOPadVss {VSS vss TopMetal1}}
 
 foreach inst [chip_pads] {
@@ -96,17 +98,50 @@ foreach inst [chip_pads] {
     }
   }
 
-  set swire [odb::dbSWire_create $net ROUTED]
+  # Joins wider than 30 um need slits (Slt.c), so each is drawn as strips.
+  # The gap on TopMetal2 is the 5 um of TM2.bR, since the joins run 60 um.
+  set strips {}
+  set gap [expr {$layer_name eq "TopMetal2" ? [um 5.0] : [um 3.0]}]
   foreach span $spans {
     lassign $span a b
     if {$b - $a < [um 5]} {
       continue
     }
+    set count [expr {int(ceil(double($b - $a + $gap) / ($strip_width + $gap)))}]
+    set width [expr {($b - $a - ($count - 1) * $gap) / $count}]
+    for {set index 0} {$index < $count} {incr index} {
+      set left [expr {$a + $index * ($width + $gap)}]
+      lappend strips [list $left [expr {$left + $width}]]
+    }
+  }
+
+  # the grid's own TopVia2 arrays where its straps cross the ring
+  set taken {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] && [$sbox yMax] > [$ring yMin] && [$sbox yMin] < [$ring yMax]} {
+        lappend taken [list [expr {[$sbox xMin] - $via_clearance}] [expr {[$sbox xMax] + $via_clearance}]]
+      }
+    }
+  }
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach strip $strips {
+    lassign $strip a b
     odb::dbSBox_create $swire $layer $a $sy0 $b $sy1 STRIPE
     if {$layer eq [$ring getTechLayer]} {
       continue
     }
     for {set x [expr {$a + $via_margin}]} {$x <= $b - $via_margin} {incr x $via_pitch} {
+      set free 1
+      foreach range $taken {
+        if {$x >= [lindex $range 0] && $x <= [lindex $range 1]} {
+          set free 0
+        }
+      }
+      if {!$free} {
+        continue
+      }
       for {set y [expr {[$ring yMin] + $via_margin}]} {$y <= [$ring yMax] - $via_margin} {incr y $via_pitch} {
         odb::dbSBox_create $swire $via $x $y STRIPE
       }

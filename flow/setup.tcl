@@ -136,3 +136,34 @@ proc supply_faults {} {
   }
   return $faults
 }
+
+# the register that drives an output pad, with the buffers between them,
+# from the pad back; empty where anything else drives it
+proc pad_driver_path {pad} {
+  set iterm [$pad findITerm c2p]
+  if {$iterm eq "NULL"} {
+    return {}
+  }
+  set path {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    lappend path $driver
+    if {[$driver findITerm SCD] ne "NULL"} {
+      return $path
+    }
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}

@@ -47,6 +47,33 @@ proc clock_root {inst} {
   error "scan: no clock root for [$inst getName]"
 }
 
+# registers that drive an output pad go beside it, with the buffers between
+# them, which keeps the wire to the pad out of the pin-timed budget. This
+# comes ahead of stitching, so that their scan links are short.
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set inset [um 15]
+set moved 0
+foreach pad [chip_pads] {
+  set path [pad_driver_path $pad]
+  if {$path eq {}} {
+    continue
+  }
+  set box [$pad getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  switch [pad_side [pad_key $pad]] {
+    west { set x [expr {$core_x0 + $inset}] }
+    east { set x [expr {$core_x1 - $inset - [um 10]}] }
+    south { set y [expr {$core_y0 + $inset}] }
+    north { set y [expr {$core_y1 - $inset}] }
+  }
+  foreach inst $path {
+    $inst setLocation $x $y
+  }
+  incr moved
+}
+puts "pads: $moved output registers moved beside their pads"
+
 set scan_in [pin_net u_pad_scan_in p2c]
 set scan_enable [pin_net u_pad_scan_en p2c]
 set test_mode [pin_net u_pad_test_mode p2c]
@@ -117,56 +144,3 @@ $gate setPlacementStatus PLACED
 [$gate findITerm X] connect $scan_out
 
 puts "scan: chain of [llength $chain] flops from scan_in to scan_out, $held synchronizer flops held out"
-
-# registers that drive an output pad go beside it, with the buffers between
-# them, which keeps the wire to the pad out of the pin-timed budget
-lassign [core_box] core_x0 core_y0 core_x1 core_y1
-set inset [um 15]
-set moved 0
-foreach pad [chip_pads] {
-  set iterm [$pad findITerm c2p]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    continue
-  }
-  set path {}
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver {}
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq {}} {
-      break
-    }
-    set master [[$driver getMaster] getName]
-    if {[$driver findITerm SCD] ne "NULL" || [$driver getName] eq "scan_out_gate"} {
-      lappend path $driver
-      break
-    }
-    if {![string match sg13g2_buf_* $master]} {
-      set path {}
-      break
-    }
-    lappend path $driver
-    set net [[$driver findITerm A] getNet]
-  }
-  if {$path eq {}} {
-    continue
-  }
-  set box [$pad getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  switch [pad_side [pad_key $pad]] {
-    west { set x [expr {$core_x0 + $inset}] }
-    east { set x [expr {$core_x1 - $inset - [um 10]}] }
-    south { set y [expr {$core_y0 + $inset}] }
-    north { set y [expr {$core_y1 - $inset}] }
-  }
-  foreach inst $path {
-    $inst setLocation $x $y
-  }
-  incr moved
-}
-puts "pads: $moved output registers moved beside their pads"

@@ -6,10 +6,14 @@ patience = 4
 [limits]
 size_ratio = 0.75
 
+# the flow variant whose results are judged (make's FLOW_VARIANT)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/kolyma_efc/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/kolyma_efc/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/kolyma_efc/base/6_final_fill.gds"
+synth = "build/flow/results/ihp-sg13g2/kolyma_efc/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/kolyma_efc/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/kolyma_efc/$variant/6_final_fill.gds"
 
 # the ten core supply pads, where their joins leave the pads for the ring
 [power]
@@ -17,6 +21,12 @@ sources.VDD = [["TopMetal2", 1048.0, 286.5], ["TopMetal2", 1560.0, 286.5],
                ["TopMetal2", 400.0, 3734.5], ["TopMetal2", 1120.0, 3734.5], ["TopMetal2", 1840.0, 3734.5]]
 sources.VSS = [["TopMetal1", 1165.0, 305.0], ["TopMetal1", 1704.0, 305.0],
                ["TopMetal1", 505.0, 3716.0], ["TopMetal1", 1225.0, 3716.0], ["TopMetal1", 1945.0, 3716.0]]
+
+# The extra rules' front-end and latch-up groups (LU.c) had not finished
+# after 75 and 90 minutes on this 9.5 mm2 die, so the whole run leaves them
+# out, as a release run does over 10,000 cells. They are run on their own.
+[decks]
+extra_rules = false
 
 [[corner]]
 name = "slow_1p08V_125C"
