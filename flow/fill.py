@@ -9,26 +9,51 @@ import pya
 
 UM = 1000
 
-# fill layer, shape (width, height) and pitch (x, y) in um, and the space to
-# the layers kept apart. The SRAMs draw nothing on Metal5 and above, so those
-# layers are filled over them too. TopMetal2 fill keeps the 5 um of TM2.bR
-# from the straps, although the deck reads that rule only as a recommendation.
-FILLS = {
-    "Activ": dict(fill=(1, 22), shape=(3.4, 3.4), pitch=(5.0, 5.0), space=1.1, front=True,
-                  avoid=[(1, 0), (5, 0), (6, 0), (31, 0), (32, 0), (26, 0), (7, 21), (28, 0)]),
-    "GatPoly": dict(fill=(5, 22), shape=(5.0, 1.4), pitch=(6.1, 2.5), space=1.1, front=True,
-                    avoid=[(1, 0), (5, 0), (6, 0), (14, 0), (31, 0), (32, 0), (26, 0), (7, 21), (28, 0)]),
-    "Metal1": dict(fill=(8, 22), shape=(4.8, 4.8), pitch=(6.2, 6.2), space=1.0, avoid=[(8, 0), (8, 2)]),
-    "Metal2": dict(fill=(10, 22), shape=(4.8, 4.8), pitch=(6.2, 6.2), space=1.0, avoid=[(10, 0), (10, 2)]),
-    "Metal3": dict(fill=(30, 22), shape=(4.8, 4.8), pitch=(6.2, 6.2), space=1.0, avoid=[(30, 0), (30, 2)]),
-    "Metal4": dict(fill=(50, 22), shape=(4.8, 4.8), pitch=(6.2, 6.2), space=1.0, avoid=[(50, 0), (50, 2)]),
-    "Metal5": dict(fill=(67, 22), shape=(4.8, 4.8), pitch=(6.2, 6.2), space=1.0, top=True, avoid=[(67, 0), (67, 2)]),
-    "TopMetal1": dict(fill=(126, 22), shape=(5.0, 10.0), pitch=(8.05, 13.05), space=3.05, top=True,
-                      avoid=[(126, 0), (126, 2), (26, 0)]),
-    "TopMetal2": dict(fill=(134, 22), shape=(5.0, 10.0), pitch=(8.05, 13.05), space=5.05, top=True,
-                      avoid=[(134, 0), (134, 2), (26, 0)]),
+# Each pattern is a list of (layer, width, height) boxes centred in a
+# footprint, the footprint size and the step between footprints, in um. A
+# footprint holds half the fill-to-fill space on each side, so footprints of
+# later, smaller patterns may abut earlier ones. The first pattern of a layer
+# sets its density in open areas, the smaller ones reach between wires.
+#
+# Activ and GatPoly fill are laid as stacks, GatPoly over Activ with 0.2 um
+# all round, because a GatPoly fill edge inside an Activ fill square breaks
+# the 0.18 um end cap of GFil.j.
+FRONT = dict(
+    space=1.1, margin=0.4,
+    patterns=[([((1, 22), 3.6, 3.6), ((5, 22), 4.0, 4.0)], (4.8, 4.8), (5.0, 5.0)),
+              ([((1, 22), 1.2, 1.2), ((5, 22), 1.6, 1.6)], (2.4, 2.4), (2.4, 2.4))],
+    avoid=[(1, 0), (5, 0), (6, 0), (14, 0), (31, 0), (32, 0), (26, 0), (7, 21), (28, 0), (1, 23), (5, 23)],
+)
+
+# Metal fill keeps 0.5 um from other metal, a little over the 0.42 um of
+# MFil.c, and 0.42 um between its own squares (MFil.b). The open square and
+# pitch set the density where nothing is routed: denser on Metal2, which has
+# little metal in the pads, and sparser on Metal5, which is also filled over
+# the SRAMs (they draw nothing on Metal5 and above) and would pass the 60% of
+# Mn.k otherwise. The gap between open squares must stay under the 1.42 um
+# footprint of the smallest square, or that square fills the gaps as well.
+SQUARES = [(2.0, 2.42), (1.0, 1.42)]
+METALS = {
+    "Metal1": dict(layer=8, space=0.5, open=(4.8, 6.2)),
+    "Metal2": dict(layer=10, space=0.5, open=(4.8, 5.7)),
+    "Metal3": dict(layer=30, space=0.5, open=(4.8, 6.2)),
+    "Metal4": dict(layer=50, space=0.5, open=(4.8, 6.5)),
+    "Metal5": dict(layer=67, space=0.5, open=(4.0, 5.8), top=True),
 }
+METAL_MARGIN = 0.21
+
+# TopMetal2 fill keeps the 5 um of TM2.bR from the straps, although the deck
+# reads that rule only as a recommendation.
+TOP_METALS = {
+    "TopMetal1": dict(layer=126, space=3.05),
+    "TopMetal2": dict(layer=134, space=5.05),
+}
+TOP_SHAPE = (5.0, 10.0)
+TOP_PITCH = (8.05, 13.05)
+
 EDGE_SEAL = (39, 0)
+TILE = 200.0
+THREADS = 4
 SEAL_MARGIN = 5.0
 BLOCK_MARGIN = 2.0
 
@@ -44,9 +69,12 @@ kept_indices = {cell.cell_index() for cell in kept}
 blocks = pya.Region()
 pads = pya.Region()
 cells = pya.Region()
+seal_cells = set()
 for instance in top.each_inst():
     box = instance.bbox()
     if layout.cell(instance.cell_index).name.startswith("sealring"):
+        seal_cells.add(instance.cell_index)
+        seal_cells.update(layout.cell(instance.cell_index).called_cells())
         continue
     if instance.cell_index not in kept_indices:
         cells.insert(box)
@@ -69,44 +97,127 @@ x0, y0, x1, y1 = (float(value) for value in keepout.split(","))  # noqa: F821
 keepout_region = pya.Region(pya.Box(int(x0 * UM), int(y0 * UM), int(x1 * UM), int(y1 * UM)))
 
 
-def shapes_outside_blocks(layers, with_blocks):
-    region = pya.Region()
+def sources(layers, with_blocks=True, only_top=False):
+    shapes = []
     for layer, datatype in layers:
         index = layout.find_layer(layer, datatype)
         if index is None:
             continue
-        shapes = top.begin_shapes_rec(index)
-        if not with_blocks:
-            shapes.unselect_cells(list(kept_indices))
-        region.insert(shapes)
-    return region
+        iterator = top.begin_shapes_rec(index)
+        if only_top:
+            iterator.unselect_all_cells()
+            iterator.select_cells([top.cell_index()] + list(seal_cells))
+        elif not with_blocks:
+            iterator.unselect_cells(list(kept_indices))
+        shapes.append(iterator)
+    return shapes
 
 
-for name, rule in FILLS.items():
-    step = time.time()
-    avoid = shapes_outside_blocks(rule["avoid"], rule.get("top", False))
-    avoid.merge()
-    space = int(rule["space"] * UM)
-    room = inside - avoid.sized(space)
-    if rule.get("top"):
-        room -= pads.sized(int(BLOCK_MARGIN * UM))
+class Pieces(pya.TileOutputReceiver):
+    def __init__(self):
+        self.pieces = []
+
+    def put(self, ix, iy, tile, obj, dbu, clip):
+        if not obj.is_empty():
+            self.pieces.append(obj.dup())
+
+
+# The room is cut into tiles, which keeps the polygons small for fill_region
+# (one polygon spanning the die with all wires as holes takes it many
+# minutes). Fill is lost only where a footprint would straddle a tile edge,
+# and the smaller squares take most of that back.
+def rooms(keep, shapes, clearance):
+    processor = pya.TilingProcessor()
+    processor.dbu = layout.dbu
+    processor.threads = THREADS
+    processor.tile_size(TILE, TILE)
+    processor.tile_origin(0, 0)
+    processor.tile_border(clearance / UM + 1, clearance / UM + 1)
+    processor.input("keep", keep)
+    names = []
+    for number, source in enumerate(shapes):
+        processor.input(f"avoid{number}", source)
+        names.append(f"avoid{number}")
+    receiver = Pieces()
+    processor.output("room", receiver)
+    processor.var("clearance", clearance)
+    if names:
+        processor.queue(f"_output(room, (keep & _tile) - ({' + '.join(names)}).sized(clearance))")
     else:
-        room -= blocks.sized(int(BLOCK_MARGIN * UM))
-    if not name.startswith("TopMetal"):
-        room -= keepout_region
-    if rule.get("front"):
-        room -= cells.sized(space)
+        processor.queue("_output(room, keep & _tile)")
+    processor.execute("fill room")
+    return receiver.pieces
 
-    width, height = (int(value * UM) for value in rule["shape"])
-    pitch_x, pitch_y = (int(value * UM) for value in rule["pitch"])
-    fill_cell = layout.create_cell(f"kolyma_fill_{name}")
-    margin_x = (pitch_x - width) // 2
-    margin_y = (pitch_y - height) // 2
-    fill_cell.shapes(layout.layer(*rule["fill"])).insert(pya.Box(margin_x, margin_y, margin_x + width, margin_y + height))
-    footprint = pya.Box(0, 0, pitch_x, pitch_y)
-    top.fill_region(room, fill_cell.cell_index(), footprint, None)
-    placed = sum(1 for instance in top.each_inst() if instance.cell_index == fill_cell.cell_index())
-    print(f"fill: {name} {placed} cell arrays in {time.time() - step:.0f} s")
+
+def make_cell(name, boxes, footprint):
+    cell = layout.create_cell(name)
+    width, height = (int(value * UM) for value in footprint)
+    for (layer, datatype), box_width, box_height in boxes:
+        w, h = int(box_width * UM), int(box_height * UM)
+        left, bottom = (width - w) // 2, (height - h) // 2
+        cell.shapes(layout.layer(layer, datatype)).insert(pya.Box(left, bottom, left + w, bottom + h))
+    return cell, pya.Box(0, 0, width, height)
+
+
+def lay(pieces, name, patterns):
+    cells = [make_cell(f"kolyma_fill_{name}_{number}", boxes, footprint) + (step,)
+             for number, (boxes, footprint, step) in enumerate(patterns)]
+    for room in pieces:
+        for cell, box, step in cells:
+            parts = pya.Region()
+            unfilled = pya.Region()
+            top.fill_region(room, cell.cell_index(), box, pya.Vector(int(step[0] * UM), 0),
+                            pya.Vector(0, int(step[1] * UM)), None, parts, pya.Vector(0, 0), unfilled, pya.Box())
+            room = parts + unfilled
+            if room.is_empty():
+                break
+    indices = {cell.cell_index() for cell, box, step in cells}
+    return sum(1 for instance in top.each_inst() if instance.cell_index in indices)
+
+
+# activ and gatpoly stacks
+begun = time.time()
+clearance = int((FRONT["space"] - FRONT["margin"]) * UM)
+keep = inside - blocks.sized(int(BLOCK_MARGIN * UM)) - keepout_region - cells.sized(clearance)
+pieces = rooms(keep, sources(FRONT["avoid"], only_top=True), clearance)
+placed = lay(pieces, "Front", FRONT["patterns"])
+print(f"fill: Activ and GatPoly {placed} cell arrays in {time.time() - begun:.0f} s")
+
+# metal1 to metal5
+for name, rule in METALS.items():
+    begun = time.time()
+    layer = rule["layer"]
+    if rule.get("top"):
+        keep = inside - pads.sized(int(BLOCK_MARGIN * UM)) - keepout_region
+    else:
+        keep = inside - blocks.sized(int(BLOCK_MARGIN * UM)) - keepout_region
+    shapes = sources([(layer, 0), (layer, 2), (layer, 23), (160, 0)], with_blocks=rule.get("top", False))
+    pieces = rooms(keep, shapes, int((rule["space"] - METAL_MARGIN) * UM))
+    squares = [rule["open"]] + SQUARES
+    patterns = [([((layer, 22), size, size)], (size + 2 * METAL_MARGIN,) * 2, (pitch, pitch)) for size, pitch in squares]
+    placed = lay(pieces, name, patterns)
+    print(f"fill: {name} {placed} cell arrays in {time.time() - begun:.0f} s")
+
+# topmetal1 and topmetal2, over the keep-out too
+for name, rule in TOP_METALS.items():
+    begun = time.time()
+    layer = rule["layer"]
+    keep = inside - pads.sized(int(BLOCK_MARGIN * UM))
+    pieces = rooms(keep, sources([(layer, 0), (layer, 2), (layer, 23), (26, 0)]), int(rule["space"] * UM))
+    placed = lay(pieces, name, [([((layer, 22),) + TOP_SHAPE], TOP_PITCH, TOP_PITCH)])
+    print(f"fill: {name} {placed} cell arrays in {time.time() - begun:.0f} s")
+
+# fill_region picks the pattern origin per piece, so make sure it stayed on
+# the 5 nm drawing grid that the offgrid table checks
+GRID = 5
+for instance in top.each_inst():
+    if layout.cell(instance.cell_index).name.startswith("kolyma_fill_"):
+        array = instance.cell_inst
+        values = [array.trans.disp.x, array.trans.disp.y]
+        if array.is_regular_array():
+            values += [array.a.x, array.a.y, array.b.x, array.b.y]
+        if any(value % GRID for value in values):
+            sys.exit(f"fill: {layout.cell(instance.cell_index).name} placed off the {GRID} nm grid")
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
