@@ -67,19 +67,28 @@ route:
 # chains rebuilt on the routed database
 ECO_DIR = $(WORK_HOME)/eco
 
+ECO_ENV = FLOW_DIR=$(CURDIR)/flow ECO_REPORTS=$(ECO_DIR) FLOW_SDC=$(CURDIR)/constraints/kolyma_efc.sdc \
+	MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
+	FILL_CELLS="$(call setting,FILL_CELLS)" FLOW_KEEPOUT=$(call setting,FLOW_KEEPOUT) \
+	FLOW_SPI_TEST_CLOCK_DELAY=$(call setting,FLOW_SPI_TEST_CLOCK_DELAY)
+
+# both ECO rounds start from the flow's own routed database
 eco:
 	mkdir -p $(ECO_DIR)
-	cp $(RESULTS)/5_route.odb $(ECO_DIR)/5_route_before.odb
+	test -s $(RESULTS)/5_3_fillcell.odb
+	EXTRACT_DB=$(RESULTS)/5_3_fillcell.odb EXTRACT_DIR=$(ECO_DIR)/spef FLOW_DIR=$(CURDIR)/flow \
+		openroad -exit -no_init -threads 8 flow/extract.tcl > $(ECO_DIR)/extract.log 2>&1 || { tail -20 $(ECO_DIR)/extract.log; exit 1; }
+	ECO_DB=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(ECO_DIR)/5_route_prepared.odb $(ECO_ENV) \
+		openroad -exit -no_init flow/eco_prepare.tcl > $(ECO_DIR)/prepare.log 2>&1 || { tail -20 $(ECO_DIR)/prepare.log; exit 1; }
+	grep "^eco:" $(ECO_DIR)/prepare.log
 	rm -f $(ECO_DIR)/bus_slow.txt $(ECO_DIR)/bus_fast.txt
 	for corner in slow fast; do \
-		BUS_DB=$(ECO_DIR)/5_route_before.odb BUS_CORNER=$$corner BUS_OUT=$(ECO_DIR)/bus_$$corner.txt FLOW_DIR=$(CURDIR)/flow \
+		BUS_DB=$(ECO_DIR)/5_route_prepared.odb BUS_CORNER=$$corner BUS_OUT=$(ECO_DIR)/bus_$$corner.txt FLOW_DIR=$(CURDIR)/flow \
 		openroad -exit -no_init -threads 4 flow/bus_timing.tcl > $(ECO_DIR)/bus_$$corner.log 2>&1 & \
 	done; wait
 	test -s $(ECO_DIR)/bus_slow.txt && test -s $(ECO_DIR)/bus_fast.txt
-	ECO_DB=$(ECO_DIR)/5_route_before.odb ECO_OUT=$(RESULTS)/5_route.odb ECO_SLOW=$(ECO_DIR)/bus_slow.txt \
-	ECO_FAST=$(ECO_DIR)/bus_fast.txt ECO_REPORTS=$(ECO_DIR) FLOW_DIR=$(CURDIR)/flow \
-	MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
-	FILL_CELLS="$(call setting,FILL_CELLS)" FLOW_KEEPOUT=$(call setting,FLOW_KEEPOUT) \
+	ECO_DB=$(ECO_DIR)/5_route_prepared.odb ECO_OUT=$(RESULTS)/5_route.odb ECO_SLOW=$(ECO_DIR)/bus_slow.txt \
+	ECO_FAST=$(ECO_DIR)/bus_fast.txt $(ECO_ENV) \
 		openroad -exit -no_init flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	grep "^eco:" $(ECO_DIR)/eco.log
 

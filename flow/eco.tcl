@@ -145,6 +145,12 @@ check_placement
 global_route -end_incremental
 
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+
+# rerouted nets can break antenna rules again
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect

@@ -9,6 +9,7 @@ set via_pitch [um 1.96]
 set via_margin [um 1.5]
 set spacing [um 5.0]
 set strip_width [um 25.0]
+set grid [um 0.01]
 set via_clearance [um 1.6]
 set pad_layers {sg13g2_IOPadVdd {VDD vdd TopMetal2} sg13g2_IOPadVss {VSS vss TopMetal1}}
 
@@ -107,8 +108,9 @@ foreach inst [chip_pads] {
     if {$b - $a < [um 5]} {
       continue
     }
+    set a [expr {($a + $grid - 1) / $grid * $grid}]
     set count [expr {int(ceil(double($b - $a + $gap) / ($strip_width + $gap)))}]
-    set width [expr {($b - $a - ($count - 1) * $gap) / $count}]
+    set width [expr {($b - $a - ($count - 1) * $gap) / $count / $grid * $grid}]
     for {set index 0} {$index < $count} {incr index} {
       set left [expr {$a + $index * ($width + $gap)}]
       lappend strips [list $left [expr {$left + $width}]]

@@ -15,12 +15,19 @@ synth = "build/flow/results/ihp-sg13g2/kolyma_efc/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/kolyma_efc/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/kolyma_efc/$variant/6_final_fill.gds"
 
-# the ten core supply pads, where their joins leave the pads for the ring
+# the ten core supply pads, where their joins leave the pads for the ring,
+# one point on each strip of a join
 [power]
-sources.VDD = [["TopMetal2", 1048.0, 286.5], ["TopMetal2", 1560.0, 286.5],
-               ["TopMetal2", 400.0, 3734.5], ["TopMetal2", 1120.0, 3734.5], ["TopMetal2", 1840.0, 3734.5]]
-sources.VSS = [["TopMetal1", 1165.0, 305.0], ["TopMetal1", 1704.0, 305.0],
-               ["TopMetal1", 505.0, 3716.0], ["TopMetal1", 1225.0, 3716.0], ["TopMetal1", 1945.0, 3716.0]]
+sources.VDD = [["TopMetal2", 1024.67, 286.5], ["TopMetal2", 1048.0, 286.5], ["TopMetal2", 1071.33, 286.5],
+               ["TopMetal2", 1536.67, 286.5], ["TopMetal2", 1560.0, 286.5], ["TopMetal2", 1583.33, 286.5],
+               ["TopMetal2", 376.67, 3734.5], ["TopMetal2", 400.0, 3734.5], ["TopMetal2", 423.33, 3734.5],
+               ["TopMetal2", 1096.67, 3734.5], ["TopMetal2", 1120.0, 3734.5], ["TopMetal2", 1143.33, 3734.5],
+               ["TopMetal2", 1816.67, 3734.5], ["TopMetal2", 1840.0, 3734.5], ["TopMetal2", 1863.33, 3734.5]]
+sources.VSS = [["TopMetal1", 1154.33, 305.0], ["TopMetal1", 1175.83, 305.0],
+               ["TopMetal1", 1693.81, 305.0], ["TopMetal1", 1714.27, 305.0],
+               ["TopMetal1", 494.33, 3716.0], ["TopMetal1", 515.83, 3716.0],
+               ["TopMetal1", 1214.33, 3716.0], ["TopMetal1", 1235.83, 3716.0],
+               ["TopMetal1", 1934.33, 3716.0], ["TopMetal1", 1955.83, 3716.0]]
 
 # The extra rules' front-end and latch-up groups (LU.c) had not finished
 # after 75 and 90 minutes on this 9.5 mm2 die, so the whole run leaves them

@@ -1,0 +1,33 @@
+# Liberty of a corner, and parasitics extracted from the routes with the
+# kit's rules. Sign-off scales capacitance by 1.12 at the slow corner and by
+# 0.88 at the fast one, and so do these, to judge an ECO as sign-off will.
+
+set ::corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C 1.12}
+  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C 0.88}
+}
+
+proc read_corner_liberty {corner args} {
+  lassign [dict get $::corner_views $corner] cells pads sram
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+  read_liberty {*}$args $platform/$cells.lib
+  read_liberty {*}$args $platform/$pads.lib
+  foreach master {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+    read_liberty {*}$args $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_$sram.lib
+  }
+}
+
+# one SPEF file for each corner, in folder
+proc write_corner_spefs {folder corners} {
+  file mkdir $folder
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set applied 1.0
+  foreach corner $corners {
+    set scale [lindex [dict get $::corner_views $corner] 3]
+    set factor [expr {$scale / $applied}]
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+    set applied $scale
+    write_spef $folder/$corner.spef
+  }
+}
