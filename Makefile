@@ -65,7 +65,7 @@ route:
 
 # the output bus judged one corner at a time on the routes, and its delay
 # chains rebuilt on the routed database
-ECO_DIR = $(WORK_HOME)/eco
+ECO_DIR = $(WORK_HOME)/eco/$(FLOW_VARIANT)
 
 ECO_ENV = FLOW_DIR=$(CURDIR)/flow ECO_REPORTS=$(ECO_DIR) FLOW_SDC=$(CURDIR)/constraints/kolyma_efc.sdc \
 	MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \

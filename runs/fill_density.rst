@@ -89,3 +89,51 @@ The Activ and GatPoly fill are laid on two independent grids over the same area,
      - 47.8 to 51.4
 
 Neither reaches 35% on Metal1 and Metal2, so ``fill.py`` was left as it ran. Metal1 is held back by the rails of the rows, and Metal2 by the bands that its wires block. The next step is fill squares of the 5.0 um maximum at a 5.5 um pitch, and Metal1 fill between the rails where a row holds only filler cells.
+
+Squares of three sizes
+----------------------
+
+``fill.py`` now fills each metal layer three times: an open square (4.8 um on 6.2 um, 5.7 um on Metal2, 6.5 um on Metal4, 4.0 um on 5.8 um on Metal5), then 2.0 um squares on a 2.42 um pitch, then 1.0 um squares on 1.42 um, all 0.5 um from other metal and 0.42 um apart. The smaller squares reach the rows that hold only filler cells and the gaps between routes. Activ and GatPoly fill are laid as stacks, GatPoly 0.2 um beyond each Activ square, so no GatPoly edge ends inside Activ fill (GFil.j). The room to fill is computed in 200 um tiles on 4 threads, since one polygon over the die with every wire cut out took ``fill_region`` over 1000 s on Metal2.
+
+On the test copy of the first layout (``6_final_seal.gds`` of the first whole run), the kit's density deck run alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Global before (%)
+     - Global after (%)
+     - Worst 800 um window before (%)
+     - Worst window after (%)
+   * - Activ
+     - 35.19
+     - 36.33
+     - 25.56
+     - 25.89
+   * - Metal1
+     - 33.33
+     - 44.70
+     - 20.91
+     - 37.11
+   * - Metal2
+     - 26.88
+     - 39.87
+     - 12.88
+     - 31.02
+   * - Metal3
+     - 43.90
+     - 53.54
+     - 16.73
+     - 31.08
+   * - Metal4
+     - 43.75
+     - 54.36
+     - 13.06
+     - 40.54
+   * - Metal5
+     - 44.01
+     - 54.95
+     - 20.94
+     - 42.38
+
+The density deck went from 35 markers to none, with every maximum-density rule clean. The fill rules of the extra-rules deck, run from a scratch copy outside the repository, went from 4450 GFil.j markers to none. The window figures come from a measurement that places the windows as the deck does, and it found the same low windows as the deck on the old fill. The script takes 87 s and 1.2 GB, against 5.5 min and 4.9 GB. Activ is the thinnest margin (36.3% against 35%, and 25.9% against 25% in the window of the keep-out), and Metal4 and Metal5 stand about 5 points under the 60% maximum. Fill now lies 0.5 um from signal wires, and sign-off timing reads the database without it, so its coupling is not in any slack figure.
