@@ -5,6 +5,23 @@ source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
+# a buffer at the centre of the loads, which it then drives
+proc buffer_clock_loads {net iterms master name} {
+  set points [lmap iterm $iterms {lrange [$iterm getAvgXY] 1 2}]
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+  set buffer [odb::dbInst_create $::chip_block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $::chip_block ${name}_out]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $iterms {
+    $iterm connect $branch
+  }
+}
+
 # The tree builder holds leaves to CTS_CLUSTER_SIZE, but the root of a gated
 # branch can drive more than the Liberty fanout of 8. Such loads are split by
 # x into groups of eight or fewer, each behind a buffer of its own.
@@ -33,19 +50,7 @@ foreach net [$::chip_block getNets] {
   set loads [lsort -integer -index 0 $loads]
   for {set first 0} {$first < $count} {incr first $size} {
     set group [lrange $loads $first [expr {$first + $size - 1}]]
-    set name "clock_split_[incr splits]"
-    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
-    set buffer [odb::dbInst_create $::chip_block $split_master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $::chip_block ${name}_out]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    foreach load $group {
-      [lindex $load 2] connect $branch
-    }
+    buffer_clock_loads $net [lmap load $group {lindex $load 2}] $split_master "clock_split_[incr splits]"
   }
   puts "clock: [$net getName] drove $count loads, split into $groups branches"
 }
@@ -97,19 +102,7 @@ foreach net [$::chip_block getNets] {
       }
     }
     set far $rest
-    set name "clock_far_[incr far_buffers]"
-    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
-    set buffer [odb::dbInst_create $::chip_block $far_master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $::chip_block ${name}_out]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    foreach load $group {
-      [lindex $load 3] connect $branch
-    }
+    buffer_clock_loads $net [lmap load $group {lindex $load 3}] $far_master "clock_far_[incr far_buffers]"
   }
 }
 puts "clock: $far_buffers buffers beside far clock loads"

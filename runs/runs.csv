@@ -16,3 +16,7 @@ bus_eco,base,route,,,0.360,,0,,make eco on the routed database: one more dlygate
 signoff,base,sign-off,-0.773,-2.155,0.087,global route 0,"0 router; deck: density, TopVia2, slits",603517,6_final_fill.gds with seal ring and fill; sign-off setup miss on 5 out_data bits and spi_cs_n in mbist; 33487 cells with 1035 diodes; utilization 55.1%
 fill_combined,base,fill,,,,,density deck: Metal1 34.01% Metal2 29.89%,,experiment outside the flow on 6_final_seal.gds: GatPoly over each Activ fill square and 1.2 um metal squares in the leftovers; Metal1 and Metal2 still under 35%
 fill_half_micron,base,fill,,,,,density deck: Metal1 34.79% Metal2 31.74%,,same with 0.5 um from other metal; Metal1 and Metal2 still under 35%
+r2,r2,sign-off,-0.952,-2.886,0.064,global route 0,"0 router; deck: 50 TopMetal2 off grid, density",605356,flow changes: stitch after the output registers move; clock fanout split and far-load buffers; repair_design after hold repair; pad joins in strips; 33557 cells
+r3,r3,sign-off (stopped before drc and lvs),0.166,0.000,0.061,global route 0,not finished,,first ECO round on sign-off's parasitics (repair; SPI test clock 0.41 ns; bus chains); new fill; pad strips on a 10 nm grid; 14 slew and 23 load misses and one port register 0.77 ns early left
+r4,base,sign-off,0.166,0.000,0.060,global route 0,0,605429,second ECO round: test clock delay on the cloned multiplexer too; 31 drivers one size up; 12 SRAM input slews and one 312 fF load left; figures recorded then replaced by r5
+r5,base,sign-off,0.166,0.000,0.060,global route 0,0,605625,third ECO round: 12 buffers for the slew misses; SIGNOFF OPEN with two loads over 300 fF and the bond-pad top layer pending; recorded in runs/signoff.csv
