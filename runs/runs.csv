@@ -20,3 +20,4 @@ r2,r2,sign-off,-0.952,-2.886,0.064,global route 0,"0 router; deck: 50 TopMetal2 
 r3,r3,sign-off (stopped before drc and lvs),0.166,0.000,0.061,global route 0,not finished,,first ECO round on sign-off's parasitics (repair; SPI test clock 0.41 ns; bus chains); new fill; pad strips on a 10 nm grid; 14 slew and 23 load misses and one port register 0.77 ns early left
 r4,base,sign-off,0.166,0.000,0.060,global route 0,0,605429,second ECO round: test clock delay on the cloned multiplexer too; 31 drivers one size up; 12 SRAM input slews and one 312 fF load left; figures recorded then replaced by r5
 r5,base,sign-off,0.166,0.000,0.060,global route 0,0,605625,third ECO round: 12 buffers for the slew misses; SIGNOFF OPEN with two loads over 300 fF and the bond-pad top layer pending; recorded in runs/signoff.csv
+r6,r6,ECO (stopped),,,,,,,fourth ECO round with set_max_capacitance 0.27 on the design: 589 drivers up and 300 buffers and 1173 nets to reroute; stopped before routing since the limit bound every cell

@@ -37,6 +37,8 @@ ECO round three (r5)
 
 Where the driver has no larger size, a buffer takes the load: an ``sg13g2_buf_4`` beside each SRAM input over its slew limit, an ``sg13g2_buf_8`` beside a driver over its load limit (12 buffers). In r5 no slew miss is left. Two register outputs are over 300 fF (``read_word[20]`` at 337.2 fF, ``read_word[4]`` at 312.1 fF at the slow corner), one of which had passed in r4: the ECO reads its own extraction from before its rerouting, and the neighbours' new wires added coupling after it. A fourth round would have to judge the loads again after routing, or leave a margin of about 15% in the upsizing.
 
+A fourth round (r6) was started with ``set_max_capacitance 0.27`` on the whole design and stopped before its routing. The design-wide limit bound every cell, those with their own limits of up to 2.4 pF too, so the rounds took 589 drivers one size up and added 300 buffers, and 1,173 nets were due to be routed again. The margin belongs on the cells whose Liberty limit is 300 fF only. r5 stays the recorded layout.
+
 Results
 -------
 
