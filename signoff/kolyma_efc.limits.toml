@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling at twice the planned 31,000 cells
-cells = 62000
+# planned size; synthesis may reach 1.5 times it
+cells = 31000
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -147,3 +147,9 @@ max = 759
 [[goal]]
 figure = "bench_lost_events"
 max = 0
+
+# outline at RTL freeze: 52% starting utilization of the frozen cell and
+# macro area, 1.7:1, inside the 74-pad ring (die 2365 x 4021 um)
+[[goal]]
+figure = "die_area_um2"
+max = 9510000

@@ -2,10 +2,6 @@ include = ["signoff/kolyma_efc.limits.toml", "signoff/kolyma_efc.timing.toml"]
 design = "design.json"
 patience = 4
 
-# the locked ceiling is twice the planned 31,000 cells; hold synthesis to 1.5 times the plan
-[limits]
-size_ratio = 0.75
-
 # the flow variant whose results are judged (make's FLOW_VARIANT)
 [vars]
 variant = "base"

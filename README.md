@@ -61,6 +61,5 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 - The sign-off counts the 50 signal ports, which are the kit's bond pads on TopMetal2, against the Metal5 top layer. This is listed as a fault of the tool (`tool:` in `signoff/pending`), and `checks/floorplan.tcl` holds the routed wires to Metal1 to Metal5 in its place.
 - The kit's extra DRC rules are not run. Their front-end and latch-up groups (`LU.c`) ran for over 90 minutes on this die without finishing, so the whole runs set `extra_rules = false`, as a release run does over 10,000 cells. The fill rules among them were run from a scratch copy on the fill (`runs/fill_density.rst`); the rest of the front-end and latch-up rules have not been judged.
 - Sign-off timing reads the database, which holds no fill, and the metal fill now lies 0.5 um from signal wires. Its coupling is in no slack figure.
-- The locked limits set `cells = 62000` as the planned size, which with the tool's ratio of 1.5 allows 93,000 cells. The requirements plan 31,000, so `signoff/kolyma_efc.toml` tightens `size_ratio` to 0.75, which holds synthesis to 46,500.
 - Six mutants survive (`runs/function.rst`). Two of them show a gap in the bench: a `FILTER_MIN` write in the first five cycles of a scan.
 - `make signoff` from a clean checkout has not been run end to end; each stage has been run by its own target.
