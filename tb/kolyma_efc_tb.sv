@@ -54,7 +54,11 @@ module kolyma_efc_tb;
   localparam int REQUIRED_LATENCY = 2000;
   localparam int DP_STOP_CYCLES = WRITE_CYCLES + 4 + 1;
   localparam int SERVE_CYCLES = 1;
+  localparam int CLOSE_CYCLES = 2;
+  localparam int TAKE_CYCLES = 5;
   localparam int SCAN_SPREAD = 8;
+  localparam int SHORT_WINDOW = 800;
+  localparam int SCAN_START_OFFSET = 10;
 
   localparam real SPI_HALF = 20.0;
   localparam real SENSOR_DELAY = 2.0;
@@ -446,6 +450,7 @@ module kolyma_efc_tb;
 
     real filter_change_time [$];
     int filter_change_value [$];
+    int filter_change_window [$];
 
     lengths_t table_lengths [2];
     bit table_current = 1'b0;
@@ -485,6 +490,7 @@ module kolyma_efc_tb;
           filter_shadow = clamp_filter(data);
           filter_change_time.push_back(moment);
           filter_change_value.push_back(filter_shadow);
+          filter_change_window.push_back(-1);
         end
         REG_IRQ_ENABLE: irq_enable_shadow = data[7:0];
         REG_IRQ_STATUS: begin
@@ -1202,6 +1208,7 @@ module kolyma_efc_tb;
     int packets_checked = 0;
     int longest_packet = 0;
     int packets_cut = 0;
+    int shortest_gap = 0;
     bit verbose = 1'b0;
 
     task automatic receiver();
@@ -1225,6 +1232,8 @@ module kolyma_efc_tb;
           if (!rx_active) begin
             if (rx_idle == 0)
               fail("out_valid stays high from one packet into the next");
+            if (rx_idle < shortest_gap)
+              shortest_gap = rx_idle;
             rx_active = 1'b1;
             rx_words = {};
             rx_halves = 0;
@@ -1271,10 +1280,14 @@ module kolyma_efc_tb;
         return filter_shadow;
       close_min = boundary_min[number];
       close_max = boundary_max[number];
+      // the value is taken 5 cycles after the swap, so a write until then may still apply to the closing window
       foreach (filter_change_time[i]) begin
-        if (filter_change_time[i] + cycles(WRITE_CYCLES + 1) <= close_min)
+        if (filter_change_window[i] >= 0) begin
+          if (global_id(number) >= filter_change_window[i])
+            value = filter_change_value[i];
+        end else if (filter_change_time[i] + cycles(WRITE_CYCLES + 1) <= close_min)
           value = filter_change_value[i];
-        else if (filter_change_time[i] <= close_max + cycles(1) && has_events)
+        else if (filter_change_time[i] <= close_max + cycles(TAKE_CYCLES) && has_events)
           fail($sformatf("bench: FILTER_MIN was written at the close of window %0d", number));
       end
       return value;
@@ -1539,6 +1552,7 @@ module kolyma_efc_tb;
       table_pending = 1'b0;
       filter_change_time = {};
       filter_change_value = {};
+      filter_change_window = {};
       irq_expect = '0;
       irq_maybe = '0;
       drop_certain = 0;
@@ -1568,6 +1582,7 @@ module kolyma_efc_tb;
       release_time = safe_moment($realtime + 1.0);
       filter_change_time.push_back(release_time);
       filter_change_value.push_back(1);
+      filter_change_window.push_back(-1);
     endtask
 
     task automatic chip_release();
@@ -2328,7 +2343,8 @@ module kolyma_efc_tb;
 
     task automatic test_tables();
       lengths_t lengths;
-      int number;
+      bit [15:0] value;
+      int number, scan;
       watchdog_ns = 800000.0;
       scene_clear();
       noise_percent = 30;
@@ -2387,6 +2403,26 @@ module kolyma_efc_tb;
       wait_packet(number + 2);
       if (longest_packet != MAX_PAYLOAD + 1)
         fail($sformatf("the longest packet had %0d words, expected %0d", longest_packet, MAX_PAYLOAD + 1));
+
+      // the longest packets at the shortest windows, where every close waits for the scan
+      reg_read(REG_MAX_SCAN_CYCLES, value);
+      scan = value;
+      number = window_at($realtime) + 1;
+      wait_planned(window_start(number) + cycles(20), "the shortest windows");
+      reg_write(REG_WINDOW_CYCLES, 16'd16);
+      schedule_timer(number, boundary_min[number - 1] + cycles(scan - SCAN_SPREAD), boundary_max[number - 1] + cycles(scan + 4),
+                     scan - SCAN_SPREAD, SCAN_SPREAD + 4);
+      irq_expect |= IRQ_DEFERRED;
+      wait_packet(number);
+      shortest_gap = 1 << 30;
+      wait_packet(number + 5);
+      $display("five packets of %0d words at the shortest windows, at least %0d bus cycles apart", longest_packet,
+               shortest_gap);
+      number = window_at($realtime) + 1;
+      wait_planned(window_start(number) + cycles(20), "the return to 2000-cycle windows");
+      reg_write(REG_WINDOW_CYCLES, 16'd2000);
+      schedule_timer(number + 1, boundary_min[number] + cycles(window_cycles_shadow),
+                     boundary_max[number] + cycles(window_cycles_shadow + SERVE_CYCLES), window_cycles_shadow, SERVE_CYCLES);
 
       // a datapath reset keeps the table in use and the lengths
       sensor_mode = MODE_TRAFFIC;
@@ -2569,9 +2605,60 @@ module kolyma_efc_tb;
 
     // array edges and the filter threshold
 
+    // cell row 44 pooled alone, against a full cell just above it
+    task automatic push_bottom_cells();
+      int x = 40 + 4 * random_range(0, 3);
+      for (int k = 0; k < 16; k++)
+        push_event(KIND_CERTAIN, x + k % 4, 172 + k / 4, 1'b1);
+      for (int k = 0; k < random_range(3, 12); k++)
+        push_event(KIND_CERTAIN, 40 + random_range(0, 15), 176 + random_range(0, 3), random_word() % 2);
+      push_event(KIND_CERTAIN, 52 + random_range(0, 3), 179, 1'b0);
+    endtask
+
+    // the write latency is only bounded, so the FILTER_MIN frame is placed from a WINDOW_CYCLES frame that closes
+    // the window at once. frames at one phase to clk take effect alike and the next timer close comes exactly
+    // SHORT_WINDOW cycles later, which puts the placed write offset - CLOSE_CYCLES to offset cycles after it.
+    task automatic filter_at_scan_start(int offset, int value);
+      int number, first;
+      real reference;
+
+      // reference close, with the sensor quiet around it
+      set_window_cycles(1000);
+      number = window_at($realtime);
+      wait_planned(window_start(number) + cycles(SHORT_WINDOW - 40), "a reference close");
+      sensor_mode = MODE_QUIET;
+      wait_script_empty();
+      wait_until(window_start(number) + cycles(SHORT_WINDOW + 10));
+      spi_align(1.3);
+      reference = $realtime;
+      reg_write(REG_WINDOW_CYCLES, 16'(SHORT_WINDOW));
+      schedule_close(number, spi_edge24, spi_edge24 + cycles(WRITE_CYCLES + CLOSE_CYCLES));
+      schedule_timer(number + 1, boundary_min[number] + cycles(SHORT_WINDOW),
+                     boundary_max[number] + cycles(SHORT_WINDOW + SERVE_CYCLES), SHORT_WINDOW, SERVE_CYCLES);
+      wait_until(boundary_max[number] + guard_time());
+      sensor_mode = MODE_TRAFFIC;
+      push_bottom_cells();
+
+      // the placed write, taken by the window that closes next or by the one after it
+      if (offset <= 0)
+        first = number + 1;
+      else if (offset > CLOSE_CYCLES + TAKE_CYCLES)
+        first = number + 2;
+      else
+        fail("bench: FILTER_MIN placed where either window may take it");
+      wait_planned(reference + cycles(SHORT_WINDOW + offset), "the placed FILTER_MIN write");
+      spi_write_raw(REG_FILTER_MIN, 16'(value));
+      filter_shadow = clamp_filter(16'(value));
+      filter_change_time.push_back(spi_edge24);
+      filter_change_value.push_back(filter_shadow);
+      filter_change_window.push_back(global_id(first));
+      wait_until(boundary_max[number + 1] + guard_time());
+      push_bottom_cells();
+      wait_script_empty();
+    endtask
+
     task automatic test_edges();
       int values [12] = '{2, 3, 0, 4, 5, 9, 6, 7, 8, 15, 1, 6};
-      int x;
       watchdog_ns = 400000.0;
       scene_clear();
       noise_percent = 10;
@@ -2611,16 +2698,13 @@ module kolyma_efc_tb;
         wait_planned(window_start(number) + cycles(100), "a FILTER_MIN write");
         reg_write(REG_FILTER_MIN, 16'(values[step]));
         reg_expect(REG_FILTER_MIN, 16'(clamp_filter(16'(values[step]))));
-
-        // cell row 44 pooled alone, against a full cell just above it
-        x = 40 + 4 * random_range(0, 3);
-        for (int k = 0; k < 16; k++)
-          push_event(KIND_CERTAIN, x + k % 4, 172 + k / 4, 1'b1);
-        for (int k = 0; k < random_range(3, 12); k++)
-          push_event(KIND_CERTAIN, 40 + random_range(0, 15), 176 + random_range(0, 3), random_word() % 2);
-        push_event(KIND_CERTAIN, 52 + random_range(0, 3), 179, 1'b0);
+        push_bottom_cells();
         wait_script_empty();
       end
+
+      // FILTER_MIN written just before the swap, then just after the first read of a scan
+      filter_at_scan_start(0, 2);
+      filter_at_scan_start(SCAN_START_OFFSET, 7);
       final_checks();
       finish_test();
     endtask
