@@ -72,12 +72,18 @@ ECO_ENV = FLOW_DIR=$(CURDIR)/flow ECO_REPORTS=$(ECO_DIR) FLOW_SDC=$(CURDIR)/cons
 	FILL_CELLS="$(call setting,FILL_CELLS)" FLOW_KEEPOUT=$(call setting,FLOW_KEEPOUT) \
 	FLOW_SPI_TEST_CLOCK_DELAY=$(call setting,FLOW_SPI_TEST_CLOCK_DELAY)
 
-# both ECO rounds start from the flow's own routed database
+define eco_extract
+	EXTRACT_DB=$(1) EXTRACT_DIR=$(ECO_DIR)/$(2) FLOW_DIR=$(CURDIR)/flow \
+		openroad -exit -no_init -threads 8 flow/extract.tcl > $(ECO_DIR)/extract_$(2).log 2>&1 || { tail -20 $(ECO_DIR)/extract_$(2).log; exit 1; }
+endef
+
+# The ECO rounds start from the flow's own routed database. The last round
+# judges loads again on the routed result and repairs what is still over, and
+# its second run only reports.
 eco:
 	mkdir -p $(ECO_DIR)
 	test -s $(RESULTS)/5_3_fillcell.odb
-	EXTRACT_DB=$(RESULTS)/5_3_fillcell.odb EXTRACT_DIR=$(ECO_DIR)/spef FLOW_DIR=$(CURDIR)/flow \
-		openroad -exit -no_init -threads 8 flow/extract.tcl > $(ECO_DIR)/extract.log 2>&1 || { tail -20 $(ECO_DIR)/extract.log; exit 1; }
+	$(call eco_extract,$(RESULTS)/5_3_fillcell.odb,spef)
 	ECO_DB=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(ECO_DIR)/5_route_prepared.odb $(ECO_ENV) \
 		openroad -exit -no_init flow/eco_prepare.tcl > $(ECO_DIR)/prepare.log 2>&1 || { tail -20 $(ECO_DIR)/prepare.log; exit 1; }
 	grep "^eco:" $(ECO_DIR)/prepare.log
@@ -87,29 +93,40 @@ eco:
 		openroad -exit -no_init -threads 4 flow/bus_timing.tcl > $(ECO_DIR)/bus_$$corner.log 2>&1 & \
 	done; wait
 	test -s $(ECO_DIR)/bus_slow.txt && test -s $(ECO_DIR)/bus_fast.txt
-	ECO_DB=$(ECO_DIR)/5_route_prepared.odb ECO_OUT=$(RESULTS)/5_route.odb ECO_SLOW=$(ECO_DIR)/bus_slow.txt \
+	ECO_DB=$(ECO_DIR)/5_route_prepared.odb ECO_OUT=$(ECO_DIR)/5_route_chains.odb ECO_SLOW=$(ECO_DIR)/bus_slow.txt \
 	ECO_FAST=$(ECO_DIR)/bus_fast.txt $(ECO_ENV) \
 		openroad -exit -no_init flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	grep "^eco:" $(ECO_DIR)/eco.log
+	$(call eco_extract,$(ECO_DIR)/5_route_chains.odb,spef_chains)
+	ECO_DB=$(ECO_DIR)/5_route_chains.odb ECO_SPEF=$(ECO_DIR)/spef_chains ECO_OUT=$(RESULTS)/5_route.odb $(ECO_ENV) \
+		openroad -exit -no_init flow/eco_loads.tcl > $(ECO_DIR)/loads.log 2>&1 || { tail -20 $(ECO_DIR)/loads.log; exit 1; }
+	grep "^eco:" $(ECO_DIR)/loads.log
+	$(call eco_extract,$(RESULTS)/5_route.odb,spef_final)
+	ECO_DB=$(RESULTS)/5_route.odb ECO_SPEF=$(ECO_DIR)/spef_final $(ECO_ENV) \
+		openroad -exit -no_init flow/eco_loads.tcl > $(ECO_DIR)/loads_final.log 2>&1 || { tail -20 $(ECO_DIR)/loads_final.log; exit 1; }
+	grep "^eco:" $(ECO_DIR)/loads_final.log
 
 # the flow's GDS, then the kit's seal ring and the fill in the top cell
 KLAYOUT_ENV = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2
-KEEPOUT = $(shell python3 -c 'import sys; r, k = (float(sys.argv[1]), float(sys.argv[2])); print(f"{r},{r},{r + k},{r + k}")' \
-	$(call setting,FLOW_PAD_RING) $(call setting,FLOW_KEEPOUT))
 
 # do- targets, so that an ECO on 5_route.odb is not routed over again
 final:
 	$(ORFS) do-finish do-gds
 	$(MAKE) seal-fill
 
+# The keep-out starts at the core's corner, which lies on the site grid a
+# little past the pad ring setting, so it is read from the rows.
 seal-fill:
 	die=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' $(RESULTS)/6_final.def); \
 	set -- $$die; test -n "$$2" || { echo "no DIEAREA in 6_final.def"; exit 1; }; \
 	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
 		-rd width=$$(($$2 / 1000)) -rd height=$$(($$1 / 1000)) \
 		-rd input=$(RESULTS)/6_final.gds -rd output=$(RESULTS)/6_final_seal.gds
+	keepout=$$(awk -v side=$(call setting,FLOW_KEEPOUT) '/^ROW /{ if (x == "" || $$4 < x) x = $$4; if (y == "" || $$5 < y) y = $$5 } \
+		END { if (x != "") printf "%.3f,%.3f,%.3f,%.3f", x / 1000, y / 1000, x / 1000 + side, y / 1000 + side }' $(RESULTS)/6_final.def); \
+	test -n "$$keepout" || { echo "no ROW in 6_final.def"; exit 1; }; \
 	klayout -zz -r flow/fill.py -rd input=$(RESULTS)/6_final_seal.gds -rd output=$(RESULTS)/6_final_fill.gds \
-		-rd keepout=$(KEEPOUT)
+		-rd keepout=$$keepout
 
 # hand-off views, a corner a session, from constraints without the board's driver
 VIEWS = $(CURDIR)/build/flow/views
@@ -120,22 +137,25 @@ views:
 	cp constraints/*.sdc $(VIEW_SDC_DIR)/
 	sed -i '/^set_driving_cell/d' $(VIEW_SDC_DIR)/common.sdc
 	! grep -q set_driving_cell $(VIEW_SDC_DIR)/*.sdc
+	EXTRACT_DB=$(RESULTS)/6_final.odb EXTRACT_DIR=$(VIEWS)/spef EXTRACT_CORNERS="typ slow fast" FLOW_DIR=$(CURDIR)/flow \
+		openroad -exit -no_init -threads 4 flow/extract.tcl > $(VIEWS)/extract.log 2>&1 || { tail -20 $(VIEWS)/extract.log; exit 1; }
 	for corner in slow typ fast; do \
-		VIEW_CORNER=$$corner VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
+		VIEW_CORNER=$$corner VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF_DIR=$(VIEWS)/spef FLOW_DIR=$(CURDIR)/flow \
 		VIEW_SDC=$(VIEW_SDC_DIR)/func.sdc VIEW_DIR=$(VIEWS) \
 		openroad -exit -no_init -threads 4 flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+		cp $(VIEWS)/spef/$$corner.spef $(VIEWS)/kolyma_efc_$$corner.spef; \
 	done
 	cp $(RESULTS)/6_final_fill.gds $(VIEWS)/kolyma_efc.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/kolyma_efc.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/kolyma_efc.spef
 
 # from a clean checkout: the flow to the filled GDS, sign-off and the own checks
+# (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
 SIGNOFF_OUT = build/signoff/kolyma_efc
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) synth floorplan place route eco final views
-	signoff run signoff/kolyma_efc.toml -j 6 --out $(SIGNOFF_OUT); status=$$?; \
-	$(MAKE) -k checks || status=1; exit $$status
+	signoff run signoff/kolyma_efc.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) -k checks test-floorplan-check || status=1; exit $$status
 
 ci-flow:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
@@ -193,9 +213,9 @@ CHECKS_BAD = $(CURDIR)/build/checks/bad
 NETLIST ?=
 NETLIST_ARG = $(if $(NETLIST),--netlist $(NETLIST))
 
-.PHONY: checks check-scan check-reset check-bist check-current check-tm2 check-final-floorplan checks-bad
+.PHONY: checks check-scan check-reset check-bist check-current check-tm2 check-keepout check-final-floorplan checks-bad
 
-checks: check-scan check-reset check-bist check-current check-tm2 check-final-floorplan
+checks: check-scan check-reset check-bist check-current check-tm2 check-keepout check-final-floorplan
 
 check-scan:
 	$(PYTHON) checks/scan_shift $(NETLIST_ARG)
@@ -211,6 +231,9 @@ check-current:
 
 check-tm2:
 	$(PYTHON) checks/tm2_spacing
+
+check-keepout:
+	$(PYTHON) checks/keepout_gds --gds $(RESULTS)/6_final_fill.gds --def $(RESULTS)/6_final.def
 
 check-final-floorplan:
 	$(MAKE) check-floorplan CHECK_INPUT=$(RESULTS)/6_final.odb
@@ -235,7 +258,11 @@ checks-bad:
 	$(PYTHON) tests/cases/make_tm2_cases.py $(CHECKS_BAD)/tm2
 	$(call expect_fail,tm2_4um,$(PYTHON) checks/tm2_spacing --gds $(CHECKS_BAD)/tm2/bad_tm2_4um.gds --out $(CHECKS_BAD)/tm2_4um,closer than 5.0 um)
 	$(PYTHON) checks/tm2_spacing --gds $(CHECKS_BAD)/tm2/tm2_5um.gds --out $(CHECKS_BAD)/tm2_5um
-	@echo "every bad case failed as it must, and the 5 um TopMetal2 case passed"
+	$(PYTHON) tests/cases/make_keepout_cases.py $(CHECKS_BAD)/keepout
+	$(call expect_fail,keepout_inside,$(PYTHON) checks/keepout_gds --gds $(CHECKS_BAD)/keepout/bad_keepout_inside.gds --def $(CHECKS_BAD)/keepout/keepout.def --out $(CHECKS_BAD)/keepout_inside,on Metal1.drawing 8/0 up to 0.200 um deep)
+	$(call expect_fail,keepout_no_rows,$(PYTHON) checks/keepout_gds --gds $(CHECKS_BAD)/keepout/keepout_outside.gds --def $(CHECKS_BAD)/keepout/keepout_no_rows.def --out $(CHECKS_BAD)/keepout_no_rows,has no ROW lines)
+	$(PYTHON) checks/keepout_gds --gds $(CHECKS_BAD)/keepout/keepout_outside.gds --def $(CHECKS_BAD)/keepout/keepout.def --out $(CHECKS_BAD)/keepout_outside
+	@echo "every bad case failed as it must, and the 5 um TopMetal2 case and the square at the keep-out's edge passed"
 
 # protocol models, outside CI
 .PHONY: model
@@ -255,3 +282,126 @@ ci-function:
 
 ci-early: ci-flow
 	signoff run signoff/kolyma_efc.toml --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out $(CI_OUT)/early
+
+# hand-off views against the pin table, each view in a tool session of its own
+VIEW_CASES = $(CHECKS_BAD)/views
+
+.PHONY: check-views check-views-bad
+
+check-views:
+	$(PYTHON) checks/view_ports
+
+# each bad view is made from the present views and must fail for its own fault
+check-views-bad:
+	$(PYTHON) tests/cases/make_view_cases.py $(VIEWS) $(VIEW_CASES)
+	$(call expect_fail,view_gds,$(PYTHON) checks/view_ports --only gds --gds $(VIEW_CASES)/bad_view_labels.gds --out $(CHECKS_BAD)/view_gds,gds: sen_x has bits 7)
+	$(call expect_fail,view_lef,$(PYTHON) checks/view_ports --only lef --lef $(VIEW_CASES)/bad_view_renamed.lef --out $(CHECKS_BAD)/view_lef,lef: spi_miso missing)
+	$(call expect_fail,view_liberty,$(PYTHON) checks/view_ports --only liberty --liberty $(VIEW_CASES)/bad_view_direction_typ.lib --out $(CHECKS_BAD)/view_liberty,bist_pass is in)
+	$(call expect_fail,view_netlist,$(PYTHON) checks/view_ports --only netlist --netlist $(VIEW_CASES)/bad_view_missing.v --out $(CHECKS_BAD)/view_netlist,netlist: irq missing)
+	$(call expect_fail,view_spef,$(PYTHON) checks/view_ports --only spef --spef $(VIEW_CASES)/bad_view_narrow.spef --out $(CHECKS_BAD)/view_spef,spef: out_data has .14:0.)
+	$(call expect_fail,view_sdc,$(PYTHON) checks/view_ports --only sdc --sdc-dir $(VIEW_CASES)/bad_view_sdc --out $(CHECKS_BAD)/view_sdc,sdc func: .*port 'scan_enable' not found)
+	@echo "every bad view failed as it must"
+
+# grid reports of a whole sign-off run, on the routed database that it judged
+GRID_SIGNOFF ?= build/signoff/kolyma_efc
+GRID_OUT ?= build/grid
+GRID_GRT_LOG ?= $(WORK_HOME)/logs/ihp-sg13g2/kolyma_efc/$(FLOW_VARIANT)/5_1_grt.log
+GRID_BAD = $(CHECKS_BAD)/grid
+
+.PHONY: grid grid-bad doc-grid-images
+
+grid:
+	$(PYTHON) flow/grid_report.py --signoff $(GRID_SIGNOFF) --db $(RESULTS)/6_final.odb \
+		--grt-log $(GRID_GRT_LOG) --out $(GRID_OUT)
+
+doc-grid-images:
+	cp $(GRID_OUT)/drop_vdd.png $(GRID_OUT)/drop_vss.png doc/images/
+
+# a run without its drop solve, and a drop solve with a broken line
+grid-bad:
+	rm -rf $(GRID_BAD) && mkdir -p $(GRID_BAD)/missing $(GRID_BAD)/line/ir
+	ln -s $(abspath $(GRID_SIGNOFF))/report.json $(GRID_BAD)/missing/
+	ln -s $(abspath $(GRID_SIGNOFF))/report.json $(abspath $(GRID_SIGNOFF))/power $(abspath $(GRID_SIGNOFF))/timing $(GRID_BAD)/line/
+	ln -s $(abspath $(GRID_SIGNOFF))/ir/VDD.log $(abspath $(GRID_SIGNOFF))/ir/VDD.current.csv $(GRID_BAD)/line/ir/
+	ln -s $(abspath $(GRID_SIGNOFF))/ir/VSS.log $(abspath $(GRID_SIGNOFF))/ir/VSS.current.csv $(abspath $(GRID_SIGNOFF))/ir/VSS.voltage.csv $(GRID_BAD)/line/ir/
+	head -n 6 $(GRID_SIGNOFF)/ir/VDD.voltage.csv > $(GRID_BAD)/line/ir/VDD.voltage.csv
+	echo 'ANTENNA_1,VDD,Metal1,1194.9600,none,1.077884' >> $(GRID_BAD)/line/ir/VDD.voltage.csv
+	$(call expect_fail,grid_missing,$(PYTHON) flow/grid_report.py --signoff $(GRID_BAD)/missing --db $(RESULTS)/6_final.odb --grt-log $(GRID_GRT_LOG) --out $(GRID_BAD)/missing/out,missing .*VDD.voltage.csv)
+	$(call expect_fail,grid_line,$(PYTHON) flow/grid_report.py --signoff $(GRID_BAD)/line --db $(RESULTS)/6_final.odb --grt-log $(GRID_GRT_LOG) --out $(GRID_BAD)/line/out,VDD.voltage.csv:7 cannot be read)
+	@echo "the grid reports failed on both bad runs, as they must"
+
+# ten worst setup endpoints of each mode at the slow corner and hold endpoints at the fast corner,
+# timed on a sign-off run's own layout and parasitics; a session fails unless its worst slack is
+# the run's figure within 2 ps
+ENDPOINTS_SIGNOFF ?= build/signoff/kolyma_efc
+ENDPOINTS_OUT ?= build/endpoints
+ENDPOINTS_MODES = func scan_shift mbist
+ENDPOINTS_CHECKS = setup:slow_1p08V_125C hold:fast_1p32V_m40C
+endpoints_figure = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' \
+	$(ENDPOINTS_SIGNOFF)/report.json
+endpoints_session = ENDPOINTS_SIGNOFF=$(ENDPOINTS_SIGNOFF) ENDPOINTS_MODE=$(1) ENDPOINTS_CORNER=$(2) \
+	ENDPOINTS_EXPECTED=$(3) ENDPOINTS_REPORT=$(4) openroad -no_init -exit -threads 2 flow/endpoints.tcl > $(4).log 2>&1
+endpoints_full = test -s $(1).rpt && test "$$(wc -l < $(1).tsv)" -eq 11 || { echo "$(1): the report is empty or short"; exit 1; }
+
+.PHONY: endpoints endpoints-bad
+
+endpoints:
+	mkdir -p $(ENDPOINTS_OUT)
+	for mode in $(ENDPOINTS_MODES); do for pair in $(ENDPOINTS_CHECKS); do \
+		check=$${pair%%:*}; corner=$${pair#*:}; report=$(ENDPOINTS_OUT)/$$mode.$$check; \
+		figure=$$($(endpoints_figure) $${check}_slack_$${mode}_$${corner}_ns) || exit 1; \
+		$(call endpoints_session,$$mode,$$corner,$$figure,$$report) || { tail -5 $$report.log; exit 1; }; \
+		grep "^endpoints:" $$report.log; \
+		$(call endpoints_full,$$report); \
+	done; done
+
+# a figure 3 ps off sign-off's and an empty report must both fail
+endpoints-bad:
+	mkdir -p $(ENDPOINTS_OUT)/bad
+	@figure=$$($(endpoints_figure) setup_slack_func_slow_1p08V_125C_ns) || exit 1; \
+	shifted=$$(python3 -c 'import sys; print(float(sys.argv[1]) + 0.003)' $$figure); \
+	if $(call endpoints_session,func,slow_1p08V_125C,$$shifted,$(ENDPOINTS_OUT)/bad/shifted); then \
+		echo "endpoints: a figure 3 ps off sign-off's passed"; exit 1; \
+	fi; \
+	tail -n 1 $(ENDPOINTS_OUT)/bad/shifted.log; \
+	grep -q "sign-off read" $(ENDPOINTS_OUT)/bad/shifted.log || { echo "endpoints: the shifted figure failed for another reason"; exit 1; }
+	@: > $(ENDPOINTS_OUT)/bad/empty.rpt; : > $(ENDPOINTS_OUT)/bad/empty.tsv; \
+	if ( $(call endpoints_full,$(ENDPOINTS_OUT)/bad/empty) ); then echo "endpoints: an empty report passed"; exit 1; fi
+	@echo "endpoints: the shifted figure and the empty report failed, as they must"
+
+# Fill coupling on the worst paths of each mode, setup at slow and hold at
+# fast, a mode and corner a session. The sign-off run gives the parasitics
+# that are raised and the slacks that the figures before must match.
+FILL_SIGNOFF ?= $(CURDIR)/build/signoff/kolyma_efc
+FILL_DB ?= $(RESULTS)/6_final.odb
+FILL_GDS ?= $(RESULTS)/6_final_fill.gds
+FILL_OUT ?= $(WORK_HOME)/fill_coupling/$(FLOW_VARIANT)
+FILL_SPACE ?= Metal1 0.5 Metal2 0.5 Metal3 0.5 Metal4 0.5 Metal5 0.5
+FILL_REACH ?= 2.5
+FILL_RAISE ?= hurting
+FILL_ENDPOINTS ?= 20
+FILL_SPEF ?=
+FILL_MODES ?= func scan_shift mbist
+FILL_ENV = FILL_SIGNOFF=$(FILL_SIGNOFF) FILL_DB=$(FILL_DB) FILL_GDS=$(FILL_GDS) FILL_SPACE="$(FILL_SPACE)" \
+	FILL_REACH=$(FILL_REACH) FILL_RAISE=$(FILL_RAISE) FILL_ENDPOINTS=$(FILL_ENDPOINTS) FILL_SPEF=$(FILL_SPEF) \
+	FILL_SDC_DIR=$(CURDIR)/constraints FLOW_DIR=$(CURDIR)/flow \
+	FILL_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+fill_session = FILL_MODE=$(1) FILL_CORNER=$(2) FILL_OUT=$(3) $(FILL_ENV) $(4) \
+	openroad -exit -no_init -threads 2 flow/fill_coupling.tcl > $(3)/$(1).$(2).log 2>&1
+
+.PHONY: fill-coupling fill-coupling-bad
+
+fill-coupling:
+	mkdir -p $(FILL_OUT)
+	for mode in $(FILL_MODES); do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+		$(call fill_session,$$mode,$$corner,$(FILL_OUT)) || { tail -5 $(FILL_OUT)/$$mode.$$corner.log; exit 1; }; \
+		grep "^fill-coupling: .*\(before\|moved\)" $(FILL_OUT)/$$mode.$$corner.log; \
+	done; done
+	@echo "mode corner check before bound drawn (ns)"
+	@for mode in $(FILL_MODES); do grep -h "^result" $(FILL_OUT)/$$mode.*.log | cut -d' ' -f2-; done
+
+# the typical corner's parasitics at slow must fail the match with sign-off
+fill-coupling-bad:
+	mkdir -p $(CHECKS_BAD)/fill_coupling
+	$(call expect_fail,fill_coupling_spef,$(call fill_session,func,slow_1p08V_125C,$(CHECKS_BAD)/fill_coupling,FILL_SPEF=$(FILL_SIGNOFF)/parasitics/typ_1p20V_25C.spef),sign-off read)
+	@echo "fill-coupling: the typical parasitics failed the match, as they must"

@@ -6,6 +6,7 @@
 
 read_db $::env(ECO_DB)
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/eco_steps.tcl
 set_thread_count 8
 
 # fast corner delays of the chain cells, and slow over fast
@@ -79,12 +80,7 @@ foreach pad [chip_pads] {
 }
 
 # only the new cells may move
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-remove_fillers
+start_incremental
 set fixed {}
 foreach inst [$::chip_block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -92,7 +88,6 @@ foreach inst [$::chip_block getInsts] {
     lappend fixed $inst
   }
 }
-global_route -start_incremental
 
 set added {}
 foreach plan $plans {
@@ -146,13 +141,5 @@ global_route -end_incremental
 
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
 
-# rerouted nets can break antenna rules again
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
-}
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-check_antennas
-write_db $::env(ECO_OUT)
+repair_antenna_rounds $::env(ECO_REPORTS)/eco_route_drc.rpt
+finish_eco $::env(ECO_OUT)

@@ -4,7 +4,7 @@ Kolyma-EFC is an event-vision filter and compressor chip in IHP SG13G2. It sits 
 
 ![routed layout](doc/images/layout.png)
 
-The design is **not signed off**. It has been taken to a routed, sealed and filled GDS, and the whole sign-off has run on it in every mode at every corner, with the kit's extra DRC rules left out as at a release (see Open). Function, equivalence, crossings, setup and hold in every mode and corner, port skew, clock slew, antennas, the grid, static drop, DRC and LVS pass. The verdict is SIGNOFF FAIL: two register outputs are over their 300 fF load limit, and the routing check counts the bond pads on TopMetal2 against the Metal5 top layer. Both stand in `signoff/pending` with their causes. The RTL is frozen (`runs/rtl_freeze.rst`).
+The design is **not signed off**. It has been taken to a routed, sealed and filled GDS, and the whole sign-off has run on it in every mode at every corner, with the kit's extra DRC rules left out as at a release (see Open). Function, equivalence, crossings, setup and hold in every mode and corner, port skew, clock slew, antennas, the grid, static drop, DRC and LVS pass. The run printed SIGNOFF OPEN: every failure stands in `signoff/pending`. Two register outputs are over their 300 fF load limit, and the routing check counts the bond pads on TopMetal2 against the Metal5 top layer, which is a fault of the tool. The RTL is frozen (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
@@ -51,6 +51,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 - `doc/interface.rst`: pins, resets, windows, packets, SPI and registers
 - `doc/plan.rst`: units, pipeline, memories, clocks, floorplan and grid, with the derivations
 - `doc/constraints.rst`: clocks, port budgets and every timing exception
+- `doc/integration.rst`: pad ring and bond pads, supplies, board and tester timing, resets and modes, production test, keep-out, hand-off views and what is open
 - `doc/models.rst`: the protocol models and what they found
 - `doc/design_review.rst`: the review findings and the runs that cover them
 - `runs/`: the run table and the records of the runs that decided something
