@@ -1,15 +1,15 @@
-Grid reports of r5
+Grid reports of r7
 ==================
 
-The core grid of Kolyma-EFC is fed from the ten core supply pads on the short edges through the ring, TopMetal1 and TopMetal2 straps of 10 um at 60 um, Metal1 rails, and 2 um Metal5 straps at 40 um over the SRAM macros. Its reports were made for the whole sign-off run r5 (``build/signoff/r5_full``) and the database that r5 judged, ``6_final.odb`` of the ``base`` variant. The target checks the database against the run's list of inputs (sha256 ``be243732...``) before it reads anything else::
+The core grid of Kolyma-EFC is fed from the ten core supply pads on the short edges through the ring, TopMetal1 and TopMetal2 straps of 10 um at 60 um, Metal1 rails, and 2 um Metal5 straps at 40 um over the SRAM macros. Its reports were made for run r7, the whole sign-off of a fresh clone of commit ``4b4a8ab`` (``build/signoff/kolyma_efc`` in the clone), and for the database that r7 judged, ``6_final.odb`` of the ``base`` variant. The target checks the database against the run's list of inputs (sha256 ``f0e3e823...``) before it reads anything else. It was run in the clone with its defaults (``GRID_SIGNOFF=build/signoff/kolyma_efc``, ``GRID_OUT=build/grid``)::
 
-    make grid GRID_SIGNOFF=build/signoff/r5_full GRID_OUT=build/grid_r5
+    make grid
 
-It ran for 64 s and ended with::
+It ran for 75 s and ended with::
 
     PASS grid: drop 0.32% at 1.25 times peak, current density within 70% of the limits, Metal5 13.0% taken over the macros, no overflow or failing path traced to the grid
 
-Every figure below is taken from ``build/grid_r5/grid.txt``. The pictures in ``doc/images`` were copied from the same folder by ``make doc-grid-images GRID_OUT=build/grid_r5``.
+Every figure below is taken from ``build/grid/grid.txt`` of the clone. The pictures in ``doc/images`` are that folder's ``drop_vdd.png`` and ``drop_vss.png``, the two files that ``make doc-grid-images`` copies. They were copied by hand, because in the clone the target would write into the clone's own ``doc/images``.
 
 Peak and static drop
 --------------------
@@ -26,9 +26,9 @@ The peak is the bench's sustained workload at 100 Mevent/s with 10 us windows, w
      - At 1.25 times peak (%)
      - Worst node, at (um)
    * - VDD
-     - 2.765
+     - 2.766
      - 0.256
-     - 3.456
+     - 3.458
      - 0.320
      - ``clkbuf_4_4_0_core_clk_regs`` (1216.56, 1605.99)
    * - VSS
@@ -43,12 +43,12 @@ The limit is the specification's 2% at 1.25 times peak. Both worst nodes lie at 
 .. figure:: ../doc/images/drop_vdd.png
    :width: 45%
 
-   VDD drop at peak on r5, worst node of each 4 um bin. Each macro takes the colour of its worst supply pin, and the ring marks the worst node.
+   VDD drop at peak on r7, worst node of each 4 um bin. Each macro takes the colour of its worst supply pin, and the ring marks the worst node.
 
 .. figure:: ../doc/images/drop_vss.png
    :width: 45%
 
-   VSS drop at peak on r5, drawn in the same way.
+   VSS drop at peak on r7, drawn in the same way.
 
 Power by class
 --------------
@@ -64,15 +64,15 @@ The classes are taken from the power check's own split of clock and sequential i
      - Share (%)
    * - clock tree
      - 1673
-     - 16.750
+     - 16.748
      - 34.0
    * - SRAM macros
      - 9
-     - 12.610
+     - 12.611
      - 25.6
    * - sequential
      - 4859
-     - 12.106
+     - 12.107
      - 24.6
    * - pads
      - 449
@@ -80,10 +80,10 @@ The classes are taken from the power check's own split of clock and sequential i
      - 12.6
    * - combinational
      - 26003
-     - 1.583
+     - 1.582
      - 3.2
    * - fill, tap and antenna
-     - 593699
+     - 593691
      - 0.000
      - 0.0
 
@@ -229,28 +229,62 @@ Over the macros Metal5 is the only signal layer, and the plan allows the grid a 
    * - strip 3
      - 1836
      - 12.9
-     - 463.3
+     - 1026.2
    * - strip 4
      - 1836
      - 12.9
      - 0.0
 
-The router put 474.7 um of signal wire on Metal5 over the macros, on 5 nets, out of 368,061 um on Metal5 in all. The longest piece is 326.9 um of ``net11289``, which reaches ``B_MEN`` of ``u_core.u_bank1.g_macro[1]``. Of the 3422 signal nets that run through a row of macros, only these five cross a macro on Metal5. Global routing ended with no overflow on any layer, with Metal5 at 4.11% usage::
+The router put 1037.6 um of signal wire on Metal5 over the macros, on 7 nets, out of 367,873 um on Metal5 in all. The most is 407.3 um of ``u_core.bank1_rdata[44]``, the output of ``u_core.u_bank1.g_macro[1].read_word[12]``, followed by 288.1 um of ``net11289``, which reaches ``B_MEN`` and ``B_WEN`` of ``u_core.u_bank1.g_macro[1].u_ram.u_macro``. Of the 3425 signal nets that run through a row of macros, only these seven cross a macro on Metal5. Global routing ended with no overflow on any layer, with Metal5 at 4.11% usage::
 
     Metal5         1325725         54501            4.11%             0 /  0 /  0
     Total          3298398        317196            9.62%             0 /  0 /  0
 
-The target reads the 70 setup paths that the sign-off reports list at the slow corner (30 in ``func``, 20 each in ``mbist`` and ``scan_shift``) and looks for a net that runs through a row of macros. One path does: ``spi_cs_n`` to ``u_core.u_spi_slave.shift_out[15]`` in ``func``, with 13.147 ns of slack, through ``net12803`` in strip 4. None uses Metal5 over a macro and none fails, so neither an overflow nor a worst path is traced to the grid. The worst path in ``func`` and ``mbist`` (0.166 ns) runs through no row of macros.
+The target reads the 70 setup paths that the sign-off reports list at the slow corner (30 in ``func``, 20 each in ``mbist`` and ``scan_shift``) and looks for a net that runs through a row of macros. One path does: ``spi_cs_n`` to ``u_core.u_spi_slave.shift_out[15]`` in ``func``, with 13.266 ns of slack, through ``net12803`` in strip 4. None uses Metal5 over a macro and none fails, so neither an overflow nor a worst path is traced to the grid. The worst path in ``func`` and ``mbist`` (0.166 ns) runs through no row of macros.
+
+Changes from r5
+---------------
+
+r5 was judged on a layout built before the last changes to the ECO, which now sizes more drivers in its first round and adds a third round on an extraction of the rerouted result (Closure: the clean-checkout run, Load limit). The grid is the same, so the drop moved by 2 uV at most, and the current densities and the track shares did not move. The signal wire on Metal5 over the macros more than doubled. All of the increase lies in strip 3, where ``u_core.bank1_rdata[44]`` and ``u_core.bank1_rdata[108]`` now cross the macros as well. Which ECO step moved these nets was not traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r5
+     - r7
+   * - VDD drop at 1.25 times peak (mV)
+     - 3.456
+     - 3.458
+   * - power of the classes (mW)
+     - 49.271
+     - 49.269
+   * - fill, tap and antenna cells
+     - 593699
+     - 593691
+   * - segments judged for current density
+     - 1253722
+     - 1253780
+   * - signal wire on Metal5 over the macros (um)
+     - 474.7 on 5 nets
+     - 1037.6 on 7 nets
+   * - signal nets through the rows of macros
+     - 3422
+     - 3425
+   * - slack of the one setup path through a row (ns)
+     - 13.147
+     - 13.266
 
 Bad cases
 ---------
 
-``make grid-bad`` runs the report on a copy of the run with its drop solve taken out, and on one whose VDD voltages have a broken line. Both failed, as they must::
+``make grid-bad``, run in the clone after ``make grid``, runs the report on a copy of r7 with its drop solve taken out, and on one whose VDD voltages have a broken line. Both failed, as they must::
 
-    FAIL grid: missing .../grid/missing/power/instances.tsv, ... .../grid/missing/ir/VDD.voltage.csv, ...
+    FAIL grid: missing .../bad/grid/missing/power/instances.tsv, ... .../bad/grid/missing/ir/VDD.voltage.csv, ...
     FAIL grid: VDD.voltage.csv:7 cannot be read (could not convert string to float: 'none'): ANTENNA_1,VDD,Metal1,1194.9600,none,1.077884
+    the grid reports failed on both bad runs, as they must
 
-The two current-density bad cases of ``make checks-bad`` were run with the changed check and gave the same logs as before (``VDD Metal5 at 107%`` and ``VDD.current.csv:6 cannot be read``). The other bad cases of that target were not run.
+The bad cases of ``make checks-bad``, the current-density ones among them, were not run on r7.
 
 Not covered
 -----------

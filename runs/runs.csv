@@ -21,3 +21,5 @@ r3,r3,sign-off (stopped before drc and lvs),0.166,0.000,0.061,global route 0,not
 r4,base,sign-off,0.166,0.000,0.060,global route 0,0,605429,second ECO round: test clock delay on the cloned multiplexer too; 31 drivers one size up; 12 SRAM input slews and one 312 fF load left; figures recorded then replaced by r5
 r5,base,sign-off,0.166,0.000,0.060,global route 0,0,605625,third ECO round: 12 buffers for the slew misses; SIGNOFF OPEN with two loads over 300 fF and the bond-pad top layer pending; recorded in runs/signoff.csv
 r6,r6,ECO (stopped),,,,,,,fourth ECO round with set_max_capacitance 0.27 on the design: 589 drivers up and 300 buffers and 1173 nets to reroute; stopped before routing since the limit bound every cell
+c1,c1,ECO and sign-off timing (slack electrical clocks antenna corners),0.166,0.000,0.060,global route 0,not run,605645,third ECO round (loads judged again on the rerouted result; 270 fF margin on 300 fF drivers) on r5's routed database: no slew or load miss; fill keep-out from the core's rows; layout identical to r7 (same 6_final.odb; strmcmp equal GDS)
+r7,base,sign-off (clean checkout),0.166,0.000,0.060,global route 0,0,605645,make signoff SIGNOFF_FLAGS=--record from a fresh clone of 4b4a8ab in 2 h 8 min; SIGNOFF OPEN with only the tool: top-layer row; every own script passes; figures recorded in runs/signoff.csv
