@@ -18,17 +18,15 @@ proc read_corner_liberty {corner args} {
   }
 }
 
-# one SPEF file for each corner, in folder
+# One SPEF file for each corner, in folder. adjust_rc scales the extracted
+# values, not the last adjusted ones, so each corner takes its own factor.
 proc write_corner_spefs {folder corners} {
   file mkdir $folder
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  set applied 1.0
   foreach corner $corners {
     set scale [lindex [dict get $::corner_views $corner] 3]
-    set factor [expr {$scale / $applied}]
-    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-    set applied $scale
+    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
     write_spef $folder/$corner.spef
   }
 }

@@ -29,7 +29,7 @@ edit(views / "kolyma_efc.v", out / "bad_view_missing.v", r"^ *irq,\n", "", 1)
 edit(out / "bad_view_missing.v", out / "bad_view_missing.v", r"^ output irq;$", " wire irq;", 1)
 
 # spef without the port out_data[15]
-edit(views / "kolyma_efc.spef", out / "bad_view_narrow.spef", r"^out_data\[15\] O\n", "", 1)
+edit(views / "kolyma_efc_typ.spef", out / "bad_view_narrow.spef", r"^out_data\[15\] O\n", "", 1)
 
 # sdc of func with a port that does not exist
 sdc = out / "bad_view_sdc"
