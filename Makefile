@@ -370,23 +370,22 @@ endpoints-bad:
 	@echo "endpoints: the shifted figure and the empty report failed, as they must"
 
 # Fill coupling on the worst paths of each mode, setup at slow and hold at
-# fast, a mode and corner a session. The sign-off run gives the parasitics
-# that are raised and the slacks that the figures before must match.
+# fast, one openroad run per mode and corner. The sign-off run gives the
+# parasitics that are raised and the slacks that the figures before must match.
 FILL_SIGNOFF ?= $(CURDIR)/build/signoff/kolyma_efc
 FILL_DB ?= $(RESULTS)/6_final.odb
 FILL_GDS ?= $(RESULTS)/6_final_fill.gds
 FILL_OUT ?= $(WORK_HOME)/fill_coupling/$(FLOW_VARIANT)
 FILL_SPACE ?= Metal1 0.5 Metal2 0.5 Metal3 0.5 Metal4 0.5 Metal5 0.5
 FILL_REACH ?= 2.5
-FILL_RAISE ?= hurting
 FILL_ENDPOINTS ?= 20
 FILL_SPEF ?=
 FILL_MODES ?= func scan_shift mbist
 FILL_ENV = FILL_SIGNOFF=$(FILL_SIGNOFF) FILL_DB=$(FILL_DB) FILL_GDS=$(FILL_GDS) FILL_SPACE="$(FILL_SPACE)" \
-	FILL_REACH=$(FILL_REACH) FILL_RAISE=$(FILL_RAISE) FILL_ENDPOINTS=$(FILL_ENDPOINTS) FILL_SPEF=$(FILL_SPEF) \
+	FILL_REACH=$(FILL_REACH) FILL_ENDPOINTS=$(FILL_ENDPOINTS) FILL_SPEF=$(FILL_SPEF) \
 	FILL_SDC_DIR=$(CURDIR)/constraints FLOW_DIR=$(CURDIR)/flow \
 	FILL_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-fill_session = FILL_MODE=$(1) FILL_CORNER=$(2) FILL_OUT=$(3) $(FILL_ENV) $(4) \
+fill_run = FILL_MODE=$(1) FILL_CORNER=$(2) FILL_OUT=$(3) $(FILL_ENV) $(4) \
 	openroad -exit -no_init -threads 2 flow/fill_coupling.tcl > $(3)/$(1).$(2).log 2>&1
 
 .PHONY: fill-coupling fill-coupling-bad
@@ -394,14 +393,14 @@ fill_session = FILL_MODE=$(1) FILL_CORNER=$(2) FILL_OUT=$(3) $(FILL_ENV) $(4) \
 fill-coupling:
 	mkdir -p $(FILL_OUT)
 	for mode in $(FILL_MODES); do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-		$(call fill_session,$$mode,$$corner,$(FILL_OUT)) || { tail -5 $(FILL_OUT)/$$mode.$$corner.log; exit 1; }; \
+		$(call fill_run,$$mode,$$corner,$(FILL_OUT)) || { tail -5 $(FILL_OUT)/$$mode.$$corner.log; exit 1; }; \
 		grep "^fill-coupling: .*\(before\|moved\)" $(FILL_OUT)/$$mode.$$corner.log; \
 	done; done
-	@echo "mode corner check before bound drawn (ns)"
+	@echo "mode corner check before bound drawn one_sided (ns)"
 	@for mode in $(FILL_MODES); do grep -h "^result" $(FILL_OUT)/$$mode.*.log | cut -d' ' -f2-; done
 
 # the typical corner's parasitics at slow must fail the match with sign-off
 fill-coupling-bad:
 	mkdir -p $(CHECKS_BAD)/fill_coupling
-	$(call expect_fail,fill_coupling_spef,$(call fill_session,func,slow_1p08V_125C,$(CHECKS_BAD)/fill_coupling,FILL_SPEF=$(FILL_SIGNOFF)/parasitics/typ_1p20V_25C.spef),sign-off read)
+	$(call expect_fail,fill_coupling_spef,$(call fill_run,func,slow_1p08V_125C,$(CHECKS_BAD)/fill_coupling,FILL_SPEF=$(FILL_SIGNOFF)/parasitics/typ_1p20V_25C.spef),sign-off read)
 	@echo "fill-coupling: the typical parasitics failed the match, as they must"
