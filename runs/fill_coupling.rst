@@ -181,6 +181,21 @@ That candidate has global densities of 35.05% on Metal2 (35% asked) and 47.0% to
 
 No spacing alone meets both, so the proposal is two steps, and ``fill.py`` is left as it is until the first is done. First, the output bus registers, which drive 0.7 to 1.1 mm of wire with ``sg13g2_sdfrbpq_1``, get a buffer after each register or are placed beside their pads, as *First sign-off of the layout* proposes for the bus. Second, the fill moves to 0.75 / 1.0 / 1.5 / 2.0 um on Metal2 to Metal5, and this script times the result again. Whether the two steps together bring the loss under half the margin has not been timed. The setup loss at ``window_cycles`` would remain, because its launch and capture clocks part near the root of the tree (3.6 and 3.3 ns of latency), so the fill on the two branches cancels only in part.
 
+On the release layout
+---------------------
+
+The same target on run r7, the release layout, with ``FILL_SIGNOFF``, ``FILL_DB`` and ``FILL_GDS`` at that run's sign-off folder, database and filled GDS, gave nearly the same figures. Every slack before matched sign-off's::
+
+    mode corner check before bound drawn one_sided (ns)
+    func fast_1p32V_m40C hold 0.0599 0.0770 0.0637 -0.0083
+    func slow_1p08V_125C setup 0.1661 -0.3639 -0.1417 -0.6165
+    scan_shift fast_1p32V_m40C hold 0.0599 0.0770 0.0637 -0.0083
+    scan_shift slow_1p08V_125C setup 5.3741 5.0269 5.0792 5.0269
+    mbist fast_1p32V_m40C hold 0.0599 0.0770 0.0637 -0.0083
+    mbist slow_1p08V_125C setup 0.1661 -0.3639 -0.1417 -0.6165
+
+The fill therefore stays as it is in the release, and the estimate stands in ``signoff/pending`` as an open item.
+
 What the estimate leaves out
 ----------------------------
 
