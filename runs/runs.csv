@@ -24,3 +24,4 @@ r6,r6,ECO (stopped),,,,,,,fourth ECO round with set_max_capacitance 0.27 on the 
 c1,c1,ECO and sign-off timing (slack electrical clocks antenna corners),0.166,0.000,0.060,global route 0,not run,605645,third ECO round (loads judged again on the rerouted result; 270 fF margin on 300 fF drivers) on r5's routed database: no slew or load miss; fill keep-out from the core's rows; layout identical to r7 (same 6_final.odb; strmcmp equal GDS)
 r7,base,sign-off (clean checkout),0.166,0.000,0.060,global route 0,0,605645,make signoff SIGNOFF_FLAGS=--record from a fresh clone of 4b4a8ab in 2 h 8 min; SIGNOFF OPEN with only the tool: top-layer row; every own script passes; figures recorded in runs/signoff.csv
 c2,c2,ECO and GDS,,,,,,605645,ECO rounds with each corner's SPEF at its own scale (the fast corner had 0.786 of the extraction instead of 0.88): same 6_final.odb as r7 byte for byte and strmcmp equal GDS
+release,base,sign-off --release on r7's layout,0.166,0.000,0.060,global route 0,0,605645,SIGNOFF FAIL: 29 passed and only the routing top layer (the tool: row) failed under the release bars; record 17 of 17 against r7; 50 min
