@@ -253,6 +253,7 @@ checks-bad:
 	$(call expect_fail,scan_gate,$(PYTHON) checks/scan_shift --netlist tests/cases/bad_scan_gate.v --out $(CHECKS_BAD)/scan_gate,scan_out is not scan_in delayed by 8 shifts)
 	$(call expect_fail,reset_rtl,$(PYTHON) checks/reset_x --only rtl --replace rtl/efc_output_port.sv=tests/cases/bad_reset_output_port.sv --out $(CHECKS_BAD)/reset_rtl,out_valid on the RTL)
 	$(call expect_fail,bist_stuck,$(PYTHON) checks/bist_netlist --stuck $(NETLIST_ARG) --out $(CHECKS_BAD)/bist_stuck,bist_pass stayed low)
+	$(call expect_fail,bist_late,$(PYTHON) checks/bist_netlist --rise-limit 6100 $(NETLIST_ARG) --out $(CHECKS_BAD)/bist_late,later than 6100)
 	$(call expect_fail,current_over,$(PYTHON) checks/current_density --ir tests/cases/bad_current_over --shapes tests/cases/current_shapes.tsv --out $(CHECKS_BAD)/current_over,VDD Metal5 at 107%)
 	$(call expect_fail,current_line,$(PYTHON) checks/current_density --ir tests/cases/bad_current_line --shapes tests/cases/current_shapes.tsv --out $(CHECKS_BAD)/current_line,VDD.current.csv:6 cannot be read)
 	$(PYTHON) tests/cases/make_tm2_cases.py $(CHECKS_BAD)/tm2

@@ -11,7 +11,7 @@ The two misses of r5 were bank read-data registers, ``sg13g2_sdfrbpq_1`` with a 
     u_core.u_bank1.g_macro[2].read_word[20]$_DFF_PN0_/Q  300.000000  337.225433  -37.225430 (VIOLATED)
     u_core.u_bank1.g_macro[2].read_word[4]$_DFF_PN0_/Q   300.000000  312.120209  -12.120188 (VIOLATED)
 
-The first ECO round sizes drivers on an extraction of the flow's routed database, before its own rerouting. The nets that it and the bus round then routed again added coupling to their neighbours, and the wire capacitance of ``bank1_rdata[84]`` rose from 272 fF in the round's extraction to 291 fF in sign-off's. Two changes address that cause:
+The first ECO round sizes drivers on an extraction of the flow's routed database, before its own rerouting. The nets that it and the bus round then routed again added coupling to their neighbours, and the nominal wire capacitance of ``bank1_rdata[84]`` rose by a fifth, from 243 fF in the round's extraction to 291 fF in sign-off's. Two changes address that cause:
 
 - ``eco_loads.tcl`` is a third round. It extracts the routed result of the first two, takes one size up every driver still over its slew or load limit, routes the changed nets, and a second run on a new extraction reports what is left.
 - Drivers whose Liberty limit is 300 fF (42 masters, most of them ``_1`` sizes) are held to 270 fF in every round. Only those masters get the margin, because ``set_max_capacitance 0.27`` on the whole design (r6) overrode the larger limits of the other cells and bound 589 drivers.

@@ -30,7 +30,7 @@ Both Verilator checks build one simulation with Verilator 5.046. The standard ce
 
 ``checks/scan_shift`` first traces the chain on the netlist, from ``scan_in`` through buffers, inverters, delay cells and pads to each scan data input and on from each flop output, and from the last flop to ``scan_out`` through at most three levels of logic (the AND with ``test_mode``). It fails on a break, a fork, a loop, an inversion, or a scan flop off the chain whose scan enable is live. Flops whose scan enable is tied low are listed as held out. The testbench then holds ``test_mode`` and ``scan_en`` high, releases ``rst_n`` after 20 cycles, waits 4 cycles and shifts a stream at 40 ns a cycle. ``scan_in`` changes 10 ns after each rising ``clk`` edge and ``scan_out`` is sampled 35 ns after it. The stream is the chain length plus 32 bits of zeros, the same length with a single one, the same length of random bits and the chain length of zeros. Every sample after the first chain length must equal the stream delayed by exactly the traced length.
 
-``checks/bist_netlist`` holds ``test_mode`` high and ``scan_en`` low, releases ``rst_n`` 1 ns after the 20th rising edge at 10 ns a cycle and samples ``bist_pass`` at every falling edge for 10,600 cycles. It passes when ``bist_pass`` rises within 10,400 cycles and never falls. With ``--stuck`` the check builds a copy of the kit's SRAM model in which one cell of one macro reads stuck (``--cell`` gives the address, bit and value) and puts it in a copy of the netlist in place of that macro, and the run must then fail.
+``checks/bist_netlist`` holds ``test_mode`` high and ``scan_en`` low, releases ``rst_n`` 1 ns after the 20th rising edge at 10 ns a cycle and samples ``bist_pass`` at every falling edge for 10,600 cycles. It passes when ``bist_pass`` rises within 6,200 cycles (``--rise-limit``) and never falls. With ``--stuck`` the check builds a copy of the kit's SRAM model in which one cell of one macro reads stuck (``--cell`` gives the address, bit and value) and puts it in a copy of the netlist in place of that macro, and the run must then fail.
 
 ``checks/reset_x`` is a four-state simulation with Icarus Verilog of the RTL, as Yosys elaborates it, and of the final netlist. It runs ``clk`` and ``sen_clk`` at 10 ns, holds ``rst_n`` low for 20 cycles and fails if any of ``out_valid``, ``out_clk``, ``spi_miso``, ``irq``, ``bist_pass``, ``scan_out`` or ``out_data`` is unknown from the last reset cycle to 3,000 cycles after the release.
 
@@ -197,7 +197,7 @@ What was not simulated
 Weaknesses of the checks
 ------------------------
 
-- ``checks/bist_netlist`` accepts a rise of ``bist_pass`` up to 10,400 cycles after ``rst_n``, while *Kolyma-EFC interface* allows at most 6,200 and the RTL bench holds the run to 6,160 to 6,200 cycles. A netlist whose BIST ran too long would pass. The r7 netlist rose at 6,163.
+- ``checks/bist_netlist`` accepted a rise of ``bist_pass`` up to 10,400 cycles after ``rst_n`` in r7's ``make signoff``, while *Kolyma-EFC interface* allows at most 6,200. It now holds the rise to 6,200 cycles. Run again on the r7 netlist it printed ``PASS bist_netlist: all 9 macros passed, bist_pass rose 6163 cycles after rst_n and stayed high (58 s)``, and its new bad case in ``make checks-bad`` (``bist_late``, a limit of 6,100 on the same netlist) printed ``FAIL bist_netlist: bist_pass rose after 6163 cycles, later than 6100``.
 - ``checks/scan_shift`` compares ``scan_out`` with the length that it traced and does not hold that length to 4,789. A lost flop is caught only as a scan flop off the chain with a live scan enable. A flop without a scan multiplexer would not be seen at all. There is none in r7.
 - The scan bad cases are hand-made eight-flop netlists. They show the logic of the check but are not faults in the final netlist. The BIST case is a fault in the final netlist.
 - Verilator is started with four build jobs in ``checks/gatesim.py``. The r7 runs inside ``make signoff`` were not held from outside, so their times depend on the load of the machine.
