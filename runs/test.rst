@@ -198,6 +198,6 @@ Weaknesses of the checks
 ------------------------
 
 - ``checks/bist_netlist`` accepted a rise of ``bist_pass`` up to 10,400 cycles after ``rst_n`` in r7's ``make signoff``, while *Kolyma-EFC interface* allows at most 6,200. It now holds the rise to 6,200 cycles. Run again on the r7 netlist it printed ``PASS bist_netlist: all 9 macros passed, bist_pass rose 6163 cycles after rst_n and stayed high (58 s)``, and its new bad case in ``make checks-bad`` (``bist_late``, a limit of 6,100 on the same netlist) printed ``FAIL bist_netlist: bist_pass rose after 6163 cycles, later than 6100``.
-- ``checks/scan_shift`` compares ``scan_out`` with the length that it traced and does not hold that length to 4,789. A lost flop is caught only as a scan flop off the chain with a live scan enable. A flop without a scan multiplexer would not be seen at all. There is none in r7.
+- ``checks/scan_shift`` compares ``scan_out`` with the length that it traced and does not hold that length to 4,789. A lost flop is caught as a scan flop off the chain with a live scan enable. A flop or latch without a scan input was not seen in r7's ``make signoff``, and the check now fails on one: its new bad case (``scan_plain``, a plain ``sg13g2_dfrbpq_1`` beside a correct chain) printed ``FAIL scan_shift: 1 flops or latches have no scan input: u_plain``, and run again on the r7 netlist it printed ``PASS scan_shift: chain of 4789 flops, a walking one and 4821 random bits came out of scan_out unchanged after exactly 4789 shifts at 40 ns (55 s)``.
 - The scan bad cases are hand-made eight-flop netlists. They show the logic of the check but are not faults in the final netlist. The BIST case is a fault in the final netlist.
 - Verilator is started with four build jobs in ``checks/gatesim.py``. The r7 runs inside ``make signoff`` were not held from outside, so their times depend on the load of the machine.
