@@ -196,6 +196,16 @@ The same target on run r7, the release layout, with ``FILL_SIGNOFF``, ``FILL_DB`
 
 The fill therefore stays as it is in the release, and the estimate stands in ``signoff/pending`` as an open item.
 
+A buffer on the scan branch (c3)
+--------------------------------
+
+Some output registers also drive the scan input of the next flop of the chain, up to 750 um away (``out_data[7]`` drives ``pending_first[4]`` of the Huffman table at x = 1206 um from x = 1952 um). A trial round one put an ``sg13g2_buf_2`` beside each of the 14 registers with such a branch, on r7's routed database (variant c3, from a change to ``eco_prepare.tcl`` that was not kept). The bus timing then gave ``out_data[7]`` 0.886 ns of setup where r7 had 0.028 ns before the chains were sized, and sign-off's timing checks on c3 passed with setup +0.157 ns and hold +0.060 ns. ``make fill-coupling`` on ``func`` of c3::
+
+    func fast_1p32V_m40C hold 0.0601 0.0773 0.0644 -0.0081
+    func slow_1p08V_125C setup 0.1566 -0.3183 -0.2718 -0.5995
+
+The buffer helped the bits whose long net was the scan branch (``out_data[7]`` drawn +0.039 to +0.209 ns, bound -0.364 to +0.144 ns), but not ``out_data[15]``, whose 713 um net runs from the register to its own delay chain. The chain sizing also moved that bit's setup from 0.257 to 0.157 ns, so the worst drawn figure fell to -0.272 ns. The change was not kept. A buffer at the register on the chain's own net, for the bits whose chain lies far from it, remains to be tried.
+
 What the estimate leaves out
 ----------------------------
 

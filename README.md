@@ -63,7 +63,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 
 - The routing top layer stays open as a fault of the tool (`tool:` in `signoff/pending`). The check counts the 50 signal ports, which are the kit's bond pads on TopMetal2, as routing above Metal5. `checks/floorplan.tcl` (routing group) holds every routed signal wire to Metal1 to Metal5 on the final database in `make signoff`, and fails on its bad case. This row is why a clean run ends in SIGNOFF OPEN and not SIGNOFF PASS, and why the release run fails.
 - The kit's extra DRC rules are judged only in part. Run on their own on the release layout (`runs/closure.rst`), the back-end and fill group and three latch-up groups finished with no marker, while the front-end group and the latch-up group with `LU.c` and `LU.c1` had not finished after 160 minutes. Those rules are not judged on this die.
-- The metal fill is in no slack figure, since sign-off times the database, which holds no fill. `make fill-coupling` bounds its effect on the 20 worst paths of each mode of r7: setup at the slow corner falls from +0.166 ns to -0.142 ns with the fill that the GDS has within 2.5 um of a wire (-0.364 ns with fill beside every segment), and hold at the fast corner loses up to 0.068 ns when fill sits on the capture clock alone. No fill spacing alone keeps both margins with the density deck clean (`runs/fill_coupling.rst`). A buffer after each output register is the fix proposed, and it has not been made. The row stands in `signoff/pending`.
+- The metal fill is in no slack figure, since sign-off times the database, which holds no fill. `make fill-coupling` bounds its effect on the 20 worst paths of each mode of r7: setup at the slow corner falls from +0.166 ns to -0.142 ns with the fill that the GDS has within 2.5 um of a wire (-0.364 ns with fill beside every segment), and hold at the fast corner loses up to 0.068 ns when fill sits on the capture clock alone. No fill spacing alone keeps both margins with the density deck clean, and a buffer on the scan branch of the output registers did not help the worst bit (`runs/fill_coupling.rst`). A buffer at each output register whose delay chain lies far from it is the fix proposed, and it has not been made. The row stands in `signoff/pending`.
 - `make check-views` fails on the three Liberty views: `out_clk`'s arcs are related to `out_clk` itself, since the forwarded clock is defined on that port, and a reader drops them. The mode SDC files define `out_clk` at the pin (`signoff/pending`, row `check-views`).
 - Five mutants survive, and none of them can change an output within the specification (`runs/function.rst`).
 - Closed since r5: the two register outputs over 300 fF (a third ECO round judges loads on the rerouted result, with a margin on the drivers whose limit is 300 fF), the fill that reached 0.23 um into the keep-out, the mutant that showed a gap in the bench, and the clean-checkout run (`runs/closure.rst`).
