@@ -135,10 +135,9 @@ In r7 this touched the ECO's judgement at the fast corner: hold repair, the fast
 Fill coupling
 -------------
 
-Sign-off times the database, which holds no fill. ``make fill-coupling`` (``fill_coupling.rst``) adds the capacitance of grounded fill, from the kit's extraction rules, to every net of the 20 worst paths of each mode and times them again. On r7 it gives setup at the slow corner of -0.142 ns in ``func`` and ``mbist`` where the GDS has fill within 2.5 um of a wire, and -0.364 ns with fill beside every segment, against +0.166 ns. Hold at the fast corner gains on whole paths (+0.064 ns) and loses 0.068 ns when fill sits on the capture clock alone. Both take more than half of a margin. The loss is on the output registers (``sg13g2_sdfrbpq_1``), which drive 0.7 to 1.1 mm to their delay chains, and on ``window_cycles``, whose clock branches part near the root.
+Sign-off times the database, which holds no fill. ``make fill-coupling`` (``fill_coupling.rst``) adds the capacitance of grounded fill, from the kit's extraction rules, to every net of the 20 worst paths of each mode and times them again. On r7 it gives setup at the slow corner of -0.142 ns in ``func`` and ``mbist`` where the GDS has fill within 2.5 um of a wire, and -0.364 ns with fill beside every segment, against +0.166 ns. Hold at the fast corner gains on whole paths (+0.064 ns) and loses 0.068 ns when fill sits on the capture clock alone. Both take more than half of a margin. The loss is on the output registers (``sg13g2_sdfrbpq_1``), which drive 0.7 to 1.1 mm of wire, to their delay chains or to the scan input of the next flop, and on ``window_cycles``, whose clock branches part near the root.
 
 Three wider spacings were drawn into scratch copies. 1.5 um on Metal2 and 2.5 um above keeps the setup bound at +0.092 ns, but the density deck then fails three 800 um windows (19.1% on Metal2 and Metal3, 20.8% on Metal4, against 25%). 0.75, 1.0, 1.5 and 2.0 um on Metal2 to Metal5 keeps the deck clean and brings the hold loss under half, but leaves the setup bound at -0.067 ns. No spacing alone keeps both margins. A trial (c3) then put a buffer on the scan branch of the 14 output registers that drive a far scan input. It helped those bits (``out_data[7]`` drawn +0.039 to +0.209 ns) but not ``out_data[15]``, whose 713 um net runs from its register to its own delay chain, and the worst drawn figure fell to -0.272 ns, so it was not kept. The fill is unchanged, and the item stands in ``signoff/pending`` with its figures. A buffer at each register whose chain lies far from it, then the clean spacing, is the fix proposed, and it has not been made or timed. The estimate is a bound: floating fill couples less, and only about 45% of the path wires' sides have fill within 2.5 um at all.
-
 
 The extra DRC rules
 -------------------
@@ -148,7 +147,6 @@ The whole runs leave the kit's extra rules out (``extra_rules = false``), as a r
     signoff run build/signoff/kolyma_efc_extra.toml --only drc -D variant=c1 -j 3 --out build/signoff/drc_extra_c1
 
 Variant c1 is the release layout: its ``6_final.odb`` equals r7's and ``strmcmp`` finds the filled GDS equal. The run started at 03:42 beside the clean-checkout run. The main, density and four of the six extra groups finished with no marker: the back-end and fill group (``extra5``) and three latch-up groups (``extra1`` to ``extra3``). The main deck's 958 ``Pad.fR`` markers lie inside the bond pads and their I/O cells, which sign-off notes and does not count. The front-end group (``extra0``) and the latch-up group that holds ``LU.c`` and ``LU.c1`` (``extra4``) had not finished after 160 minutes, when this record was written, and the run was left going. An earlier run on r5's layout (``drc_extra_r5``) had the same two groups unfinished after 155 minutes, when it was stopped to free cores for the release run. So the front-end rules and ``LU.c``/``LU.c1`` are not judged on this die, and the README lists them as such.
-
 
 Stage times
 -----------
@@ -160,4 +158,6 @@ What was not run
 
 - The record check of r7 itself (``--record`` writes instead of comparing); the release run compares.
 - Timing with the fill (see above for the estimate).
+- A sign-off run on variant c2, whose database is r7's byte for byte.
+- The own scripts' new bounds (BIST rise within 6,200 cycles, no flop without a scan input) came after r7. They were run again on r7's netlist and pass (``runs/test.rst``).
 - Capture cycles and timing-annotated netlist simulation (``runs/test.rst``).
