@@ -146,7 +146,7 @@ The whole runs leave the kit's extra rules out (``extra_rules = false``), as a r
 
     signoff run build/signoff/kolyma_efc_extra.toml --only drc -D variant=c1 -j 3 --out build/signoff/drc_extra_c1
 
-Variant c1 is the release layout: its ``6_final.odb`` equals r7's and ``strmcmp`` finds the filled GDS equal. The run started at 03:42 beside the clean-checkout run. The main, density and four of the six extra groups finished with no marker: the back-end and fill group (``extra5``) and three latch-up groups (``extra1`` to ``extra3``). The main deck's 958 ``Pad.fR`` markers lie inside the bond pads and their I/O cells, which sign-off notes and does not count. The front-end group (``extra0``) and the latch-up group that holds ``LU.c`` and ``LU.c1`` (``extra4``) had not finished after 160 minutes, when this record was written, and the run was left going. An earlier run on r5's layout (``drc_extra_r5``) had the same two groups unfinished after 155 minutes, when it was stopped to free cores for the release run. So the front-end rules and ``LU.c``/``LU.c1`` are not judged on this die, and the README lists them as such.
+Variant c1 is the release layout: its ``6_final.odb`` equals r7's and ``strmcmp`` finds the filled GDS equal. The run started at 03:42 beside the clean-checkout run. The main, density and five of the six extra groups finished with no marker: the back-end and fill group (``extra5``) and the four latch-up groups (``extra1`` to ``extra4``), the last of them, which holds ``LU.c`` and ``LU.c1``, after 230 minutes. The main deck's 958 ``Pad.fR`` markers lie inside the bond pads and their I/O cells, which sign-off notes and does not count. The front-end group (``extra0``) had not finished after 240 minutes, when this record was written, and the run was left going. An earlier run on r5's layout (``drc_extra_r5``) was stopped after 155 minutes, with the same two groups unfinished, to free cores for the release run. So the front-end rules of the extra deck are not judged on this die, and the README lists them as such.
 
 Stage times
 -----------

@@ -30,7 +30,7 @@ Figures come from run r7 (commit `4b4a8ab`, figures in `runs/signoff.csv`) unles
 | reset | no control output unknown | pass on RTL and final netlist | `checks/reset_x` |
 | coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | sign-off mutants, `runs/function.rst` |
-| DRC | no marker | none in the main and density decks; extra rules partly judged: the front-end group and the `LU.c` latch-up group did not finish (see Open) | sign-off drc |
+| DRC | no marker | none in the main and density decks; extra rules partly judged: the front-end group did not finish (see Open) | sign-off drc |
 | LVS | clean | 25 of 25 | sign-off lvs |
 
 ## Use
@@ -62,7 +62,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 ## Open
 
 - The routing top layer stays open as a fault of the tool (`tool:` in `signoff/pending`). The check counts the 50 signal ports, which are the kit's bond pads on TopMetal2, as routing above Metal5. `checks/floorplan.tcl` (routing group) holds every routed signal wire to Metal1 to Metal5 on the final database in `make signoff`, and fails on its bad case. This row is why a clean run ends in SIGNOFF OPEN and not SIGNOFF PASS, and why the release run fails.
-- The kit's extra DRC rules are judged only in part. Run on their own on the release layout (`runs/closure.rst`), the back-end and fill group and three latch-up groups finished with no marker, while the front-end group and the latch-up group with `LU.c` and `LU.c1` had not finished after 160 minutes. Those rules are not judged on this die.
+- The kit's extra DRC rules are judged only in part. Run on their own on the release layout (`runs/closure.rst`), the back-end and fill group and the four latch-up groups, `LU.c` and `LU.c1` among them, finished with no marker, while the front-end group had not finished after 240 minutes. Those rules are not judged on this die.
 - The metal fill is in no slack figure, since sign-off times the database, which holds no fill. `make fill-coupling` bounds its effect on the 20 worst paths of each mode of r7: setup at the slow corner falls from +0.166 ns to -0.142 ns with the fill that the GDS has within 2.5 um of a wire (-0.364 ns with fill beside every segment), and hold at the fast corner loses up to 0.068 ns when fill sits on the capture clock alone. No fill spacing alone keeps both margins with the density deck clean, and a buffer on the scan branch of the output registers did not help the worst bit (`runs/fill_coupling.rst`). A buffer at each output register whose delay chain lies far from it is the fix proposed, and it has not been made. The row stands in `signoff/pending`.
 - `make check-views` fails on the three Liberty views: `out_clk`'s arcs are related to `out_clk` itself, since the forwarded clock is defined on that port, and a reader drops them. The mode SDC files define `out_clk` at the pin (`signoff/pending`, row `check-views`).
 - Five mutants survive, and none of them can change an output within the specification (`runs/function.rst`).
