@@ -6,7 +6,7 @@ ORFS = $(if $(FLOW_HOME),,$(error FLOW_HOME must point at OpenROAD-flow-scripts)
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 CHECK = openroad -exit -no_init checks/floorplan.tcl
 
-.PHONY: synth floorplan place cts route eco final seal-fill views signoff ci-flow check-floorplan test-floorplan-check report-place ir-estimate image doc-image doc-layout-image
+.PHONY: synth floorplan place cts route eco final seal-fill views signoff drc-extra ci-flow check-floorplan test-floorplan-check report-place ir-estimate image doc-image doc-layout-image
 
 # ORFS redoes a stage by file dates alone. The scripts and settings of each
 # stage are hashed together with the hash of the stage before, and a stage
@@ -156,6 +156,17 @@ signoff:
 	$(MAKE) synth floorplan place route eco final views
 	signoff run signoff/kolyma_efc.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) -k checks test-floorplan-check || status=1; exit $$status
+
+# The whole runs leave the kit's extra DRC rules out, as a release run does
+# over 10,000 cells. This runs them on their own (over four hours).
+DRC_EXTRA_OUT = build/signoff/drc_extra
+
+drc-extra:
+	mkdir -p build/signoff
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^patience = 4/patience = 24/' \
+		signoff/kolyma_efc.toml > build/signoff/kolyma_efc_extra.toml
+	grep -q '^extra_rules = true' build/signoff/kolyma_efc_extra.toml
+	signoff run build/signoff/kolyma_efc_extra.toml --only drc -D variant=$(FLOW_VARIANT) -j 3 --out $(DRC_EXTRA_OUT)
 
 ci-flow:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb

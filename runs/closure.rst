@@ -142,11 +142,16 @@ Three wider spacings were drawn into scratch copies. 1.5 um on Metal2 and 2.5 um
 The extra DRC rules
 -------------------
 
-The whole runs leave the kit's extra rules out (``extra_rules = false``), as a release run does over 10,000 cells. They were run on their own through sign-off's drc check, from a copy of the configuration with ``extra_rules = true`` and ``patience = 24`` (``build/signoff/kolyma_efc_extra.toml``)::
+The whole runs leave the kit's extra rules out (``extra_rules = false``), as a release run does over 10,000 cells. They were run on their own through sign-off's drc check, from a copy of the configuration with ``extra_rules = true`` and ``patience = 24`` (``build/signoff/kolyma_efc_extra.toml``), which ``make drc-extra`` now writes and runs::
 
     signoff run build/signoff/kolyma_efc_extra.toml --only drc -D variant=c1 -j 3 --out build/signoff/drc_extra_c1
 
-Variant c1 is the release layout: its ``6_final.odb`` equals r7's and ``strmcmp`` finds the filled GDS equal. The run started at 03:42 beside the clean-checkout run. The main, density and five of the six extra groups finished with no marker: the back-end and fill group (``extra5``) and the four latch-up groups (``extra1`` to ``extra4``), the last of them, which holds ``LU.c`` and ``LU.c1``, after 230 minutes. The main deck's 958 ``Pad.fR`` markers lie inside the bond pads and their I/O cells, which sign-off notes and does not count. The front-end group (``extra0``) had not finished after 240 minutes, when this record was written, and the run was left going. An earlier run on r5's layout (``drc_extra_r5``) was stopped after 155 minutes, with the same two groups unfinished, to free cores for the release run. So the front-end rules of the extra deck are not judged on this die, and the README lists them as such.
+Variant c1 is the release layout: its ``6_final.odb`` equals r7's and ``strmcmp`` finds the filled GDS equal. The run started at 03:42 beside the clean-checkout run and finished after 4 hours 16 minutes::
+
+    PASS  drc          3 of 3 items passed, 15361 s
+            note: not counted: 958 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+Every group finished with no marker: the main and density decks, the back-end and fill group (``extra5``, after 80 minutes), the four latch-up groups (``extra1`` to ``extra4``), the last of which holds ``LU.c`` and ``LU.c1`` and took 230 minutes, and the front-end group (``extra0``), which took 247 minutes. The 958 ``Pad.fR`` markers lie inside the bond pads and their I/O cells, which sign-off notes and does not count. An earlier run on r5's layout (``drc_extra_r5``) was stopped after 155 minutes, with the front-end and ``LU.c`` groups unfinished, to free cores for the release run. With this run every rule of the kit's decks has been judged on the release layout, the extra rules in a run of their own.
 
 Stage times
 -----------

@@ -26,3 +26,4 @@ r7,base,sign-off (clean checkout),0.166,0.000,0.060,global route 0,0,605645,make
 c2,c2,ECO and GDS,,,,,,605645,ECO rounds with each corner's SPEF at its own scale (the fast corner had 0.786 of the extraction instead of 0.88): same 6_final.odb as r7 byte for byte and strmcmp equal GDS
 release,base,sign-off --release on r7's layout,0.166,0.000,0.060,global route 0,0,605645,SIGNOFF FAIL: 29 passed and only the routing top layer (the tool: row) failed under the release bars; record 17 of 17 against r7; 50 min
 c3,c3,ECO and sign-off timing (slack electrical clocks antenna corners),0.157,0.000,0.060,global route 0,not run,,trial: a buffer on the scan branch of 14 output registers (change not kept); fill coupling drawn setup -0.272 ns against r7's -0.142 since out_data[15]'s long net is its own chain net; not adopted
+drc_extra_c1,c1,drc with the extra rules (--only drc; extra_rules true; patience 24),,,,,0,,release layout (same database and GDS geometry as r7): main density and all six extra groups clean in 4 h 16 min (front-end 247 min; LU.c group 230 min); 958 Pad.fR markers inside black boxes noted and not counted

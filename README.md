@@ -4,7 +4,7 @@ Kolyma-EFC is an event-vision filter and compressor chip in IHP SG13G2. It sits 
 
 ![routed layout](doc/images/layout.png)
 
-This is release 1.0. Its layout was rebuilt from a fresh clone of commit `4b4a8ab` by one `make signoff` (run r7, `runs/closure.rst`), which gave the sealed and filled GDS, the whole sign-off and the test simulations on the final netlist. The grid reports, the endpoint tables and the fill estimate were made from that run, and the hand-off views were built again on the same database after a fix of the fast corner's scaling, which leaves the layout unchanged (`runs/views.rst`). The design is **not signed off**. The run printed SIGNOFF OPEN: 28 checks passed, and the only sign-off item open is the routing top layer, a fault of the tool that counts the 50 bond pads on TopMetal2 as signal routing (`signoff/pending`). Every script of `make checks` passed. The fill coupling estimate, the extra DRC rules and the `out_clk` arcs of the Liberty views stay open (see Open). The release bars (`signoff run --release`, `runs/release.rst`) printed SIGNOFF FAIL on the same layout, with 29 checks passed, the record check equal to r7's figures, and that same row as the only failure, since the release bars fail every open item. The RTL is frozen (`runs/rtl_freeze.rst`).
+This is release 1.0. Its layout was rebuilt from a fresh clone of commit `4b4a8ab` by one `make signoff` (run r7, `runs/closure.rst`), which gave the sealed and filled GDS, the whole sign-off and the test simulations on the final netlist. The grid reports, the endpoint tables and the fill estimate were made from that run, and the hand-off views were built again on the same database after a fix of the fast corner's scaling, which leaves the layout unchanged (`runs/views.rst`). The design is **not signed off**. The run printed SIGNOFF OPEN: 28 checks passed, and the only sign-off item open is the routing top layer, a fault of the tool that counts the 50 bond pads on TopMetal2 as signal routing (`signoff/pending`). Every script of `make checks` passed. The fill coupling estimate and the `out_clk` arcs of the Liberty views stay open (see Open). The release bars (`signoff run --release`, `runs/release.rst`) printed SIGNOFF FAIL on the same layout, with 29 checks passed, the record check equal to r7's figures, and that same row as the only failure, since the release bars fail every open item. The RTL is frozen (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ Figures come from run r7 (commit `4b4a8ab`, figures in `runs/signoff.csv`) unles
 | reset | no control output unknown | pass on RTL and final netlist | `checks/reset_x` |
 | coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | sign-off mutants, `runs/function.rst` |
-| DRC | no marker | none in the main and density decks; extra rules partly judged: the front-end group did not finish (see Open) | sign-off drc |
+| DRC | no marker | none in the main and density decks (r7), and none in the extra rules, run on their own on the same layout | sign-off drc |
 | LVS | clean | 25 of 25 | sign-off lvs |
 
 ## Use
@@ -46,6 +46,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make signoff` | rebuilds the layout and runs the sign-off and the project's own scripts (about 2 hours; `SIGNOFF_FLAGS=--record` records the figures) |
 | `make grid`, `make endpoints`, `make fill-coupling` | reports of a whole sign-off run: the grid at the workload, the ten worst endpoints of each mode, and the fill's coupling on the worst paths |
 | `make check-views` | opens each hand-off view in a tool session of its own and compares its ports with the pin table |
+| `make drc-extra` | the kit's extra DRC rules alone, which the whole runs leave out (over four hours) |
 | `make model` | the two Murphi models (needs Debian's `rumur`; outside CI) |
 | `make checks`, `make checks-bad` | the project's own sign-off scripts on the final layout, and their bad inputs |
 
@@ -62,8 +63,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 ## Open
 
 - The routing top layer stays open as a fault of the tool (`tool:` in `signoff/pending`). The check counts the 50 signal ports, which are the kit's bond pads on TopMetal2, as routing above Metal5. `checks/floorplan.tcl` (routing group) holds every routed signal wire to Metal1 to Metal5 on the final database in `make signoff`, and fails on its bad case. This row is why a clean run ends in SIGNOFF OPEN and not SIGNOFF PASS, and why the release run fails.
-- The kit's extra DRC rules are judged only in part. Run on their own on the release layout (`runs/closure.rst`), the back-end and fill group and the four latch-up groups, `LU.c` and `LU.c1` among them, finished with no marker, while the front-end group had not finished after 240 minutes. Those rules are not judged on this die.
 - The metal fill is in no slack figure, since sign-off times the database, which holds no fill. `make fill-coupling` bounds its effect on the 20 worst paths of each mode of r7: setup at the slow corner falls from +0.166 ns to -0.142 ns with the fill that the GDS has within 2.5 um of a wire (-0.364 ns with fill beside every segment), and hold at the fast corner loses up to 0.068 ns when fill sits on the capture clock alone. No fill spacing alone keeps both margins with the density deck clean, and a buffer on the scan branch of the output registers did not help the worst bit (`runs/fill_coupling.rst`). A buffer at each output register whose delay chain lies far from it is the fix proposed, and it has not been made. The row stands in `signoff/pending`.
 - `make check-views` fails on the three Liberty views: `out_clk`'s arcs are related to `out_clk` itself, since the forwarded clock is defined on that port, and a reader drops them. The mode SDC files define `out_clk` at the pin (`signoff/pending`, row `check-views`).
 - Five mutants survive, and none of them can change an output within the specification (`runs/function.rst`).
-- Closed since r5: the two register outputs over 300 fF (a third ECO round judges loads on the rerouted result, with a margin on the drivers whose limit is 300 fF), the fill that reached 0.23 um into the keep-out, the mutant that showed a gap in the bench, and the clean-checkout run (`runs/closure.rst`).
+- Closed since r5: the two register outputs over 300 fF (a third ECO round judges loads on the rerouted result, with a margin on the drivers whose limit is 300 fF), the fill that reached 0.23 um into the keep-out, the mutant that showed a gap in the bench, the clean-checkout run, and the kit's extra DRC rules, which the whole runs leave out as a release run does over 10,000 cells and which, run on their own on the release layout, finished after 4 hours 16 minutes with no marker (`runs/closure.rst`).
