@@ -263,6 +263,7 @@ checks-bad:
 	$(call expect_fail,scan_swapped,$(PYTHON) checks/scan_shift --netlist tests/cases/bad_scan_swapped.v --out $(CHECKS_BAD)/scan_swapped,3 scan flops are off the chain)
 	$(call expect_fail,scan_gate,$(PYTHON) checks/scan_shift --netlist tests/cases/bad_scan_gate.v --out $(CHECKS_BAD)/scan_gate,scan_out is not scan_in delayed by 8 shifts)
 	$(call expect_fail,scan_plain,$(PYTHON) checks/scan_shift --netlist tests/cases/bad_scan_plain.v --out $(CHECKS_BAD)/scan_plain,1 flops or latches have no scan input)
+	$(call expect_fail,scan_bypass,$(PYTHON) checks/scan_shift --netlist tests/cases/bad_scan_bypass.v --out $(CHECKS_BAD)/scan_bypass,the chain holds 7 flops and the netlist 8 scan flops)
 	$(call expect_fail,reset_rtl,$(PYTHON) checks/reset_x --only rtl --replace rtl/efc_output_port.sv=tests/cases/bad_reset_output_port.sv --out $(CHECKS_BAD)/reset_rtl,out_valid on the RTL)
 	$(call expect_fail,bist_stuck,$(PYTHON) checks/bist_netlist --stuck $(NETLIST_ARG) --out $(CHECKS_BAD)/bist_stuck,bist_pass stayed low)
 	$(call expect_fail,bist_late,$(PYTHON) checks/bist_netlist --rise-limit 6100 $(NETLIST_ARG) --out $(CHECKS_BAD)/bist_late,later than 6100)

@@ -28,7 +28,7 @@ What the checks model
 
 Both Verilator checks build one simulation with Verilator 5.046. The standard cells are the functions of the typical Liberty, turned into Verilog by Yosys, with the two clock gates written out by hand because their Liberty has no function. The pads are buffers in the direction of their signal, the SRAM macros are the kit's behavioural model ``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal``, and physical cells are empty shells. The simulation is two-state and has zero delay. Registers without a reset start at random values (seed 1).
 
-``checks/scan_shift`` first traces the chain on the netlist, from ``scan_in`` through buffers, inverters, delay cells and pads to each scan data input and on from each flop output, and from the last flop to ``scan_out`` through at most three levels of logic (the AND with ``test_mode``). It fails on a break, a fork, a loop, an inversion, or a scan flop off the chain whose scan enable is live. Flops whose scan enable is tied low are listed as held out. The testbench then holds ``test_mode`` and ``scan_en`` high, releases ``rst_n`` after 20 cycles, waits 4 cycles and shifts a stream at 40 ns a cycle. ``scan_in`` changes 10 ns after each rising ``clk`` edge and ``scan_out`` is sampled 35 ns after it. The stream is the chain length plus 32 bits of zeros, the same length with a single one, the same length of random bits and the chain length of zeros. Every sample after the first chain length must equal the stream delayed by exactly the traced length.
+``checks/scan_shift`` first traces the chain on the netlist, from ``scan_in`` through buffers, inverters, delay cells and pads to each scan data input and on from each flop output, and from the last flop to ``scan_out`` through at most three levels of logic (the AND with ``test_mode``). It fails on a break, a fork, a loop, an inversion, or a scan flop off the chain whose scan enable is live. Flops whose scan enable is tied low are listed as held out. The scan flops are also counted by cell, and the chain must hold exactly those whose scan enable is not tied low. The testbench then holds ``test_mode`` and ``scan_en`` high, releases ``rst_n`` after 20 cycles, waits 4 cycles and shifts a stream at 40 ns a cycle. ``scan_in`` changes 10 ns after each rising ``clk`` edge and ``scan_out`` is sampled 35 ns after it. The stream is the chain length plus 32 bits of zeros, the same length with a single one, the same length of random bits and the chain length of zeros. Every sample after the first chain length must equal the stream delayed by exactly the traced length.
 
 ``checks/bist_netlist`` holds ``test_mode`` high and ``scan_en`` low, releases ``rst_n`` 1 ns after the 20th rising edge at 10 ns a cycle and samples ``bist_pass`` at every falling edge for 10,600 cycles. It passes when ``bist_pass`` rises within 6,200 cycles (``--rise-limit``) and never falls. With ``--stuck`` the check builds a copy of the kit's SRAM model in which one cell of one macro reads stuck (``--cell`` gives the address, bit and value) and puts it in a copy of the netlist in place of that macro, and the run must then fail.
 
@@ -93,7 +93,7 @@ The trace notes that the last flop reaches ``scan_out`` through logic, which is 
 Bad cases
 ---------
 
-``make checks-bad`` was run on r7 under ``taskset -c 0-3``, so with four processors, and passed in 70 s. The three scan cases are small netlists of eight scan flops under ``tests/cases``. The BIST case is the r7 final netlist with one macro faulted, and the reset case is the RTL with one reset taken out. Every case failed for the reason that the target expects. The last two BIST cases were run on r5 by hand to show that the BIST also reads the output FIFO macro and a macro of the other bank, and at the top address. They are not part of ``make checks-bad`` and were not run on r7.
+``make checks-bad`` was run on r7 under ``taskset -c 0-3``, so with four processors, and passed in 70 s. The scan cases are small netlists of eight scan flops under ``tests/cases``. The BIST case is the r7 final netlist with one macro faulted, and the reset case is the RTL with one reset taken out. Every case failed for the reason that the target expects. The last two BIST cases were run on r5 by hand to show that the BIST also reads the output FIFO macro and a macro of the other bank, and at the top address. They are not part of ``make checks-bad`` and were not run on r7.
 
 .. list-table::
    :header-rows: 1
@@ -182,6 +182,40 @@ Commands, with ``$PYTHON_EXE`` as the interpreter::
 
 The last two are the r5 hand runs. ``make check-scan``, ``make check-bist`` and ``make check-reset`` run the checks alone. Another netlist is given with ``NETLIST=`` or ``--netlist``.
 
+Chain length
+------------
+
+The trace used to take its own length as the one to shift, so a scan flop that the chain left out was caught only when its scan data pin was connected. ``write_verilog`` leaves an unconnected pin out of the instance, and a flop bypassed with an open scan input was therefore counted nowhere. The check now counts every instance of a cell with a scan input (``sg13g2_sdfbbp_1``, ``sg13g2_sdfrbp_1``, ``sg13g2_sdfrbp_2``, ``sg13g2_sdfrbpq_1`` and ``sg13g2_sdfrbpq_2`` in the kit), takes away those whose scan enable is tied low and fails when the traced chain holds a different number. Both numbers are printed. The 70 synchronizer flops that ``flow/stitch.tcl`` holds out have their scan enable tied low, so the r7 netlist has 4,789 scan flops for the chain out of 4,859.
+
+The new bad case, ``scan_bypass``, is the eight-flop chain of the other cases with ``u_flop5`` taking its scan data from ``u_flop3`` (through the hold buffer) and the ``SCD`` pin of ``u_flop4`` left out. The check before the change shifted through the 7 flops that remain and passed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - r7 netlist, scan flops counted
+     - none
+     - 4,859, of which 70 with scan enable tied low
+   * - r7 netlist, chain traced
+     - 4,789 flops
+     - 4,789 flops for 4,789 scan flops
+   * - r7 netlist, result
+     - pass (55 s)
+     - pass (46 s, build 43 s, run 3 s)
+   * - ``scan_bypass``
+     - pass, chain of 7 flops shifted
+     - fail, 7 flops for 8 scan flops
+
+The lines after the change::
+
+    scan flops: 4859, 70 with scan enable tied low, 4789 for the chain
+    PASS scan_shift: chain of 4789 flops for 4789 scan flops with scan enable live, a walking one and 4821 random bits came out of scan_out unchanged after exactly 4789 shifts at 40 ns (46 s)
+    FAIL scan_shift: the chain holds 7 flops and the netlist 8 scan flops with scan enable live (10 less 2 tied low) (0 s)
+
+The r7 run was ``make check-scan NETLIST=`` on the ``6_final.v`` of the clean checkout (sha256 as above), and ``make checks-bad`` with the same netlist passed in 97 s. Both were held to four processors with ``taskset -c 0-3``. The scan check now prints every fault on its ``FAIL`` line, so ``scan_cut`` and ``scan_swapped`` also show the short chain there, and every scan case still failed for the reason that the target expects.
+
 What was not simulated
 ----------------------
 
@@ -198,6 +232,6 @@ Weaknesses of the checks
 ------------------------
 
 - ``checks/bist_netlist`` accepted a rise of ``bist_pass`` up to 10,400 cycles after ``rst_n`` in r7's ``make signoff``, while *Kolyma-EFC interface* allows at most 6,200. It now holds the rise to 6,200 cycles. Run again on the r7 netlist it printed ``PASS bist_netlist: all 9 macros passed, bist_pass rose 6163 cycles after rst_n and stayed high (58 s)``, and its new bad case in ``make checks-bad`` (``bist_late``, a limit of 6,100 on the same netlist) printed ``FAIL bist_netlist: bist_pass rose after 6163 cycles, later than 6100``.
-- ``checks/scan_shift`` compares ``scan_out`` with the length that it traced and does not hold that length to 4,789. A lost flop is caught as a scan flop off the chain with a live scan enable. A flop or latch without a scan input was not seen in r7's ``make signoff``, and the check now fails on one: its new bad case (``scan_plain``, a plain ``sg13g2_dfrbpq_1`` beside a correct chain) printed ``FAIL scan_shift: 1 flops or latches have no scan input: u_plain``, and run again on the r7 netlist it printed ``PASS scan_shift: chain of 4789 flops, a walking one and 4821 random bits came out of scan_out unchanged after exactly 4789 shifts at 40 ns (55 s)``.
+- ``checks/scan_shift`` takes a flop whose scan enable is tied low as held out on purpose, and does not ask whether it is a synchronizer. A flop bypassed with its scan enable tied low, as the synchronizers have it, would pass. A flop or latch without a scan input was not seen in r7's ``make signoff``, and the check fails on one: its bad case (``scan_plain``, a plain ``sg13g2_dfrbpq_1`` beside a correct chain) printed ``FAIL scan_shift: 1 flops or latches have no scan input: u_plain``, and run again on the r7 netlist it printed ``PASS scan_shift: chain of 4789 flops, a walking one and 4821 random bits came out of scan_out unchanged after exactly 4789 shifts at 40 ns (55 s)``.
 - The scan bad cases are hand-made eight-flop netlists. They show the logic of the check but are not faults in the final netlist. The BIST case is a fault in the final netlist.
 - Verilator is started with four build jobs in ``checks/gatesim.py``. The r7 runs inside ``make signoff`` were not held from outside, so their times depend on the load of the machine.
