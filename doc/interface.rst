@@ -236,7 +236,7 @@ Processing
 
 The packet of a window is computed from the window's bitmap as follows. ``B(x, y, p)`` is 1 if an event of polarity ``p`` at pixel ``(x, y)`` belongs to the window. Pixels outside 0 <= x <= 239 and 0 <= y <= 179 read as 0.
 
-1. Filter. A set pixel survives if at least ``FILTER_MIN`` of its eight neighbours ``B(x+dx, y+dy, p)`` of the same polarity are set. ``FILTER_MIN`` is taken at the first read of the window's scan, 5 cycles after the swap, so a write during a scan applies to the next window.
+1. Filter. A set pixel survives if at least ``FILTER_MIN`` of its eight neighbours ``B(x+dx, y+dy, p)`` of the same polarity are set. ``FILTER_MIN`` is taken when the data of the window's first read enter the line buffer, 7 cycles after the swap and 2 cycles after that read. A write that takes effect up to 6 cycles after the swap applies to the window being scanned, and a later write applies to the next window.
 2. Count. Cell ``(cx, cy)``, for 0 <= cx <= 59 and 0 <= cy <= 44, counts the surviving pixels of both polarities with 4cx <= x <= 4cx+3 and 4cy <= y <= 4cy+3. A count is 0 to 32.
 3. Pool. Symbol ``(px, py)``, for 0 <= px <= 29 and 0 <= py <= 22, is the largest count of the cells ``(2px, 2py)``, ``(2px+1, 2py)``, ``(2px, 2py+1)`` and ``(2px+1, 2py+1)``. Row ``py`` = 22 covers cell row 44 alone. A window gives 690 symbols of 0 to 32.
 4. Code. The symbols are coded in raster order (``py`` outer, ``px`` inner) with the canonical Huffman code of the table in use.

@@ -47,7 +47,7 @@ The mutant raises ``st_first`` at every read of a scan but the first, so the lin
 
 The ``edges`` run now places the write from a reference frame. A ``WINDOW_CYCLES`` write of 800 late in a 1000-cycle window closes the window at once, and the timer closes the next one exactly 800 cycles later. A ``FILTER_MIN`` frame that starts 810 cycles after the reference frame, at the same phase to ``clk``, takes effect the same number of cycles after its 24th edge. That is 8 to 10 cycles after the close, after the first read. The bench expects the old threshold in the closing window and the new one from the window after, and the mutated design codes that window with the new one. A second frame, 800 cycles after its reference, must apply to the closing window. Each of these windows holds a full 4 x 4 cell, whose survivors change with the threshold. The placement relies on two frames at one phase to ``clk`` taking effect the same number of cycles after their 24th edge, which holds in simulation and on the netlists.
 
-Note that the RTL takes the value as the first read's data reach the line buffer, 2 cycles after the read. A write that took effect 5 or 6 cycles after the close would therefore apply to the closing window in the RTL, where the wording of the specification gives the next one. The placement keeps clear of that band, and no host can resolve it, since the write latency is only bounded.
+Note that the RTL takes the value as the first read's data reach the line buffer, 2 cycles after the read and 7 after the close. A write that takes effect 5 or 6 cycles after the close therefore applies to the closing window. The specification used to take the value at the first read, which gives the next window for those writes, and *Kolyma-EFC interface* (Processing) now gives the RTL's timing. The placement keeps clear of that band all the same, and no host can aim a write into it, since the write latency is only bounded.
 
 Packet drop path
 ----------------
