@@ -297,7 +297,8 @@ ci-function:
 ci-early: ci-flow
 	signoff run signoff/kolyma_efc.toml --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out $(CI_OUT)/early
 
-# hand-off views against the pin table, each view in a tool session of its own
+# hand-off views against the pin table, each view in a tool session of its own,
+# and the forwarded clock's arcs of each Liberty view against STA at its corner
 VIEW_CASES = $(CHECKS_BAD)/views
 
 .PHONY: check-views check-views-bad
@@ -311,6 +312,8 @@ check-views-bad:
 	$(call expect_fail,view_gds,$(PYTHON) checks/view_ports --only gds --gds $(VIEW_CASES)/bad_view_labels.gds --out $(CHECKS_BAD)/view_gds,gds: sen_x has bits 7)
 	$(call expect_fail,view_lef,$(PYTHON) checks/view_ports --only lef --lef $(VIEW_CASES)/bad_view_renamed.lef --out $(CHECKS_BAD)/view_lef,lef: spi_miso missing)
 	$(call expect_fail,view_liberty,$(PYTHON) checks/view_ports --only liberty --liberty $(VIEW_CASES)/bad_view_direction_typ.lib --out $(CHECKS_BAD)/view_liberty,bist_pass is in)
+	$(call expect_fail,view_arc,$(PYTHON) checks/view_ports --only arcs --liberty $(VIEW_CASES)/bad_view_arc_typ.lib --out $(CHECKS_BAD)/view_arc,out_clk rise after clk rise .* 12 ps apart)
+	$(call expect_fail,view_edge,$(PYTHON) checks/view_ports --only arcs --liberty $(VIEW_CASES)/bad_view_edge_typ.lib --out $(CHECKS_BAD)/view_edge,out_clk rise after clk fall at .* no path)
 	$(call expect_fail,view_netlist,$(PYTHON) checks/view_ports --only netlist --netlist $(VIEW_CASES)/bad_view_missing.v --out $(CHECKS_BAD)/view_netlist,netlist: irq missing)
 	$(call expect_fail,view_spef,$(PYTHON) checks/view_ports --only spef --spef $(VIEW_CASES)/bad_view_narrow.spef --out $(CHECKS_BAD)/view_spef,spef: out_data has .14:0.)
 	$(call expect_fail,view_sdc,$(PYTHON) checks/view_ports --only sdc --sdc-dir $(VIEW_CASES)/bad_view_sdc --out $(CHECKS_BAD)/view_sdc,sdc func: .*port 'scan_enable' not found)
