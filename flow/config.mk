@@ -31,6 +31,9 @@ export ADDITIONAL_TYP_LIBS += $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_t
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# wire estimates of every stage, with the kit's sheet resistance
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1

@@ -11,7 +11,7 @@ proc eco_session {spef_dir} {
   set_thread_count 8
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
-  uplevel #0 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  uplevel #0 source $::env(FLOW_DIR)/layer_rc.tcl
   set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
   # the output bus is judged one corner at a time by bus_timing.tcl
