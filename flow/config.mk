@@ -108,6 +108,9 @@ export FLOW_SPI_TEST_CLOCK_DELAY = 0.35
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
+# ECO: hold margin over the fast corner, which fill on the capture clock took
+# up to 0.068 ns of on r7
+export FLOW_ECO_HOLD_MARGIN = 0.15
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
