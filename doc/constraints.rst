@@ -146,9 +146,21 @@ Data is valid from 1.0 ns to 4.5 ns after the rising ``sen_clk`` edge and is cap
 Output bus
 ~~~~~~~~~~
 
-The output registers launch on ``clk`` and the host captures at the next ``out_clk`` edge with 4.0 ns of setup and 1.0 ns of hold. Data and clock pass the same kind of pad, so the pad delays cancel except for their rise and fall difference and the derates. Setup leaves 10 - 4.0 - 0.3 = 5.7 ns.
+The output registers launch on ``clk`` and the host captures at the next ``out_clk`` edge with 4.0 ns of setup and 1.0 ns of hold. ``out_clk`` is generated on its port from ``clk`` and leaves from the bus registers' own subtree (Design plan, Forwarded clock), so the clock path that data and clock share earns reconvergence credit, and the two differ only by the register, its delay chain and pad driver, and the pads. With ``D`` the delay from the register's clock pin to the input of its pad, and ``Pd`` and ``Pc`` the delays of the data and clock pads with their derates, the slacks are:
 
-Hold is the hard side. ``out_data`` must change no earlier than 1.05 ns after the ``out_clk`` edge at the pin. At the fast corner the pad rises in about 1.5 ns for the clock and falls in about 1.1 ns for the data, with 5% late and early derates on top. With the registers and the output pad clocked from the same point, the kit's fast Liberty gives a hold slack of -1.31 ns. Six ``sg13g2_dlygate4sd3_1`` (about 1.4 ns at the fast corner) bring it to +0.11 ns, and the setup slack at the slow corner then falls from 4.78 ns to 1.24 ns. About 1.4 ns of delay must therefore be added between the output registers and the pads at the fast corner, which the flow's hold repair does, and any skew between the output registers and the tap of ``out_clk`` adds to it.
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slack
+   * - setup, slow corner
+     - 10 - 4.0 - 0.3 - ``D`` - (``Pd`` - ``Pc``)
+   * - hold, fast corner
+     - ``D`` - 1.0 - 0.05 - (``Pc`` - ``Pd``)
+
+Both pads drive the board's 5 pF, so most of their delay cancels. What is left is their rise and fall difference and the derates. At the slow corner a rising data pad takes about 3.6 ns late and the rising clock pad about 3.3 ns early, so setup loses about 0.3 to 0.5 ns. At the fast corner the data pad falls in about 1.08 ns early and the clock pad rises in about 1.50 ns late, so hold needs ``D`` of at least 1.46 ns there before any margin.
+
+``D`` is made of the register's clock-to-output, a chain of delay cells and an ``sg13g2_buf_8``, and it is about 2.6 times longer at the slow corner than at the fast one, derates included. Every 0.1 ns of hold margin at the fast corner therefore costs about 0.26 ns of setup at the slow corner. The chains are sized for 0.3 ns of hold, and setup keeps what remains, since a hold miss at the host cannot be recovered by a slower clock. The flow builds six ``sg13g2_dlygate4sd3_1`` a bit, and the ECO resizes each chain on the extracted routes, one corner a session, for 0.35 ns of hold at the fast corner (0.05 ns above the target, for the difference between the flow's extraction and sign-off's).
 
 SPI
 ~~~

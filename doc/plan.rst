@@ -146,7 +146,7 @@ A set is clear within 760 cycles of the swap at 4 words, so 10 us windows never 
 Stream pipeline
 ~~~~~~~~~~~~~~~
 
-The 128-bit read bus is registered at the macros and again at the line buffer. From a scan read to the filter output takes at most 7 cycles. The line buffer holds rows ``y - 1`` and ``y - 2`` while row ``y`` arrives, so the filter output of row ``y - 1`` follows one row behind the read, and a zero row is pushed in after the last read so that row 179 is filtered. ``FILTER_MIN`` is taken at the first read of a window.
+The 128-bit read bus is registered at the macros and again at the line buffer. From a scan read to the filter output takes at most 7 cycles. The line buffer holds rows ``y - 1`` and ``y - 2`` while row ``y`` arrives, so the filter output of row ``y - 1`` follows one row behind the read, and a zero row is pushed in after the last read so that row 179 is filtered. ``FILTER_MIN`` is taken when the data of the first read of a window enter the line buffer, 2 cycles after that read.
 
 The pool gives a row of 30 symbols for every 8 pixel rows, which is 32 reads apart. The coder takes one symbol a cycle, so it finishes a row of symbols in 30 cycles and never holds up the scan.
 
@@ -222,6 +222,39 @@ Clocks and resets
 Every reset is asserted asynchronously and released through a synchronizer in its own clock, except the two SPI resets, which are released while ``spi_sck`` is idle and are timed as recovery and removal. With ``test_mode`` high the sensor and SPI resets are taken from the ``clk`` synchronizer, whose two flip-flops stay out of the scan chain, so the release of ``rst_n`` reaches every register in the same cycle in ``mbist``.
 
 A reset of one side of the event FIFO never clears a pointer that the other side is reading. The FIFO pointers are cleared asynchronously only by ``rst_n``, which resets both sides at once. For a reset of one domain alone, the flush request (a ``clk`` register, ``CTRL.SEN_RST`` or the datapath hold) first stops the read side, then the write side sees it through a synchronizer, stops writing, clears its pointers and acknowledges, and the read side clears its own pointers once it sees the acknowledge. Both sides start again in the reverse order when the request falls. The 20-cycle minimum reset length covers the two synchronizers each way.
+
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+``out_clk`` is ``clk`` passed through an output pad of the same kind as the bus pads (``sg13g2_IOPadOut16mA``). The 17 bus registers (``out_data`` and ``out_valid``) and that pad hang on one subtree of the ``clk`` tree, built after clock tree synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Buffer
+     - Placed
+     - Drives
+   * - root
+     - ``bus_clock_root`` (``sg13g2_buf_16``)
+     - in the middle of the east side
+     - the two halves
+   * - half
+     - ``bus_clock_south``, ``bus_clock_north`` (``sg13g2_buf_16``)
+     - at the middle of their leaves
+     - the leaves of their half
+   * - leaf
+     - ``bus_clock_south_N``, ``bus_clock_north_N`` (``sg13g2_buf_8``)
+     - at the middle of their registers
+     - up to four bus registers
+   * - ``out_clk`` leaf
+     - ``bus_clock_out_clk`` (``sg13g2_buf_8``)
+     - beside the ``out_clk`` pad, below the nearer half
+     - the ``out_clk`` pad
+
+The root is tapped from the register tree at the depth where the bus registers come out at the mean arrival of ``clk``, so they stay inside the 0.5 ns band of the port registers. Data and forwarded clock then share their clock path down to the half buffer, so the shared part scales equally between corners and earns clock reconvergence credit, and only a leaf and its wires are timed apart.
+
+Each bus register sits beside its pad and drives it through a chain of delay cells and an ``sg13g2_buf_8`` of the same strength as the ``out_clk`` leaf, so that both pads see the same input slew. The register's scan successor takes ``Q`` through an ``sg13g2_buf_1`` of its own, which keeps the long scan wire off the bus path. The chains are sized on the extracted routes (Timing constraints, Output bus).
 
 SPI crossing
 ~~~~~~~~~~~~

@@ -124,7 +124,7 @@ set delay_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 set delayed 0
 foreach pad [chip_pads] {
   set path [pad_driver_path $pad]
-  if {$path eq {}} {
+  if {$path eq {} || [regexp {^out_(data|valid)} [pad_key $pad]]} {
     continue
   }
   set register [lindex $path end]
@@ -151,45 +151,222 @@ foreach pad [chip_pads] {
   incr delayed
 }
 
-# The host holds the output bus for 1.0 ns after out_clk, which leaves from
-# the same tree as the output registers. The hold is made up by a chain of
-# delay cells between each register and its pad. With both corners loaded the
-# generated clock's latency mixes them, so the bus is judged one corner at a
-# time outside the flow, and the chains and the bus are kept from repair.
-set delay_master [[ord::get_db] findMaster $::env(FLOW_OUTPUT_DELAY_CELL)]
-set chains 0
-set delay_cells {}
+# The bus registers and the out_clk pad hang on a subtree of their own, two
+# buffers deep below a root in the middle of the east side, so that data and
+# out_clk share their clock path down to the last two buffers and scale
+# together between corners. The subtree is tapped from the register tree at
+# the depth that puts the registers at the mean arrival.
+set bus_registers {}
 foreach pad [chip_pads] {
-  if {![regexp {^out_(data|valid)} [pad_key $pad]]} {
-    continue
+  set key [pad_key $pad]
+  if {$key eq "out_clk"} {
+    set clock_pad $pad
+  } elseif {[regexp {^out_(data|valid)} $key]} {
+    set path [pad_driver_path $pad]
+    if {$path eq {}} {
+      error "clock: no register drives the pad of $key"
+    }
+    lappend bus_registers [list [lindex [[lindex $path end] getLocation] 1] [lindex $path end] $pad]
   }
-  set pad_pin [$pad findITerm c2p]
-  set net [$pad_pin getNet]
-  set register {}
+}
+set bus_registers [lsort -integer -index 0 $bus_registers]
+
+proc bus_buffer {master name x y} {
+  set buffer [odb::dbInst_create $::chip_block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $::chip_block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  return $buffer
+}
+
+proc centre {insts} {
+  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# leaves of four registers at most, in two halves by height
+set half [expr {([llength $bus_registers] + 1) / 2}]
+set halves [list [lrange $bus_registers 0 [expr {$half - 1}]] [lrange $bus_registers $half end]]
+set bus_tree {}
+set mids {}
+foreach registers $halves side {south north} {
+  set groups [expr {([llength $registers] + 3) / 4}]
+  set size [expr {([llength $registers] + $groups - 1) / $groups}]
+  set leaves {}
+  for {set first 0} {$first < [llength $registers]} {incr first $size} {
+    set group [lmap item [lrange $registers $first [expr {$first + $size - 1}]] {lindex $item 1}]
+    set leaf [bus_buffer sg13g2_buf_8 bus_clock_${side}_[llength $leaves] {*}[centre $group]]
+    foreach register $group {
+      [$register findITerm CLK] connect [[$leaf findITerm X] getNet]
+    }
+    lappend leaves $leaf
+  }
+  set mid [bus_buffer sg13g2_buf_16 bus_clock_$side {*}[centre $leaves]]
+  foreach leaf $leaves {
+    [$leaf findITerm A] connect [[$mid findITerm X] getNet]
+  }
+  lappend mids $mid
+  lappend bus_tree $mid {*}$leaves
+}
+set root [bus_buffer sg13g2_buf_16 bus_clock_root {*}[centre $mids]]
+foreach mid $mids {
+  [$mid findITerm A] connect [[$root findITerm X] getNet]
+}
+lappend bus_tree $root
+
+# out_clk takes a leaf of its own beside its pad, on the nearer half
+set pad_pin [$clock_pad findITerm c2p]
+set source [$pad_pin getNet]
+$pad_pin disconnect
+set pad_y [expr {([[$clock_pad getBBox] yMin] + [[$clock_pad getBBox] yMax]) / 2}]
+set pad_x [lindex [[lindex $bus_registers 0 1] getLocation] 0]
+set nearest [lindex [lsort -integer -index 0 [lmap mid $mids {list [expr {abs([lindex [$mid getLocation] 1] - $pad_y)}] $mid}]] 0 1]
+set leaf [bus_buffer sg13g2_buf_8 bus_clock_out_clk $pad_x $pad_y]
+[$leaf findITerm A] connect [[$nearest findITerm X] getNet]
+$pad_pin connect [[$leaf findITerm X] getNet]
+lappend bus_tree $leaf
+
+# a net's clock path back to the clk pad through buffers alone
+proc buffered_from_pad {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return 0
+    }
+    if {[$driver getName] eq "u_pad_clk"} {
+      return 1
+    }
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc clock_loads {net} {
+  set count 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set register [$iterm getInst]
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr count
     }
   }
+  return $count
+}
+
+# the tap: first where out_clk left the tree, then the register tree's net
+# whose arrival is nearest the mean less the subtree's own delay
+set root_pin [$root findITerm A]
+$root_pin connect $source
+lassign [$root getLocation] root_x root_y
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set tap_arrival [get_property [sta::find_pin [$root getName]/A] arrival_max_rise]
+  set arrivals [lmap item $bus_registers {get_property [sta::find_pin "[[lindex $item 1] getName]/CLK"] arrival_max_rise}]
+  set bus_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "clock: bus registers at %.3f to %.3f ns, mean %.3f, tap %s at %.3f" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $bus_mean [[$root_pin getNet] getName] $tap_arrival]
+  if {abs($bus_mean - $mean) < 0.1} {
+    break
+  }
+  set wanted [expr {$tap_arrival + $mean - $bus_mean}]
+  set best {}
+  foreach net [$::chip_block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [clock_loads $net] >= 8 || ![buffered_from_pad $net]} {
+      continue
+    }
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {[$driver getName] eq "u_pad_clk" || [lsearch -exact $bus_tree $driver] >= 0} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    if {abs($x - $root_x) + abs($y - $root_y) > [um 700]} {
+      continue
+    }
+    set error [expr {abs([get_property [sta::find_pin [$driver getName]/X] arrival_max_rise] - $wanted)}]
+    if {$best eq {} || $error < [lindex $best 0]} {
+      set best [list $error $net]
+    }
+  }
+  if {$best eq {}} {
+    error "clock: no net of the register tree near the bus root arrives near [format %.3f $wanted] ns"
+  }
+  $root_pin connect [lindex $best 1]
+}
+
+# buffers left without a load where out_clk was taken off
+while {[clock_loads $source] == 0} {
+  set driver [lindex [lmap iterm [$source getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  if {$driver eq {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    break
+  }
+  set upstream [[$driver findITerm A] getNet]
+  puts "clock: [$driver getName] drove nothing once out_clk moved and is removed"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $source
+  set source $upstream
+}
+
+# The host holds the bus for 1.0 ns after out_clk, so each register feeds its
+# pad through a chain of delay cells and a buffer as strong as the one ahead of
+# the out_clk pad, beside the register. Its scan successor takes Q through a
+# buffer of its own, which keeps the long scan wire off the bus path.
+set delay_master [[ord::get_db] findMaster $::env(FLOW_OUTPUT_DELAY_CELL)]
+set delay_cells {}
+foreach item $bus_registers {
+  lassign $item y register pad
+  set base [regsub -all {[^A-Za-z0-9]+} [pad_key $pad] _]
+  set pad_pin [$pad findITerm c2p]
+  set net [[$register findITerm Q] getNet]
   $pad_pin disconnect
+  set location [$register getLocation]
+
+  set scan_loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {$scan_loads ne {}} {
+    set buffer [odb::dbInst_create $::chip_block [[ord::get_db] findMaster sg13g2_buf_1] ${base}scan]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $::chip_block ${base}scan_out]
+    [$buffer findITerm X] connect $branch
+    foreach iterm $scan_loads {
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+  }
+
   for {set index 0} {$index < $::env(FLOW_OUTPUT_DELAY_CELLS)} {incr index} {
-    set name "[regsub -all {[^A-Za-z0-9]+} [pad_key $pad] _]delay$index"
+    set name ${base}delay$index
     set cell [odb::dbInst_create $::chip_block $delay_master $name]
-    $cell setLocation {*}[$register getLocation]
+    $cell setLocation {*}$location
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
     set net [odb::dbNet_create $::chip_block ${name}_out]
     [$cell findITerm X] connect $net
     lappend delay_cells $name
   }
+  set driver [odb::dbInst_create $::chip_block [[ord::get_db] findMaster sg13g2_buf_8] ${base}drive]
+  $driver setLocation {*}$location
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $net
+  set net [odb::dbNet_create $::chip_block ${base}drive_out]
+  [$driver findITerm X] connect $net
   $pad_pin connect $net
-  incr chains
+  lappend delay_cells ${base}drive
 }
-puts "clock: $chains output delay chains of $::env(FLOW_OUTPUT_DELAY_CELLS) $::env(FLOW_OUTPUT_DELAY_CELL)"
+puts "clock: [llength $bus_registers] bus bits with chains of $::env(FLOW_OUTPUT_DELAY_CELLS) $::env(FLOW_OUTPUT_DELAY_CELL)"
 
 # global_connect skips dont_touch cells, so the chains are connected first
 global_connect
 set_dont_touch [get_cells $delay_cells]
+set_dont_touch [get_cells [lmap buffer $bus_tree {$buffer getName}]]
 set_false_path -to [get_ports {out_valid out_data[*]}]
 
 estimate_parasitics -placement

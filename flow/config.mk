@@ -101,7 +101,10 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export FLOW_OUTPUT_DELAY_CELL = sg13g2_dlygate4sd3_1
-export FLOW_OUTPUT_DELAY_CELLS = 4
+export FLOW_OUTPUT_DELAY_CELLS = 6
+# ECO: bus slack targets, setup at the slow corner and hold at the fast one
+export FLOW_BUS_SETUP = 1.0
+export FLOW_BUS_HOLD = 0.3
 # ECO: in mbist the SPI registers took clk 0.55 ns before the mean arrival
 # at the slow corner (sign-off run r2), against a band of 0.5 ns
 export FLOW_SPI_TEST_CLOCK_DELAY = 0.35

@@ -1,17 +1,23 @@
 # openroad -exit -no_init flow/eco.tcl, with ECO_DB, ECO_OUT, ECO_SLOW and
 # ECO_FAST (the tables of flow/bus_timing.tcl) and ECO_REPORTS in the
-# environment. The delay chains of the output bus are rebuilt so that each
-# bit's setup slack at the slow corner and hold slack at the fast corner come
-# out equal, then the changed nets are routed again on the routed database.
+# environment. The delay chains of the output bus are rebuilt for the bus
+# targets, then the changed nets are routed again on the routed database.
 
 read_db $::env(ECO_DB)
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
 set_thread_count 8
 
-# fast corner delays of the chain cells, and slow over fast
+# fast corner delays of the chain cells, and slow over fast with the derates
 set cell_delays {sg13g2_dlygate4sd3_1 0.250 sg13g2_dlygate4sd2_1 0.130 sg13g2_dlygate4sd1_1 0.091}
-set ratio 2.4
+set ratio 2.6
+
+# Each bit first gets the hold target with a guard for the difference to
+# sign-off's extraction. What a bit has beyond both targets is split evenly,
+# and a bit short of their sum keeps hold and gives up setup, since a hold
+# miss cannot be traded against the clock period.
+set setup_target [expr {$::env(FLOW_BUS_SETUP) + 0.05}]
+set hold_target [expr {$::env(FLOW_BUS_HOLD) + 0.05}]
 
 proc read_slacks {path column} {
   set slacks [dict create]
@@ -35,7 +41,16 @@ foreach pad [chip_pads] {
     continue
   }
   set chain {}
-  set net [[$pad findITerm c2p] getNet]
+  set drive {}
+  foreach iterm [[[$pad findITerm c2p] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set drive [$iterm getInst]
+    }
+  }
+  if {$drive eq {} || ![string match *drive [$drive getName]]} {
+    error "eco: $port has no pad driver"
+  }
+  set net [[$drive findITerm A] getNet]
   while {1} {
     set driver {}
     foreach iterm [$net getITerms] {
@@ -56,26 +71,40 @@ foreach pad [chip_pads] {
   foreach cell $chain {
     set now [expr {$now + [dict get $cell_delays [[$cell getMaster] getName]]}]
   }
-  set shift [expr {([dict get $setup $port] - [dict get $hold $port]) / (1.0 + $ratio)}]
-  set target [expr {max(0.091, $now + $shift)}]
+  set bit_setup [dict get $setup $port]
+  set bit_hold [dict get $hold $port]
+  set excess [expr {$bit_setup - $setup_target + ($bit_hold - $hold_target) * $ratio}]
+  set wanted [expr {$hold_target + max(0.0, $excess) / (1.0 + $ratio)}]
+  set target [expr {max(0.091, $now + $wanted - $bit_hold)}]
   set masters {}
   set count [expr {int($target / 0.250)}]
   for {set index 0} {$index < $count} {incr index} {
     lappend masters sg13g2_dlygate4sd3_1
   }
+
+  # the rest by the smallest set of short cells that covers it
   set rest [expr {$target - 0.250 * $count}]
-  if {$rest > 0.190} {
-    lappend masters sg13g2_dlygate4sd3_1
-  } elseif {$rest > 0.110} {
-    lappend masters sg13g2_dlygate4sd2_1
-  } elseif {$rest > 0.045 || $masters eq {}} {
+  foreach {delay cells} {
+    0.000 {}
+    0.091 {sg13g2_dlygate4sd1_1}
+    0.130 {sg13g2_dlygate4sd2_1}
+    0.182 {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
+    0.221 {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+    0.250 {sg13g2_dlygate4sd3_1}
+  } {
+    if {$delay >= $rest - 0.01} {
+      lappend masters {*}$cells
+      break
+    }
+  }
+  if {$masters eq {}} {
     lappend masters sg13g2_dlygate4sd1_1
   }
   set old [lmap cell $chain {[$cell getMaster] getName}]
   puts [format "eco: %-13s setup %6.3f hold %6.3f, chain %.3f to %.3f ns, %d to %d cells" $port \
     [dict get $setup $port] [dict get $hold $port] $now $target [llength $old] [llength $masters]]
   if {$old ne $masters} {
-    lappend plans [list $pad $chain $net $masters]
+    lappend plans [list $drive $chain $net $masters]
   }
 }
 
@@ -91,10 +120,11 @@ foreach inst [$::chip_block getInsts] {
 
 set added {}
 foreach plan $plans {
-  lassign $plan pad chain source masters
+  lassign $plan drive chain source masters
   lassign [[lindex $chain 0] getLocation] x y
-  set base [regsub -all {[^A-Za-z0-9]+} [pad_key $pad] _]
+  set base [regsub {drive$} [$drive getName] {}]
   set outputs {}
+  $drive setDoNotTouch 0
   foreach cell $chain {
     $cell setDoNotTouch 0
     lappend outputs [[$cell findITerm X] getNet]
@@ -124,7 +154,8 @@ foreach plan $plans {
     lappend added $cell
     incr index
   }
-  [$pad findITerm c2p] connect $net
+  [$drive findITerm A] connect $net
+  $drive setDoNotTouch 1
 }
 puts "eco: [llength $plans] chains rebuilt with [llength $added] cells"
 
