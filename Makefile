@@ -116,9 +116,27 @@ final:
 	$(ORFS) do-finish do-gds
 	$(MAKE) seal-fill
 
-# The keep-out starts at the core's corner, which lies on the site grid a
-# little past the pad ring setting, so it is read from the rows.
+# Fill keeps clear of the nets of the worst paths, setup at the slow corner
+# and hold at the fast one on the ECO's last extraction. The keep-out starts
+# at the core's corner, which lies on the site grid a little past the pad
+# ring setting, so it is read from the rows.
+FILL_KEEPOUT_DIR = $(WORK_HOME)/fill_keepout/$(FLOW_VARIANT)
+FILL_KEEPOUT_ENDPOINTS ?= 20
+FILL_KEEPOUT_RUNS = func.slow mbist.slow func.fast scan_shift.fast mbist.fast
+
 seal-fill:
+	mkdir -p $(FILL_KEEPOUT_DIR)
+	for run in $(FILL_KEEPOUT_RUNS); do \
+		{ KEEPOUT_DB=$(RESULTS)/6_final.odb KEEPOUT_SPEF=$(ECO_DIR)/spef_final KEEPOUT_MODE=$${run%.*} \
+			KEEPOUT_CORNER=$${run#*.} KEEPOUT_ENDPOINTS=$(FILL_KEEPOUT_ENDPOINTS) KEEPOUT_OUT=$(FILL_KEEPOUT_DIR)/$$run.wires \
+			FLOW_DIR=$(CURDIR)/flow openroad -exit -no_init -threads 2 flow/fill_keepout.tcl > $(FILL_KEEPOUT_DIR)/$$run.log 2>&1; \
+			echo $$? > $(FILL_KEEPOUT_DIR)/$$run.status; } & \
+	done; wait
+	for run in $(FILL_KEEPOUT_RUNS); do \
+		test "$$(cat $(FILL_KEEPOUT_DIR)/$$run.status)" = 0 -a -s $(FILL_KEEPOUT_DIR)/$$run.wires || { tail -5 $(FILL_KEEPOUT_DIR)/$$run.log; exit 1; }; \
+		grep "^fill_keepout:" $(FILL_KEEPOUT_DIR)/$$run.log; \
+	done
+	cat $(addprefix $(FILL_KEEPOUT_DIR)/,$(addsuffix .wires,$(FILL_KEEPOUT_RUNS))) > $(FILL_KEEPOUT_DIR)/nets.wires
 	die=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' $(RESULTS)/6_final.def); \
 	set -- $$die; test -n "$$2" || { echo "no DIEAREA in 6_final.def"; exit 1; }; \
 	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
@@ -128,7 +146,7 @@ seal-fill:
 		END { if (x != "") printf "%.3f,%.3f,%.3f,%.3f", x / 1000, y / 1000, x / 1000 + side, y / 1000 + side }' $(RESULTS)/6_final.def); \
 	test -n "$$keepout" || { echo "no ROW in 6_final.def"; exit 1; }; \
 	klayout -zz -r flow/fill.py -rd input=$(RESULTS)/6_final_seal.gds -rd output=$(RESULTS)/6_final_fill.gds \
-		-rd keepout=$$keepout
+		-rd keepout=$$keepout -rd net_keepout=$(FILL_KEEPOUT_DIR)/nets.wires
 
 # hand-off views, a corner a session, from constraints without the board's driver
 VIEWS = $(CURDIR)/build/flow/views
@@ -157,7 +175,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) synth floorplan place route eco final views
 	signoff run signoff/kolyma_efc.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
-	$(MAKE) -k checks test-floorplan-check || status=1; exit $$status
+	$(MAKE) -k checks check-views test-floorplan-check || status=1; exit $$status
 
 # The whole runs leave the kit's extra DRC rules out, as a release run does
 # over 10,000 cells. This runs them on their own (over four hours).
@@ -395,9 +413,10 @@ FILL_SIGNOFF ?= $(CURDIR)/build/signoff/kolyma_efc
 FILL_DB ?= $(RESULTS)/6_final.odb
 FILL_GDS ?= $(RESULTS)/6_final_fill.gds
 FILL_OUT ?= $(WORK_HOME)/fill_coupling/$(FLOW_VARIANT)
-FILL_SPACE ?= Metal1 0.5 Metal2 0.5 Metal3 0.5 Metal4 0.5 Metal5 0.5
+# the spaces that fill.py draws
+FILL_SPACE ?= $(shell python3 -c 'import re, sys; print(" ".join(" ".join(pair) for pair in re.findall(r"\"(Metal[1-5])\": dict\x28layer=[0-9]+, space=([0-9.]+)", open(sys.argv[1]).read())))' flow/fill.py)
 FILL_REACH ?= 2.5
-FILL_ENDPOINTS ?= 20
+FILL_ENDPOINTS ?= 50
 FILL_SPEF ?=
 FILL_MODES ?= func scan_shift mbist
 FILL_ENV = FILL_SIGNOFF=$(FILL_SIGNOFF) FILL_DB=$(FILL_DB) FILL_GDS=$(FILL_GDS) FILL_SPACE="$(FILL_SPACE)" \
@@ -409,14 +428,22 @@ fill_run = FILL_MODE=$(1) FILL_CORNER=$(2) FILL_OUT=$(3) $(FILL_ENV) $(4) \
 
 .PHONY: fill-coupling fill-coupling-bad
 
+# the six sessions run side by side, two threads each
 fill-coupling:
 	mkdir -p $(FILL_OUT)
 	for mode in $(FILL_MODES); do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-		$(call fill_run,$$mode,$$corner,$(FILL_OUT)) || { tail -5 $(FILL_OUT)/$$mode.$$corner.log; exit 1; }; \
+		{ $(call fill_run,$$mode,$$corner,$(FILL_OUT)); echo $$? > $(FILL_OUT)/$$mode.$$corner.status; } & \
+	done; done; wait
+	for mode in $(FILL_MODES); do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+		test "$$(cat $(FILL_OUT)/$$mode.$$corner.status)" = 0 || { tail -5 $(FILL_OUT)/$$mode.$$corner.log; exit 1; }; \
 		grep "^fill-coupling: .*\(before\|moved\)" $(FILL_OUT)/$$mode.$$corner.log; \
 	done; done
 	@echo "mode corner check before bound drawn one_sided (ns)"
 	@for mode in $(FILL_MODES); do grep -h "^result" $(FILL_OUT)/$$mode.*.log | cut -d' ' -f2-; done
+	@echo "paths whose bound is negative: mode.corner endpoint before bound drawn one_sided (ns)"
+	@for mode in $(FILL_MODES); do for table in $(FILL_OUT)/$$mode.*.txt; do \
+		awk -v run=$$(basename $$table .txt) 'NR > 1 && $$3 < 0 { print run, $$1, $$2, $$3, $$4, $$5 }' $$table; \
+	done; done
 
 # the typical corner's parasitics at slow must fail the match with sign-off
 fill-coupling-bad:

@@ -108,12 +108,12 @@ export FLOW_BUS_HOLD = 0.3
 # ECO: in mbist the SPI registers took clk 0.55 ns before the mean arrival
 # at the slow corner (sign-off run r2), against a band of 0.5 ns
 export FLOW_SPI_TEST_CLOCK_DELAY = 0.35
-
-# routing
-export MIN_ROUTING_LAYER = Metal2
 # ECO: hold margin over the fast corner, which fill on the capture clock took
 # up to 0.068 ns of on r7
 export FLOW_ECO_HOLD_MARGIN = 0.15
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

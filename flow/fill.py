@@ -25,8 +25,11 @@ FRONT = dict(
     avoid=[(1, 0), (5, 0), (6, 0), (14, 0), (31, 0), (32, 0), (26, 0), (7, 21), (28, 0), (1, 23), (5, 23)],
 )
 
-# Metal fill keeps 0.5 um from other metal, a little over the 0.42 um of
-# MFil.c, and 0.42 um between its own squares (MFil.b). The open square and
+# Metal1 fill keeps 0.5 um from other metal, a little over the 0.42 um of
+# MFil.c, and 0.42 um between its own squares (MFil.b). Above it the space
+# widens with the layer, to keep the coupling of signal wires to fill down,
+# as far as every 800 um window still meets its 25% (0.75 um on Metal2 to
+# 2.0 um on Metal5). The open square and
 # pitch set the density where nothing is routed: denser on Metal2, which has
 # little metal in the pads, and sparser on Metal5, which is also filled over
 # the SRAMs (they draw nothing on Metal5 and above) and would pass the 60% of
@@ -35,10 +38,10 @@ FRONT = dict(
 SQUARES = [(2.0, 2.42), (1.0, 1.42)]
 METALS = {
     "Metal1": dict(layer=8, space=0.5, open=(4.8, 6.2)),
-    "Metal2": dict(layer=10, space=0.5, open=(4.8, 5.7)),
-    "Metal3": dict(layer=30, space=0.5, open=(4.8, 6.2)),
-    "Metal4": dict(layer=50, space=0.5, open=(4.8, 6.5)),
-    "Metal5": dict(layer=67, space=0.5, open=(4.0, 5.8), top=True),
+    "Metal2": dict(layer=10, space=0.75, open=(4.8, 5.7)),
+    "Metal3": dict(layer=30, space=1.0, open=(4.8, 6.2)),
+    "Metal4": dict(layer=50, space=1.5, open=(4.8, 6.5)),
+    "Metal5": dict(layer=67, space=2.0, open=(4.0, 5.8), top=True),
 }
 METAL_MARGIN = 0.21
 
@@ -95,6 +98,26 @@ inside.size(-int(SEAL_MARGIN * UM))
 
 x0, y0, x1, y1 = (float(value) for value in keepout.split(","))  # noqa: F821
 keepout_region = pya.Region(pya.Box(int(x0 * UM), int(y0 * UM), int(x1 * UM), int(y1 * UM)))
+
+# Fill keeps NET_HALO from the wires of the worst paths (fill_keepout.tcl),
+# on their own layer and on the layers above and below, so that those nets
+# couple to no fill within the reach of the coupling estimate.
+NET_HALO = 2.5
+metal_names = list(METALS)
+net_keepout_regions = {name: pya.Region() for name in metal_names}
+with open(net_keepout) as stream:  # noqa: F821
+    for number, line in enumerate(stream, 1):
+        fields = line.split()
+        if len(fields) != 7 or fields[1] not in METALS:
+            sys.exit(f"fill: {net_keepout}:{number}: cannot read '{line.strip()}'")  # noqa: F821
+        left, bottom, right, top_edge = (int(float(value) * UM) for value in fields[2:6])
+        box = pya.Box(left, bottom, right, top_edge).enlarged(int(NET_HALO * UM), int(NET_HALO * UM))
+        index = metal_names.index(fields[1])
+        for neighbour in metal_names[max(0, index - 1):index + 2]:
+            net_keepout_regions[neighbour].insert(box)
+for name, region in net_keepout_regions.items():
+    region.merge()
+    print(f"fill: {name} keeps {region.area() / UM / UM:.0f} um2 clear around the worst paths")
 
 
 def sources(layers, with_blocks=True, only_top=False):
@@ -191,6 +214,7 @@ for name, rule in METALS.items():
         keep = inside - pads.sized(int(BLOCK_MARGIN * UM)) - keepout_region
     else:
         keep = inside - blocks.sized(int(BLOCK_MARGIN * UM)) - keepout_region
+    keep -= net_keepout_regions[name]
     shapes = sources([(layer, 0), (layer, 2), (layer, 23), (160, 0)], with_blocks=rule.get("top", False))
     pieces = rooms(keep, shapes, int((rule["space"] - METAL_MARGIN) * UM))
     squares = [rule["open"]] + SQUARES
