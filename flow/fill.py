@@ -1,4 +1,4 @@
-# klayout -zz -r flow/fill.py -rd input=SEALED.gds -rd output=FILLED.gds -rd keepout=X0,Y0,X1,Y1
+# klayout -zz -r flow/fill.py -rd input=SEALED.gds -rd output=FILLED.gds -rd keepout=X0,Y0,X1,Y1 -rd net_keepout=WIRES.txt
 # Fill shapes go into the top cell inside the seal ring. Macros, pads and
 # their bond pads are left as they are, and the keep-out gets no shape below
 # TopMetal1.
@@ -8,6 +8,16 @@ import time
 import pya
 
 UM = 1000
+# drawing grid in nm, which the offgrid table checks
+GRID = 5
+
+
+# klayout's interpreter ends with status 0 and prints nothing on a
+# sys.exit with a message, so a fault prints itself and exits with 1
+def fail(message):
+    print(message, file=sys.stderr)
+    raise SystemExit(1)
+
 
 # Each pattern is a list of (layer, width, height) boxes centred in a
 # footprint, the footprint size and the step between footprints, in um. A
@@ -93,7 +103,7 @@ print(f"fill: {blocks.count()} kept blocks, {cells.count()} cell outlines")
 seal = pya.Region(top.begin_shapes_rec(layout.layer(*EDGE_SEAL)))
 inside = seal.merged().holes()
 if inside.is_empty():
-    sys.exit("fill: no seal ring (EdgeSeal 39/0) in the top cell")
+    fail("fill: no seal ring (EdgeSeal 39/0) in the top cell")
 inside.size(-int(SEAL_MARGIN * UM))
 
 x0, y0, x1, y1 = (float(value) for value in keepout.split(","))  # noqa: F821
@@ -109,7 +119,7 @@ with open(net_keepout) as stream:  # noqa: F821
     for number, line in enumerate(stream, 1):
         fields = line.split()
         if len(fields) != 7 or fields[1] not in METALS:
-            sys.exit(f"fill: {net_keepout}:{number}: cannot read '{line.strip()}'")  # noqa: F821
+            fail(f"fill: {net_keepout}:{number}: cannot read '{line.strip()}'")  # noqa: F821
         left, bottom, right, top_edge = (int(float(value) * UM) for value in fields[2:6])
         box = pya.Box(left, bottom, right, top_edge).enlarged(int(NET_HALO * UM), int(NET_HALO * UM))
         index = metal_names.index(fields[1])
@@ -231,17 +241,24 @@ for name, rule in TOP_METALS.items():
     placed = lay(pieces, name, [([((layer, 22),) + TOP_SHAPE], TOP_PITCH, TOP_PITCH)])
     print(f"fill: {name} {placed} cell arrays in {time.time() - begun:.0f} s")
 
-# fill_region picks the pattern origin per piece, so make sure it stayed on
-# the 5 nm drawing grid that the offgrid table checks
-GRID = 5
-for instance in top.each_inst():
+# fill_region picks the pattern origin per piece, which can fall off the
+# drawing grid where a piece has a slanted edge (the seal ring's corners).
+# Such an array moves down and left onto the grid, by less than 5 nm, which
+# the fill's margin over its spacing rules covers. Every step is a multiple
+# of the grid, which is checked.
+snapped = 0
+for instance in list(top.each_inst()):
     if layout.cell(instance.cell_index).name.startswith("kolyma_fill_"):
         array = instance.cell_inst
-        values = [array.trans.disp.x, array.trans.disp.y]
-        if array.is_regular_array():
-            values += [array.a.x, array.a.y, array.b.x, array.b.y]
-        if any(value % GRID for value in values):
-            sys.exit(f"fill: {layout.cell(instance.cell_index).name} placed off the {GRID} nm grid")
+        if array.is_regular_array() and any(value % GRID for value in (array.a.x, array.a.y, array.b.x, array.b.y)):
+            fail(f"fill: {layout.cell(instance.cell_index).name} steps off the {GRID} nm grid")
+        disp = array.trans.disp
+        if disp.x % GRID or disp.y % GRID:
+            array.trans = pya.Trans(array.trans.rot, array.trans.is_mirror(),
+                                    pya.Vector(disp.x // GRID * GRID, disp.y // GRID * GRID))
+            instance.cell_inst = array
+            snapped += 1
+print(f"fill: {snapped} arrays moved onto the {GRID} nm grid")
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False

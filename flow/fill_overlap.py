@@ -8,6 +8,14 @@ import sys
 
 import pya
 
+
+
+# klayout's interpreter ends with status 0 and prints nothing on a
+# sys.exit with a message, so a fault prints itself and exits with 1
+def fail(message):
+    print(message, file=sys.stderr)
+    raise SystemExit(1)
+
 FILL = {
     "Metal1": (8, 22),
     "Metal2": (10, 22),
@@ -28,7 +36,7 @@ indices = {}
 for name, (layer, datatype) in FILL.items():
     index = layout.find_layer(layer, datatype)
     if index is None:
-        sys.exit(f"fill_overlap: no {name} fill ({layer}/{datatype}) in {gds}")  # noqa: F821
+        fail(f"fill_overlap: no {name} fill ({layer}/{datatype}) in {gds}")  # noqa: F821
     indices[name] = index
 
 
@@ -56,7 +64,7 @@ with open(wires) as source:  # noqa: F821
     for number, line in enumerate(source, 1):
         fields = line.split()
         if len(fields) != 7 or fields[1] not in STACK[:-1]:
-            sys.exit(f"fill_overlap: {wires}:{number} cannot be read: {line.strip()}")  # noqa: F821
+            fail(f"fill_overlap: {wires}:{number} cannot be read: {line.strip()}")  # noqa: F821
         net, name = fields[0], fields[1]
         x0, y0, x1, y1, length = (float(value) for value in fields[2:])
         box = pya.Box(round(x0 / dbu), round(y0 / dbu), round(x1 / dbu), round(y1 / dbu))
