@@ -3,6 +3,61 @@ Fill coupling on the worst paths
 
 The metal fill of Kolyma-EFC exists only in the GDS. ``flow/fill.py`` draws squares of 4.8 um (4.0 um on Metal5), 2.0 um and 1.0 um on Metal1 to Metal5, at least 0.5 um from any other metal of the same layer. Sign-off extracts the routed database, which holds no fill, so no slack of run r5 includes the fill's capacitance. This record bounds that capacitance on the worst paths of r5 and times those paths again with it. It read the database ``build/flow/results/ihp-sg13g2/kolyma_efc/base/6_final.odb``, the filled ``6_final_fill.gds`` beside it, and the parasitics and slacks of r5 (the read-only copy ``build/signoff/r5_full``).
 
+Release 1.1
+-----------
+
+Release 1.1 draws the metal fill 0.75, 1.0, 1.5 and 2.0 um from other metal on Metal2 to Metal5 (0.5 um on Metal1), the widest spacing found below whose 800 um windows still meet the density deck (Wider fill spacing). It also keeps fill 2.5 um from the wires of the worst paths, on their own layer and on the layers above and below. ``make seal-fill`` finds those paths on the ECO's last extraction of the final database, one mode and corner a session (``flow/fill_keepout.tcl``): the 20 worst setup endpoints of ``func`` and ``mbist`` at the slow corner and the 20 worst hold endpoints of each mode at the fast corner, with the nets of their data paths and of both clock paths. ``make fill-coupling`` now times the 50 worst endpoints of each mode and check, in six sessions side by side.
+
+Trial b1 was first filled with the wider spacing alone, then with the keep-out as well. Its database has 0.374 ns of setup at the slow corner and 0.145 ns of hold at the fast corner. With the spacing alone the fill on the clock branch of ``bist_pass``, whose budget counts from the clock's source, took 0.251 ns of its setup, which is more than half::
+
+    func slow_1p08V_125C setup 0.3743 0.0271 0.1232 0.0271
+    func fast_1p32V_m40C hold 0.1448 0.1246 0.1307 0.0846
+
+With the keep-out the fill added 3.7 fF to that path where it had added 206.9 fF, and no path loses more than 3 ps of setup with the drawn fill::
+
+    func slow_1p08V_125C setup 0.3743 0.1143 0.3712 0.1143
+    func fast_1p32V_m40C hold 0.1448 0.1306 0.1449 0.1012
+
+.. list-table:: Trial b1, 50 worst endpoints of each mode, fill taken as grounded (ns)
+   :header-rows: 1
+
+   * - Fill
+     - Check
+     - Before
+     - Bound
+     - Drawn
+     - One-sided
+   * - wider spacing
+     - setup, slow, ``func`` and ``mbist``
+     - 0.374
+     - 0.027
+     - 0.123
+     - 0.027
+   * - wider spacing
+     - hold, fast, every mode
+     - 0.145
+     - 0.125
+     - 0.131
+     - 0.085
+   * - wider spacing and keep-out
+     - setup, slow, ``func`` and ``mbist``
+     - 0.374
+     - 0.114
+     - 0.371
+     - 0.114
+   * - wider spacing and keep-out
+     - hold, fast, every mode
+     - 0.145
+     - 0.131
+     - 0.145
+     - 0.101
+
+No path has a negative bound. The worst bound is ``bist_pass`` (0.114 ns), whose 229.5 fF would come from fill beside every segment of its launch clock, which the keep-out prevents. The keep-out clears 0.10 mm2 to 0.27 mm2 a layer (Metal3 the most) of the 5.3 mm2 core::
+
+    fill: Metal3 keeps 271693 um2 clear around the worst paths
+
+While the keep-out was added, ``fill.py`` was found to end with status 0 and without a message at a fault, because klayout's interpreter treats ``sys.exit`` with a text so. The keep-out had cut pieces whose pattern origin fell off the 5 nm grid, the script stopped at that check, and the old filled GDS stayed in place. Both klayout scripts now print the fault and exit with 1, and ``fill.py`` moves such arrays onto the grid (55 in b1, by less than 5 nm).
+
 Method
 ------
 
