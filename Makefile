@@ -116,13 +116,15 @@ final:
 	$(ORFS) do-finish do-gds
 	$(MAKE) seal-fill
 
-# Fill keeps clear of the nets of the worst paths, setup at the slow corner
-# and hold at the fast one on the ECO's last extraction. The keep-out starts
+# Fill keeps clear of the nets of the worst setup paths at the slow corner,
+# on the ECO's last extraction. Hold paths at the fast corner are left out,
+# because their nets in the datapath band took Metal3 below 25% in an 800 um
+# window (trial b1) and fill costs them under 15 ps. The keep-out starts
 # at the core's corner, which lies on the site grid a little past the pad
 # ring setting, so it is read from the rows.
 FILL_KEEPOUT_DIR = $(WORK_HOME)/fill_keepout/$(FLOW_VARIANT)
 FILL_KEEPOUT_ENDPOINTS ?= 20
-FILL_KEEPOUT_RUNS = func.slow mbist.slow func.fast scan_shift.fast mbist.fast
+FILL_KEEPOUT_RUNS = func.slow mbist.slow
 
 seal-fill:
 	mkdir -p $(FILL_KEEPOUT_DIR)

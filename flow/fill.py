@@ -109,10 +109,14 @@ inside.size(-int(SEAL_MARGIN * UM))
 x0, y0, x1, y1 = (float(value) for value in keepout.split(","))  # noqa: F821
 keepout_region = pya.Region(pya.Box(int(x0 * UM), int(y0 * UM), int(x1 * UM), int(y1 * UM)))
 
-# Fill keeps NET_HALO from the wires of the worst paths (fill_keepout.tcl),
-# on their own layer and on the layers above and below, so that those nets
-# couple to no fill within the reach of the coupling estimate.
+# Fill keeps NET_HALO from the wires of the worst paths (fill_keepout.tcl)
+# on their own layer, and NEIGHBOUR_HALO on the layers above and below, so
+# that those nets couple to no fill beside them within the reach of the
+# coupling estimate and to none over or under them. The smaller halo on the
+# neighbours keeps every 800 um window of Metal3 at its 25%, which a full
+# halo there missed by 1%.
 NET_HALO = 2.5
+NEIGHBOUR_HALO = 0.5
 metal_names = list(METALS)
 net_keepout_regions = {name: pya.Region() for name in metal_names}
 with open(net_keepout) as stream:  # noqa: F821
@@ -121,10 +125,11 @@ with open(net_keepout) as stream:  # noqa: F821
         if len(fields) != 7 or fields[1] not in METALS:
             fail(f"fill: {net_keepout}:{number}: cannot read '{line.strip()}'")  # noqa: F821
         left, bottom, right, top_edge = (int(float(value) * UM) for value in fields[2:6])
-        box = pya.Box(left, bottom, right, top_edge).enlarged(int(NET_HALO * UM), int(NET_HALO * UM))
+        box = pya.Box(left, bottom, right, top_edge)
         index = metal_names.index(fields[1])
         for neighbour in metal_names[max(0, index - 1):index + 2]:
-            net_keepout_regions[neighbour].insert(box)
+            halo = int((NET_HALO if neighbour == fields[1] else NEIGHBOUR_HALO) * UM)
+            net_keepout_regions[neighbour].insert(box.enlarged(halo, halo))
 for name, region in net_keepout_regions.items():
     region.merge()
     print(f"fill: {name} keeps {region.area() / UM / UM:.0f} um2 clear around the worst paths")
