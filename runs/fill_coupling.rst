@@ -6,17 +6,22 @@ The metal fill of Kolyma-EFC exists only in the GDS. ``flow/fill.py`` draws squa
 Release 1.1
 -----------
 
-Release 1.1 draws the metal fill 0.75, 1.0, 1.5 and 2.0 um from other metal on Metal2 to Metal5 (0.5 um on Metal1), the widest spacing found below whose 800 um windows still meet the density deck (Wider fill spacing). It also keeps fill 2.5 um from the wires of the worst paths, on their own layer and on the layers above and below. ``make seal-fill`` finds those paths on the ECO's last extraction of the final database, one mode and corner a session (``flow/fill_keepout.tcl``): the 20 worst setup endpoints of ``func`` and ``mbist`` at the slow corner and the 20 worst hold endpoints of each mode at the fast corner, with the nets of their data paths and of both clock paths. ``make fill-coupling`` now times the 50 worst endpoints of each mode and check, in six sessions side by side.
+Release 1.1 draws the metal fill 0.75, 1.0, 1.5 and 2.0 um from other metal on Metal2 to Metal5 (0.5 um on Metal1), the widest spacing found below whose 800 um windows still meet the density deck (Wider fill spacing). It also keeps fill away from the wires of the worst setup paths, 2.5 um on their own layer and 0.5 um on the layers above and below. ``make seal-fill`` finds those paths on the ECO's last extraction of the final database, one mode a session at the slow corner (``flow/fill_keepout.tcl``): the 20 worst setup endpoints of ``func`` and of ``mbist``, with the nets of their data paths and of both clock paths. ``make fill-coupling`` now times the 50 worst endpoints of each mode and check, in six sessions side by side.
 
-Trial b1 was first filled with the wider spacing alone, then with the keep-out as well. Its database has 0.374 ns of setup at the slow corner and 0.145 ns of hold at the fast corner. With the spacing alone the fill on the clock branch of ``bist_pass``, whose budget counts from the clock's source, took 0.251 ns of its setup, which is more than half::
+Trial b1 has 0.374 ns of setup at the slow corner and 0.145 ns of hold at the fast corner on its database. It was filled three ways. With the wider spacing alone, the fill on the clock branch of ``bist_pass``, whose budget counts from the clock's source, took 0.251 ns of its setup, which is more than half::
 
     func slow_1p08V_125C setup 0.3743 0.0271 0.1232 0.0271
     func fast_1p32V_m40C hold 0.1448 0.1246 0.1307 0.0846
 
-With the keep-out the fill added 3.7 fF to that path where it had added 206.9 fF, and no path loses more than 3 ps of setup with the drawn fill::
+The first keep-out covered the 20 worst setup and hold paths of every mode and kept 2.5 um on the neighbouring layers as well. It brought the drawn setup loss to 3 ps, but it cleared 0.27 mm2 of Metal3, and the density deck failed one window::
+
+    fail rule/M3Fil.h: 1 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1200.00, 2000.00) in kolyma_efc
+    text: 'ratio_percent     : 23.958'
+
+The hold paths lie in the datapath band, and fill costs them under 15 ps, so the keep-out now takes the setup paths alone, with 0.5 um on the neighbouring layers, which is enough to keep fill from over and under the wires. Metal3 then keeps 0.09 mm2 clear, and the window from (800, 1600) to (1600, 2400) holds 25.16% Metal3 (the lowest of every layer's 800 um windows at the deck's 400 um step, measured on the filled GDS in the way the deck measures it, which gives 23.958% on the failing file). With the drawn fill no setup path loses more than 3 ps::
 
     func slow_1p08V_125C setup 0.3743 0.1143 0.3712 0.1143
-    func fast_1p32V_m40C hold 0.1448 0.1306 0.1449 0.1012
+    func fast_1p32V_m40C hold 0.1448 0.1306 0.1427 0.1011
 
 .. list-table:: Trial b1, 50 worst endpoints of each mode, fill taken as grounded (ns)
    :header-rows: 1
@@ -39,22 +44,20 @@ With the keep-out the fill added 3.7 fF to that path where it had added 206.9 fF
      - 0.125
      - 0.131
      - 0.085
-   * - wider spacing and keep-out
+   * - wider spacing and setup keep-out
      - setup, slow, ``func`` and ``mbist``
      - 0.374
      - 0.114
      - 0.371
      - 0.114
-   * - wider spacing and keep-out
+   * - wider spacing and setup keep-out
      - hold, fast, every mode
      - 0.145
      - 0.131
-     - 0.145
+     - 0.143
      - 0.101
 
-No path has a negative bound. The worst bound is ``bist_pass`` (0.114 ns), whose 229.5 fF would come from fill beside every segment of its launch clock, which the keep-out prevents. The keep-out clears 0.10 mm2 to 0.27 mm2 a layer (Metal3 the most) of the 5.3 mm2 core::
-
-    fill: Metal3 keeps 271693 um2 clear around the worst paths
+No path has a negative bound. The worst bound is ``bist_pass`` (0.114 ns), whose 229.5 fF would come from fill beside every segment of its launch clock, which the keep-out prevents.
 
 While the keep-out was added, ``fill.py`` was found to end with status 0 and without a message at a fault, because klayout's interpreter treats ``sys.exit`` with a text so. The keep-out had cut pieces whose pattern origin fell off the 5 nm grid, the script stopped at that check, and the old filled GDS stayed in place. Both klayout scripts now print the fault and exit with 1, and ``fill.py`` moves such arrays onto the grid (55 in b1, by less than 5 nm).
 
