@@ -158,9 +158,9 @@ The output registers launch on ``clk`` and the host captures at the next ``out_c
    * - hold, fast corner
      - ``D`` - 1.0 - 0.05 - (``Pc`` - ``Pd``)
 
-Both pads drive the board's 5 pF, so most of their delay cancels. What is left is their rise and fall difference and the derates. At the slow corner a rising data pad takes about 3.6 ns late and the rising clock pad about 3.3 ns early, so setup loses about 0.3 to 0.5 ns. At the fast corner the data pad falls in about 1.08 ns early and the clock pad rises in about 1.50 ns late, so hold needs ``D`` of at least 1.46 ns there before any margin.
+Both pads drive the board's 5 pF, so most of their delay cancels. What is left is their rise and fall difference and the derates. At the slow corner the data pad takes up to 3.42 ns late and the rising clock pad 3.23 ns early, so setup loses about 0.2 ns. At the fast corner the data pad falls in 1.07 ns early and the clock pad rises in 1.50 ns late, so hold needs ``D`` of at least 1.48 ns there before any margin.
 
-``D`` is made of the register's clock-to-output, a chain of delay cells and an ``sg13g2_buf_8``, and it is about 2.6 times longer at the slow corner than at the fast one, derates included. Every 0.1 ns of hold margin at the fast corner therefore costs about 0.26 ns of setup at the slow corner. The chains are sized for 0.3 ns of hold, and setup keeps what remains, since a hold miss at the host cannot be recovered by a slower clock. The flow builds six ``sg13g2_dlygate4sd3_1`` a bit, and the ECO resizes each chain on the extracted routes, one corner a session, for 0.35 ns of hold at the fast corner (0.05 ns above the target, for the difference between the flow's extraction and sign-off's).
+``D`` is made of the register's clock-to-output, a chain of delay cells and an ``sg13g2_buf_8``, and it is about 2.65 times longer at the slow corner than at the fast one, derates included. Every 0.1 ns of hold margin at the fast corner therefore costs about 0.27 ns of setup at the slow corner, and the two slacks together come to about 0.9 ns, so 1.0 ns of setup and 0.3 ns of hold cannot both be had (run record Output bus). The chains are sized for 0.3 ns of hold, and setup keeps what remains, since a hold miss at the host cannot be recovered by a slower clock. The flow builds six ``sg13g2_dlygate4sd3_1`` a bit, and the ECO resizes each chain on the extracted routes, one corner a session, for 0.35 ns of hold at the fast corner (0.05 ns above the target, for the difference between the flow's extraction and sign-off's).
 
 SPI
 ~~~

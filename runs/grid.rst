@@ -1,5 +1,5 @@
-Grid reports of r7
-==================
+Grid reports
+============
 
 The core grid of Kolyma-EFC is fed from the ten core supply pads on the short edges through the ring, TopMetal1 and TopMetal2 straps of 10 um at 60 um, Metal1 rails, and 2 um Metal5 straps at 40 um over the SRAM macros. Its reports were made for run r7, the whole sign-off of a fresh clone of commit ``4b4a8ab`` (``build/signoff/kolyma_efc`` in the clone), and for the database that r7 judged, ``6_final.odb`` of the ``base`` variant. The target checks the database against the run's list of inputs (sha256 ``f0e3e823...``) before it reads anything else. It was run in the clone with its defaults (``GRID_SIGNOFF=build/signoff/kolyma_efc``, ``GRID_OUT=build/grid``)::
 
@@ -10,6 +10,43 @@ It ran for 75 s and ended with::
     PASS grid: drop 0.32% at 1.25 times peak, current density within 70% of the limits, Metal5 13.0% taken over the macros, no overflow or failing path traced to the grid
 
 Every figure below is taken from ``build/grid/grid.txt`` of the clone. The pictures in ``doc/images`` are that folder's ``drop_vdd.png`` and ``drop_vss.png``, the two files that ``make doc-grid-images`` copies. They were copied by hand, because in the clone the target would write into the clone's own ``doc/images``.
+
+Release 1.1
+-----------
+
+``make grid`` was run again in the checkout of run r8 (release 1.1, commit ``9938a25``) with the same defaults, on r8's ``6_final.odb`` (sha256 ``a12c43726bb54272...``), and ended with the same line as on r7::
+
+    PASS grid: drop 0.32% at 1.25 times peak, current density within 70% of the limits, Metal5 13.0% taken over the macros, no overflow or failing path traced to the grid
+
+.. list-table:: Grid figures, r7 and r8
+   :header-rows: 1
+
+   * - Figure
+     - r7
+     - r8
+   * - peak power (mW)
+     - 49.27
+     - 49.44
+   * - ``VDD`` drop at peak, at 1.25 times peak (%)
+     - 0.256, 0.320
+     - 0.260, 0.324
+   * - ``VSS`` drop at peak, at 1.25 times peak (%)
+     - 0.248, 0.311
+     - 0.238, 0.297
+   * - worst current density share of the 70% (a Metal1 rail)
+     - 39.3
+     - 40.7
+   * - worst via share (a TopVia2 cut of the south ``VSS`` join)
+     - 13.6
+     - 13.6
+   * - Metal5 tracks taken over the SRAM strips (%)
+     - 12.9 to 13.0
+     - 12.9 to 13.0
+   * - signal wire on Metal5 over the macros (um, nets)
+     - 1037.6, 7
+     - 7.6, 1
+
+The worst nodes moved to clock buffers of the register tree (``clkbuf_4_4_0_core_clk_regs`` for ``VDD`` at (1216.56, 1605.99), ``clkbuf_6_4_0_core_clk_regs`` for ``VSS`` at (430.8, 1496.49)). Global routing again ended with no overflow, and one setup path of the sign-off reports runs through a row of macros (``spi_cs_n`` to ``u_core.u_spi_slave.shift_out[15]``, 13.049 ns in ``func``), on no Metal5 over a macro. The sections below give r7's reports. The drop maps in ``doc/images`` are now r8's, copied by hand from the checkout's ``build/grid``.
 
 Peak and static drop
 --------------------

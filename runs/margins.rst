@@ -7,6 +7,125 @@ Kolyma-EFC signs off timing in run r7, the whole sign-off of a fresh clone of co
 
 The six sessions took 106 s together. The same target with ``ENDPOINTS_SIGNOFF`` at the release run's folder gives its tables. It was not run there, because that run was still writing its folder.
 
+Release 1.1
+-----------
+
+Run r8 (release 1.1, a fresh clone of commit ``9938a25``) signs off with 0.374 ns of setup at the slow corner in ``func`` and ``mbist`` and 0.145 ns of hold at the fast corner in every mode. ``make endpoints`` was run in the r8 checkout on its sign-off folder, and every session matched sign-off's worst slack. The five worst endpoints of each table follow. The full tables are ``build/endpoints`` in that checkout.
+
+The worst setup endpoint is now ``bist_pass``, whose 2.0 ns output budget counts from the source of ``clk``, so the 3.2 ns of launch latency at the slow corner stays in its path. Then come the bits of the output bus (0.543 ns to 0.614 ns, run record Output bus) and, in ``mbist``, ``spi_miso``. ``window_cycles`` left the tables: with its hold buffers taken down, the path from ``access_address[2]`` keeps 6.102 ns (a session by hand on trial b1, whose database is r8's byte for byte). Every hold endpoint under 0.15 ns is a scan connection or a short path at the ECO's 0.15 ns margin, and the hold buffers that the ECO kept or added put most of them in the hold chain class.
+
+.. list-table:: Setup at the slow corner, ``func``, r8
+   :header-rows: 1
+
+   * - Endpoint
+     - Start point
+     - Slack (ns)
+     - Limited by
+   * - ``bist_pass``
+     - ``u_core.u_bist.pass$_DFFE_PN0P_/Q``
+     - 0.374
+     - port budget
+   * - ``out_data[13]``
+     - ``u_core.u_output_port.out_data[13]$_DFF_PN0_/Q``
+     - 0.543
+     - port budget
+   * - ``out_data[14]``
+     - ``u_core.u_output_port.out_data[14]$_DFF_PN0_/Q``
+     - 0.544
+     - port budget
+   * - ``out_data[6]``
+     - ``u_core.u_output_port.out_data[6]$_DFF_PN0_/Q``
+     - 0.544
+     - port budget
+   * - ``out_data[15]``
+     - ``u_core.u_output_port.out_data[15]$_DFF_PN0_/Q``
+     - 0.545
+     - port budget
+
+.. list-table:: Setup at the slow corner, ``mbist``, r8
+   :header-rows: 1
+
+   * - Endpoint
+     - Start point
+     - Slack (ns)
+     - Limited by
+   * - ``bist_pass``
+     - ``u_core.u_bist.pass$_DFFE_PN0P_/Q``
+     - 0.374
+     - port budget
+   * - ``spi_miso``
+     - ``u_core.u_spi_slave.shift_out[15]$_DFF_PN0_/Q``
+     - 0.530
+     - port budget
+   * - ``out_data[13]``
+     - ``u_core.u_output_port.out_data[13]$_DFF_PN0_/Q``
+     - 0.543
+     - port budget
+   * - ``out_data[14]``
+     - ``u_core.u_output_port.out_data[14]$_DFF_PN0_/Q``
+     - 0.544
+     - port budget
+   * - ``out_data[6]``
+     - ``u_core.u_output_port.out_data[6]$_DFF_PN0_/Q``
+     - 0.544
+     - port budget
+
+.. list-table:: Setup at the slow corner, ``scan_shift``, r8
+   :header-rows: 1
+
+   * - Endpoint
+     - Start point
+     - Slack (ns)
+     - Limited by
+   * - ``irq``
+     - ``u_core.u_regs.irq$_DFF_PN0_/Q``
+     - 5.278
+     - port budget
+   * - ``u_core.u_sync_win.u_stage1/D``
+     - ``win_sync``
+     - 6.622
+     - port budget
+   * - ``u_core.u_reset_ctrl.u_sync_sen.u_stage1/RESET_B``
+     - ``rst_n``
+     - 7.541
+     - port budget
+   * - ``u_core.u_reset_ctrl.u_sync_sen.u_stage2/RESET_B``
+     - ``rst_n``
+     - 7.541
+     - port budget
+   * - ``u_core.u_reset_ctrl.u_sync_dp.u_stage1/RESET_B``
+     - ``rst_n``
+     - 7.651
+     - port budget
+
+.. list-table:: Hold at the fast corner, ``func``, r8 (``scan_shift`` and ``mbist`` have the same five)
+   :header-rows: 1
+
+   * - Endpoint
+     - Start point
+     - Slack (ns)
+     - Limited by
+   * - ``u_core.u_line_buffer.history[802]$_DFF_P_/SCD``
+     - ``u_core.u_cell_counter.cell_counts[48]$_DFF_P_/Q``
+     - 0.145
+     - logic depth
+   * - ``u_core.u_clear_ctrl.cl_addr[1]$_DFFE_PN0P_/SCD``
+     - ``u_core.u_line_buffer.history[336]$_DFF_P_/Q``
+     - 0.146
+     - hold chain
+   * - ``u_core.u_bank0.store_data[26]$_DFF_P_/SCD``
+     - ``u_core.u_line_buffer.win_rows[179]$_DFF_P_/Q``
+     - 0.146
+     - hold chain
+   * - ``u_core.u_bank0.store_addr[26]$_DFF_P_/SCD``
+     - ``u_core.u_bank0.read_addr[4]$_DFF_P_/Q``
+     - 0.147
+     - hold chain
+   * - ``u_core.u_max_pool.entry_short[0]$_DFFE_PP_/SCD``
+     - ``u_core.u_line_buffer.history[1128]$_DFF_P_/Q``
+     - 0.148
+     - hold chain
+
 How the endpoints are timed
 ---------------------------
 

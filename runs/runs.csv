@@ -27,3 +27,9 @@ c2,c2,ECO and GDS,,,,,,605645,ECO rounds with each corner's SPEF at its own scal
 release,base,sign-off --release on r7's layout,0.166,0.000,0.060,global route 0,0,605645,SIGNOFF FAIL: 29 passed and only the routing top layer (the tool: row) failed under the release bars; record 17 of 17 against r7; 50 min
 c3,c3,ECO and sign-off timing (slack electrical clocks antenna corners),0.157,0.000,0.060,global route 0,not run,,trial: a buffer on the scan branch of 14 output registers (change not kept); fill coupling drawn setup -0.272 ns against r7's -0.142 since out_data[15]'s long net is its own chain net; not adopted
 drc_extra_c1,c1,drc with the extra rules (--only drc; extra_rules true; patience 24),,,,,0,,release layout (same database and GDS geometry as r7): main density and all six extra groups clean in 4 h 16 min (front-end 247 min; LU.c group 230 min); 958 Pad.fR markers inside black boxes noted and not counted
+b1,b1,sign-off (timing alone; drc alone; then whole),0.374,0.000,0.145,global route 0,not run,,trial of release 1.1: kit sheet resistance in the wire estimates (global-route hold repair 190 endpoints and 208 buffers; r7 795 and 782); bus subtree with out_clk and sized chains (bus setup 0.543 and hold 0.327 ns); hold cells taken down (585 of 985) and a 0.15 ns ECO hold margin; wider fill spacing; drawn fill setup 0.123 ns with the spacing alone
+b1_keepout_all,b1,drc on the filled GDS,,,,,1,,fill keep-out around the 20 worst setup and hold paths of every mode with 2.5 um on the neighbouring layers: drawn fill setup 0.371 ns; M3Fil.h 23.96% in the window at (800; 1600); not kept
+b1_keepout_setup,b1,drc on the filled GDS and fill coupling,0.374,0.000,0.145,,0,,fill keep-out around the 20 worst setup paths of func and mbist with 0.5 um on the neighbouring layers: drc passes (lowest Metal3 window 25.16%); drawn fill setup 0.371 and hold 0.143 ns; one-sided hold 0.101 ns
+r8,base,sign-off (clean checkout),0.374,0.000,0.145,global route 0,0,600668,make signoff SIGNOFF_FLAGS=--record from a fresh clone of 9938a25 in 1 h 55 min (release 1.1); SIGNOFF OPEN with only the tool: top-layer row; every own script and check-views pass; 6_final.odb equal to trial b1's; figures recorded in runs/signoff.csv
+endpoints_r8,base,make endpoints on r8,0.374,,0.145,,,,worst setup bist_pass (port budget) then the output bus bits from 0.543 ns; worst hold 0.145 ns on scan connections and hold chains; every session matched sign-off
+grid_r8,base,make grid on r8,,,,global route 0,,,PASS grid: drop VDD 0.260% and VSS 0.238% at 49.44 mW (0.324% and 0.297% at 1.25 times); current density worst 40.7% of the share (Metal1); Metal5 over the strips 12.9 to 13.0%

@@ -1,16 +1,16 @@
 name,figure,value
 kolyma_efc,bench_lost_events,0
 kolyma_efc,bench_scan_cycles,726
-kolyma_efc,cell_area_um2,605645
+kolyma_efc,cell_area_um2,600668
 kolyma_efc,core_area_um2,5.32489e+06
 kolyma_efc,die_area_um2,9.50966e+06
 kolyma_efc,excepted_endpoints,454
 kolyma_efc,exceptions,18
-kolyma_efc,hold_slack_ns,0.059865
+kolyma_efc,hold_slack_ns,0.144771
 kolyma_efc,max_delays_ns,10
 kolyma_efc,period_ns,10
-kolyma_efc,power_mw,49.2695
-kolyma_efc,setup_slack_ns,0.166149
+kolyma_efc,power_mw,49.4448
+kolyma_efc,setup_slack_ns,0.374323
 kolyma_efc,synth_cells,21800
 kolyma_efc,timed_endpoints,34252
-kolyma_efc,wire_length_um,2.28267e+06
+kolyma_efc,wire_length_um,2.26974e+06

@@ -3,6 +3,19 @@ Scan and BIST simulations on the final netlist
 
 Kolyma-EFC is tested through one scan chain of 4,789 flops, shifted at 25 MHz in ``scan_shift``, and through a March C- memory BIST over its nine SRAM macros at 100 MHz in ``mbist``. Two of the project's own scripts simulate both on the final netlist: ``checks/scan_shift`` and ``checks/bist_netlist``. A third, ``checks/reset_x``, looks for unknown outputs after reset on the RTL and on the same netlist. This record gives what they model, their runs on the release layout of run r7 and the bad cases that each must fail. Run r7 is one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit ``4b4a8ab``. The r5 figures are kept as the column before.
 
+Release 1.1
+-----------
+
+The same checks ran in ``make signoff`` of run r8 (release 1.1, a fresh clone of commit ``9938a25``) on its final netlist, whose ``6_final.odb`` has the sha256 ``a12c43726bb54272...`` of r8's sign-off, and ``make checks-bad`` was run in that checkout with the same netlist. The chain holds as many flops as the netlist has scan flops with scan enable live, BIST takes the same number of cycles, and every bad case failed for its own fault::
+
+    PASS scan_shift: chain of 4789 flops for 4789 scan flops with scan enable live, a walking one and 4821 random bits came out of scan_out unchanged after exactly 4789 shifts at 40 ns (53 s)
+    PASS reset_x: no control output unknown from the last reset cycle to 3000 cycles after rst_n rose, on the RTL and the final netlist (14 s)
+    PASS bist_netlist: all 9 macros passed, bist_pass rose 6163 cycles after rst_n and stayed high (51 s)
+    FAIL scan_shift: the chain holds 7 flops and the netlist 8 scan flops with scan enable live (10 less 2 tied low) (0 s)
+    FAIL bist_netlist: bist_pass rose after 6163 cycles, later than 6100 (50 s)
+
+The r8 netlist has the bus registers' scan buffers (``out_data_N_scan``) between each register and its scan successor, which the chain passes. The sections below give the runs on r7.
+
 Netlist
 -------
 

@@ -3,6 +3,21 @@ Hand-off views against the pin table
 
 Kolyma-EFC is handed to chip integration as a set of views that ``make views`` writes under ``build/flow/views``: the sealed and filled GDS, an abstract LEF, a Liberty timing model and a SPEF for each of the slow, typical and fast corners, the netlist with its antenna diodes, and the SDC of each mode. ``checks/view_ports`` opens every view in a tool session of its own and compares its ports with the pin table of *Kolyma-EFC interface* (Pins). It also times the forwarded clock ``out_clk`` in each Liberty model and compares it with STA on the design at the same corner. This record gives the result on the views of the release layout of run r7 (one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit ``4b4a8ab``), rebuilt once the models carried an arc from ``clk`` to ``out_clk``, with the earlier build of the same layout as the column before.
 
+Release 1.1
+-----------
+
+``make signoff`` of run r8 (release 1.1, commit ``9938a25``) built the views on r8's layout and ran ``make check-views``, which passed. In each corner's session ``flow/views.tcl`` printed STA's clock-to-``out_clk`` delay, which the arcs of the model take::
+
+    views: slow clk rise to out_clk rise 6.3140 ns at 5.00 pF (STA)
+    views: slow clk fall to out_clk fall 6.7952 ns at 5.00 pF (STA)
+    views: typ clk rise to out_clk rise 3.9505 ns at 5.00 pF (STA)
+    views: typ clk fall to out_clk fall 4.0702 ns at 5.00 pF (STA)
+    views: fast clk rise to out_clk rise 2.7656 ns at 5.00 pF (STA)
+    views: fast clk fall to out_clk fall 2.7051 ns at 5.00 pF (STA)
+    PASS view_ports: 13 views opened, every port as in the pin table (21 ports, 50 bits) and no reader message, and the forwarded clock's arcs of 3 Liberty views within 10 ps of STA at their corners (75 s)
+
+The arcs are 0.36 ns (fast) to 0.75 ns (slow) longer than on r7, since ``out_clk`` now leaves the tree at the bus registers' latency. ``make check-views-bad`` in the r8 checkout failed all eight bad views, each for its own fault. The sections below give the runs on r7's layout.
+
 Views
 -----
 
