@@ -57,6 +57,12 @@ The hold paths lie in the datapath band, and fill costs them under 15 ps, so the
      - 0.143
      - 0.101
 
+``make fill-coupling`` in the checkout of run r8 (release 1.1), whose database and filled GDS are trial b1's, printed the same figures for every mode::
+
+    func slow_1p08V_125C setup 0.3743 0.1143 0.3712 0.1143
+    func fast_1p32V_m40C hold 0.1448 0.1306 0.1427 0.1011
+    paths whose bound is negative: mode.corner endpoint before bound drawn one_sided (ns)
+
 No path has a negative bound. The worst bound is ``bist_pass`` (0.114 ns), whose 229.5 fF would come from fill beside every segment of its launch clock, which the keep-out prevents.
 
 While the keep-out was added, ``fill.py`` was found to end with status 0 and without a message at a fault, because klayout's interpreter treats ``sys.exit`` with a text so. The keep-out had cut pieces whose pattern origin fell off the 5 nm grid, the script stopped at that check, and the old filled GDS stayed in place. Both klayout scripts now print the fault and exit with 1, and ``fill.py`` moves such arrays onto the grid (55 in b1, by less than 5 nm).

@@ -33,3 +33,4 @@ b1_keepout_setup,b1,drc on the filled GDS and fill coupling,0.374,0.000,0.145,,0
 r8,base,sign-off (clean checkout),0.374,0.000,0.145,global route 0,0,600668,make signoff SIGNOFF_FLAGS=--record from a fresh clone of 9938a25 in 1 h 55 min (release 1.1); SIGNOFF OPEN with only the tool: top-layer row; every own script and check-views pass; 6_final.odb equal to trial b1's; figures recorded in runs/signoff.csv
 endpoints_r8,base,make endpoints on r8,0.374,,0.145,,,,worst setup bist_pass (port budget) then the output bus bits from 0.543 ns; worst hold 0.145 ns on scan connections and hold chains; every session matched sign-off
 grid_r8,base,make grid on r8,,,,global route 0,,,PASS grid: drop VDD 0.260% and VSS 0.238% at 49.44 mW (0.324% and 0.297% at 1.25 times); current density worst 40.7% of the share (Metal1); Metal5 over the strips 12.9 to 13.0%
+fill_r8,base,make fill-coupling on r8 (50 endpoints a mode),0.374,,0.145,,,,drawn fill: setup 0.371 ns and hold 0.143 ns; bound 0.114 (bist_pass) and 0.131 ns; one-sided hold 0.101 ns; no path with a negative bound
