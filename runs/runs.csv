@@ -34,3 +34,4 @@ r8,base,sign-off (clean checkout),0.374,0.000,0.145,global route 0,0,600668,make
 endpoints_r8,base,make endpoints on r8,0.374,,0.145,,,,worst setup bist_pass (port budget) then the output bus bits from 0.543 ns; worst hold 0.145 ns on scan connections and hold chains; every session matched sign-off
 grid_r8,base,make grid on r8,,,,global route 0,,,PASS grid: drop VDD 0.260% and VSS 0.238% at 49.44 mW (0.324% and 0.297% at 1.25 times); current density worst 40.7% of the share (Metal1); Metal5 over the strips 12.9 to 13.0%
 fill_r8,base,make fill-coupling on r8 (50 endpoints a mode),0.374,,0.145,,,,drawn fill: setup 0.371 ns and hold 0.143 ns; bound 0.114 (bist_pass) and 0.131 ns; one-sided hold 0.101 ns; no path with a negative bound
+release_1_1,base,sign-off --release on r8's layout,0.374,0.000,0.145,global route 0,0,600668,SIGNOFF FAIL: 29 passed and only the routing top layer (the tool: row) failed under the release bars; record 17 of 17 against r8; 45 min
