@@ -6,7 +6,7 @@ ORFS = $(if $(FLOW_HOME),,$(error FLOW_HOME must point at OpenROAD-flow-scripts)
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 CHECK = openroad -exit -no_init checks/floorplan.tcl
 
-.PHONY: synth floorplan place cts route eco final seal-fill views signoff drc-extra ci-flow check-floorplan test-floorplan-check report-place ir-estimate image doc-image doc-layout-image
+.PHONY: synth floorplan place cts route eco final seal-fill views bus-phase-source signoff drc-extra ci-flow check-floorplan test-floorplan-check report-place ir-estimate image doc-image doc-layout-image
 
 # ORFS redoes a stage by file dates alone. The scripts and settings of each
 # stage are hashed together with the hash of the stage before, and a stage
@@ -168,6 +168,18 @@ views:
 		cp $(VIEWS)/spef/$$corner.spef $(VIEWS)/kolyma_efc_$$corner.spef; \
 	done
 	cp $(RESULTS)/6_final_fill.gds $(VIEWS)/kolyma_efc.gds
+
+# ECO bus_phase: eco/bus_phase.patch applied to a copy of the RTL and
+# constraints, whose design.json names the copy
+BUS_PHASE = build/bus_phase
+BUS_PHASE_SOURCE = $(BUS_PHASE)/source
+
+bus-phase-source:
+	rm -rf $(BUS_PHASE_SOURCE) && mkdir -p $(BUS_PHASE_SOURCE)
+	cp -r rtl constraints design.json $(BUS_PHASE_SOURCE)/
+	patch -d $(BUS_PHASE_SOURCE) -p1 --no-backup-if-mismatch -s < eco/bus_phase.patch
+	sed -i -e 's|"rtl/|"$(BUS_PHASE_SOURCE)/rtl/|' -e 's|"constraints/|"$(BUS_PHASE_SOURCE)/constraints/|' $(BUS_PHASE_SOURCE)/design.json
+	! grep -q '"\(rtl\|constraints\)/' $(BUS_PHASE_SOURCE)/design.json
 
 # from a clean checkout: the flow to the filled GDS, sign-off and the own checks
 # (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
