@@ -52,7 +52,7 @@ Clocks and modes
      - 40
      - the SPI slave, in ``func`` only
    * - ``out_clk``
-     - port ``out_clk``, generated from ``clk`` divided by 1
+     - port ``out_clk``, generated from ``clk`` divided by 1, and inverted in release 1.2
      - as ``clk``
      - the host, which captures ``out_valid`` and ``out_data``
 
@@ -146,6 +146,8 @@ Data is valid from 1.0 ns to 4.5 ns after the rising ``sen_clk`` edge and is cap
 Output bus
 ~~~~~~~~~~
 
+This section is release 1.1's, whose constraints are unchanged. Release 1.2 is constrained as in Forwarded clock at mid-bit below.
+
 The output registers launch on ``clk`` and the host captures at the next ``out_clk`` edge with 4.0 ns of setup and 1.0 ns of hold. ``out_clk`` is generated on its port from ``clk`` and leaves from the bus registers' own subtree (Design plan, Forwarded clock), so the clock path that data and clock share earns reconvergence credit, and the two differ only by the register, its delay chain and pad driver, and the pads. With ``D`` the delay from the register's clock pin to the input of its pad, and ``Pd`` and ``Pc`` the delays of the data and clock pads with their derates, the slacks are:
 
 .. list-table::
@@ -161,6 +163,27 @@ The output registers launch on ``clk`` and the host captures at the next ``out_c
 Both pads drive the board's 5 pF, so most of their delay cancels. What is left is their rise and fall difference and the derates. At the slow corner the data pad takes up to 3.42 ns late and the rising clock pad 3.23 ns early, so setup loses about 0.2 ns. At the fast corner the data pad falls in 1.07 ns early and the clock pad rises in 1.50 ns late, so hold needs ``D`` of at least 1.48 ns there before any margin.
 
 ``D`` is made of the register's clock-to-output, a chain of delay cells and an ``sg13g2_buf_8``, and it is about 2.65 times longer at the slow corner than at the fast one, derates included. Every 0.1 ns of hold margin at the fast corner therefore costs about 0.27 ns of setup at the slow corner, and the two slacks together come to about 0.9 ns, so 1.0 ns of setup and 0.3 ns of hold cannot both be had (run record Output bus). The chains are sized for 0.3 ns of hold, and setup keeps what remains, since a hold miss at the host cannot be recovered by a slower clock. The flow builds six ``sg13g2_dlygate4sd3_1`` a bit, and the ECO resizes each chain on the extracted routes, one corner a session, for 0.35 ns of hold at the fast corner (0.05 ns above the target, for the difference between the flow's extraction and sign-off's).
+
+Forwarded clock at mid-bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section applies to release 1.2, whose constraints are the copy that ``make bus-phase-source`` patches with ``eco/bus_phase.patch``. There ``out_clk`` is generated from ``clk`` with ``-invert``, so it rises half a period after the bus registers launch, and the host captures each word at that edge with 4.0 ns of setup and 1.0 ns of hold at its pins.
+
+Let ``d`` be the delay from ``bus_clock_root`` to a data pad and ``c`` the delay from ``bus_clock_root`` to the ``out_clk`` pad. The clock path above the root is common to both and cancels, so no reconvergence credit enters. At 50% duty the host needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Requirement on ``d`` - ``c``
+   * - setup, slow corner
+     - at most 5.0 - 4.0 - 0.3 = 0.7 ns
+   * - hold, fast corner
+     - at least 1.0 - 5.0 + 0.05 = -3.95 ns
+
+Without delay chains ``d`` - ``c`` is about +0.7 ns at the slow corner (0.36 ns of clock-to-output, 0.16 ns for the ``sg13g2_buf_8`` pad driver, and a data pad that falls about 0.19 ns after the clock pad rises) and about -0.2 ns at the fast corner. Setup then has almost nothing and hold about 3.7 ns. Release 1.1's data chains are therefore not needed, and the added delay goes on the clock side, between the leaf ``bus_clock_out_clk`` and the ``out_clk`` pad. Its slow-corner value, derated early by 0.95, adds to setup, and its fast-corner value, derated late by 1.05, comes out of the hold slack. About 2.7 ns at the slow corner (1.1 ns at the fast corner) centres the window, with about 2.5 ns of setup and 2.6 ns of hold at 50% duty.
+
+The capture edge is now the falling edge of ``clk`` at its pin, which release 1.1's bus did not depend on. A high time of 45% to 55% of the period moves that edge by up to 0.5 ns either way. The patched ``common.sdc`` therefore sets the uncertainty from ``clk`` to ``out_clk`` to 0.8 ns for setup and 0.55 ns for hold, which is 0.5 ns above that of every clock for each check. With the allowance every bit keeps about 2.0 ns of each. The targets are at least 1.5 ns of setup at the slow corner and 1.5 ns of hold at the fast corner on every bus bit, with the allowance in.
 
 SPI
 ~~~

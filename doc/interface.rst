@@ -45,7 +45,7 @@ All signal pins pass through pads. Inputs use ``sg13g2_IOPadIn`` and outputs ``s
      - out
      - east
      - 
-     - ``clk`` forwarded, free running
+     - ``clk`` inverted and forwarded, free running
    * - ``out_valid``
      - out
      - east
@@ -136,14 +136,44 @@ Input times count from the launching edge at the clock pin, output times from th
      - Requirement
    * - sensor bus
      - data valid from 1.0 ns to 4.5 ns after the rising ``sen_clk`` edge, captured at the next rising edge
+   * - ``clk``
+     - high for 45% to 55% of its period at the pin
    * - output bus
-     - ``out_valid`` and ``out_data`` change after a rising ``out_clk`` edge and are captured by the host at the next one; setup 4.0 ns, hold 1.0 ns
+     - ``out_valid`` and ``out_data`` are launched at a rising ``clk`` edge and captured by the host at the rising ``out_clk`` edge half a period later; setup 4.0 ns, hold 1.0 ns
    * - SPI
      - ``spi_cs_n`` and ``spi_mosi`` valid from 0 ns to 18 ns after the rising ``spi_sck`` edge before the sampling edge; ``spi_miso`` sampled by the host at each rising edge with 18 ns of setup and 0 ns of hold
    * - board
      - every pin is driven by a buffer equal to ``sg13g2_buf_4`` and loaded by 5 pF
 
 The frequency of ``sen_clk`` must not exceed that of ``clk``, since the chip takes one event per ``clk`` cycle.
+
+``out_clk`` is ``clk`` inverted, so the timing of the output bus depends on the high time of ``clk``. The data change while ``out_clk`` is high, before its falling edge, and the host captures them at each rising edge. The table gives the bus at the pins against the rising ``out_clk`` edge. Its figures come from the sign-off timing of release 1.2 at 50% duty, with the allowance for a high time of 45% to 55% included.
+
+.. list-table:: Output bus against the rising ``out_clk`` edge
+   :header-rows: 1
+
+   * - Corner
+     - Stable before the edge (ns)
+     - Stable after the edge (ns)
+     - Earliest change after the edge (ns)
+     - Latest change after the edge (ns)
+   * - slow
+     - @@
+     - @@
+     - @@
+     - @@
+   * - typical
+     - @@
+     - @@
+     - @@
+     - @@
+   * - fast
+     - @@
+     - @@
+     - @@
+     - @@
+
+Release 1.1 forwarded ``clk`` in phase, so its bus data changed just after a rising ``out_clk`` edge and were captured at the next one.
 
 Modes
 ~~~~~
