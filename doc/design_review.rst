@@ -116,25 +116,30 @@ The plan of release 1.2's inverted forwarded clock, the ECO ``bus_phase`` (Desig
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 8 32 20
+   :widths: 4 38 8 30 20
 
-   * - Failing case
+   * - Case
+     - Failing case
      - Severity
      - Fix
      - Covered by
-   * - The ECO swapped the ``sg13g2_buf_8`` leaf ``bus_clock_out_clk`` for an ``sg13g2_inv_8`` and deleted the chain cells. The buffer's pins are A and X and the inverter's A and Y, so ``swapMaster`` refuses the swap and returns false, and the flow's sizing step never looked at that result. Deleting cells inside the incremental global route had already stopped release 1.1's hold-buffer round with ``GRT-0703``.
+   * - 9
+     - The ECO swapped the ``sg13g2_buf_8`` leaf ``bus_clock_out_clk`` for an ``sg13g2_inv_8`` and deleted the chain cells. The buffer's pins are A and X and the inverter's A and Y, so ``swapMaster`` refuses the swap and returns false, and the flow's sizing step never looked at that result. Deleting cells inside the incremental global route had already stopped release 1.1's hold-buffer round with ``GRT-0703``.
      - high
      - The leaf is kept and the inverter and delay cells are inserted after it, so the branch needs no removal. A chain is removed only where a trial shows that the removal before ``global_route -start_incremental`` routes, and otherwise its cells go down to ``sg13g2_buf_1`` and are listed. ``dont_touch`` is cleared and set again around the change, and every swap and insertion checks its result and stops the ECO on a failure.
      - the ECO's run record (Bus phase) with the tool's lines; ``[frozen]`` and equivalence in the ECO's sign-off
-   * - The window counted the reconvergence credit twice. On r8's worst bit, 0.545 - 5.0 + 4.471 leaves about 0.02 ns of setup without chain or clock delay, not 0.33 ns, so a 2 ns branch gives about 1.8 ns of setup and not 2.4 ns. The plan also had the data change after the falling ``out_clk`` edge at the pins, where they change before it.
+   * - 10
+     - The window counted the reconvergence credit twice. On r8's worst bit, 0.545 - 5.0 + 4.471 leaves about 0.02 ns of setup without chain or clock delay, not 0.33 ns, so a 2 ns branch gives about 1.8 ns of setup and not 2.4 ns. The plan also had the data change after the falling ``out_clk`` edge at the pins, where they change before it.
      - medium
      - No credit term, since the data and clock delays both count from ``bus_clock_root``. The branch is sized for about 2.7 ns at the slow corner. The interface states the bus against the rising ``out_clk`` edges, with the stable window and the change time at each corner.
      - the ECO's sign-off slack of each bus bit; the interface's output bus table against the ECO's timing
-   * - The capture edge becomes the falling edge of ``clk``, whose duty cycle nothing specified. A board clock high for 45% of the period moves that edge 0.5 ns early and takes setup from about 1.8 ns to 1.3 ns, while sign-off at 50% still reports 1.8 ns.
+   * - 11
+     - The capture edge becomes the falling edge of ``clk``, whose duty cycle nothing specified. A board clock high for 45% of the period moves that edge 0.5 ns early and takes setup from about 1.8 ns to 1.3 ns, while sign-off at 50% still reports 1.8 ns.
      - high
      - The interface requires ``clk`` to be high for 45% to 55% of its period at the pin, and the ECO's constraints add 0.5 ns of uncertainty from ``clk`` to ``out_clk`` for setup and hold. The 1.5 ns targets apply with that allowance.
      - the ECO's SDC and sign-off slack; the tester timing of ``clk`` in the integration notes
-   * - A first ``[frozen]`` table left logic out, because the clock is inverted. Each bus register's ``Q`` also feeds its scan successor through an ``sg13g2_buf_1`` of its own, and equivalence compares with ``scan_en`` at 0, so an ECO that moved that buffer onto the pad's drive net, or deleted it with the chain, would pass both checks.
+   * - 12
+     - A first ``[frozen]`` table left logic out, because the clock is inverted. Each bus register's ``Q`` also feeds its scan successor through an ``sg13g2_buf_1`` of its own, and equivalence compares with ``scan_en`` at 0, so an ECO that moved that buffer onto the pad's drive net, or deleted it with the chain, would pass both checks.
      - medium
      - ``[frozen]`` keeps logic, and only the ``out_clk`` port and the input of its pad are excepted, with the reason written beside them.
      - ``[frozen]`` logic in the ECO's sign-off; the scan shift simulation on the ECO's netlist

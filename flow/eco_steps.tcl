@@ -97,6 +97,12 @@ proc pad_count {pins} {
   return [llength [lsearch -all -glob $pins u_pad_*]]
 }
 
+proc swap_master {inst master} {
+  if {![$inst swapMaster $master]} {
+    error "eco: swapMaster refused [$master getName] for [$inst getName]"
+  }
+}
+
 proc larger_master {master} {
   if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> stem size]} {
     return {}
@@ -148,7 +154,7 @@ proc size_for_loads {prefix} {
       }
       set master [larger_master [$inst getMaster]]
       if {$master ne {}} {
-        $inst swapMaster $master
+        swap_master $inst $master
         incr upsized
       }
     }

@@ -18,7 +18,11 @@ read_db $signoff/layout/final.odb
 
 # mode, with the checks that sign-off enables
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [file normalize [info script]]] .. constraints $mode.sdc]
+set constraints [file join [file dirname [file normalize [info script]]] .. constraints]
+if {[info exists ::env(ENDPOINTS_SDC_DIR)]} {
+  set constraints $::env(ENDPOINTS_SDC_DIR)
+}
+read_sdc [file join $constraints $mode.sdc]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1

@@ -1,7 +1,8 @@
 # openroad -exit -no_init flow/fill_keepout.tcl, with KEEPOUT_DB, KEEPOUT_SPEF
 # (the folder of the ECO's slow.spef and fast.spef of that database),
 # KEEPOUT_MODE, KEEPOUT_CORNER (slow or fast), KEEPOUT_ENDPOINTS and
-# KEEPOUT_OUT in the environment. One corner and mode a session.
+# KEEPOUT_OUT in the environment, and KEEPOUT_SDC_DIR for other constraints
+# than the project's. One corner and mode a session.
 
 source $::env(FLOW_DIR)/parasitics.tcl
 source $::env(FLOW_DIR)/path_nets.tcl
@@ -11,7 +12,11 @@ suppress_message STA 1212
 read_corner_liberty $corner
 read_db $::env(KEEPOUT_DB)
 set ::clock_tree_built 1
-read_sdc [file join [file dirname $::env(FLOW_DIR)] constraints $::env(KEEPOUT_MODE).sdc]
+set constraints [file join [file dirname $::env(FLOW_DIR)] constraints]
+if {[info exists ::env(KEEPOUT_SDC_DIR)]} {
+  set constraints $::env(KEEPOUT_SDC_DIR)
+}
+read_sdc [file join $constraints $::env(KEEPOUT_MODE).sdc]
 set_operating_conditions -analysis_type on_chip_variation
 read_spef $::env(KEEPOUT_SPEF)/$corner.spef
 

@@ -1,16 +1,3 @@
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
-
 # output pads
 [[timing.macro_pin]]
 name = ["u_pad_out_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out/pad", "u_pad_bist_pass/pad"]

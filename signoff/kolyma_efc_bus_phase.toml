@@ -1,0 +1,36 @@
+include = ["signoff/kolyma_efc.limits.toml", "signoff/kolyma_efc.timing.toml", "signoff/kolyma_efc.chip.toml"]
+design = "build/bus_phase/source/design.json"
+patience = 4
+
+# the ECO on release 1.1's final database, and the patched RTL synthesized
+[files]
+synth = "build/flow/results/ihp-sg13g2/kolyma_efc/bus_phase/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/kolyma_efc/bus_phase/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/kolyma_efc/bus_phase/6_final_fill.gds"
+
+# modes, from the patched constraints
+[[mode]]
+name = "func"
+sdc = ["build/bus_phase/source/constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["build/bus_phase/source/constraints/scan_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["build/bus_phase/source/constraints/mbist.sdc"]
+
+# as in release 1.1's configuration
+[decks]
+extra_rules = false
+
+[frozen]
+start = "build/flow/results/ihp-sg13g2/kolyma_efc/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = []
+reason = ""
+
+[[extra_bench]]
+top = "bus_phase_tb"
+files = ["eco/bus_phase_tb.sv"]
