@@ -317,6 +317,31 @@ bus-phase-reports:
 	$(MAKE) fill-coupling FLOW_VARIANT=bus_phase FILL_SIGNOFF=$(CURDIR)/$(BUS_PHASE_SIGNOFF_OUT) \
 		FLOW_CONSTRAINTS=$(BUS_PHASE_CONSTRAINTS)
 
+# Setup and hold of every bus bit in func at each corner, on the ECO's sign-off
+# parasitics, and the window around each rising out_clk edge at the pins in
+# which the bus is stable: the slack plus the host's time and the clock
+# uncertainty, at 50% duty.
+BUS_PHASE_WINDOW = build/bus_phase/window
+
+.PHONY: bus-phase-window
+
+bus-phase-window:
+	mkdir -p $(BUS_PHASE_WINDOW)
+	for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+		corner=$${pair%%:*}; BUS_DB=$(BUS_PHASE_SIGNOFF_OUT)/layout/final.odb BUS_CORNER=$$corner \
+		BUS_SDC=$(BUS_PHASE_CONSTRAINTS)/func.sdc BUS_SPEF=$(BUS_PHASE_SIGNOFF_OUT)/parasitics/$${pair#*:}.spef \
+		BUS_OUT=$(BUS_PHASE_WINDOW)/$$corner.txt FLOW_DIR=$(CURDIR)/flow \
+		openroad -exit -no_init -threads 4 eco/bus_phase_timing.tcl > $(BUS_PHASE_WINDOW)/$$corner.log 2>&1 \
+			|| { tail -5 $(BUS_PHASE_WINDOW)/$$corner.log; exit 1; }; \
+	done
+	@echo "corner worst_setup worst_hold stable_before stable_after earliest_change latest_change (ns)"
+	@for corner in slow typ fast; do \
+		awk -v corner=$$corner '$$1 != "branch" { if (setup == "" || $$2 < setup) setup = $$2; if (hold == "" || $$3 < hold) hold = $$3 } \
+			END { before = setup + 4.0 + 0.8; after = hold + 1.0 + 0.55; \
+				printf "%s %.3f %.3f %.3f %.3f %.3f %.3f\n", corner, setup, hold, before, after, after, 10 - before }' \
+			$(BUS_PHASE_WINDOW)/$$corner.txt; \
+	done
+
 # the own checks on the ECO's final layout and netlist
 BUS_PHASE_CHECKS = $(CURDIR)/build/checks/bus_phase
 

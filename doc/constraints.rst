@@ -169,21 +169,47 @@ Forwarded clock at mid-bit
 
 This section applies to release 1.2, whose constraints are the copy that ``make bus-phase-source`` patches with ``eco/bus_phase.patch``. There ``out_clk`` is generated from ``clk`` with ``-invert``, so it rises half a period after the bus registers launch, and the host captures each word at that edge with 4.0 ns of setup and 1.0 ns of hold at its pins.
 
-Let ``d`` be the delay from ``bus_clock_root`` to a data pad and ``c`` the delay from ``bus_clock_root`` to the ``out_clk`` pad. The clock path above the root is common to both and cancels, so no reconvergence credit enters. At 50% duty the host needs:
+A bus word is launched by the rising edge of ``clk`` and captured by the ``out_clk`` edge that the falling edge of ``clk`` makes. Let ``d`` be the delay from the ``clk`` pin to a data pin for a rising edge, and ``c`` the delay from the ``clk`` pin to the ``out_clk`` pin for a falling edge. At 50% duty the host needs:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Requirement on ``d`` - ``c``
-   * - setup, slow corner
-     - at most 5.0 - 4.0 - 0.3 = 0.7 ns
-   * - hold, fast corner
-     - at least 1.0 - 5.0 + 0.05 = -3.95 ns
+   * - setup
+     - at most 5.0 - 4.0 - 0.8 = 0.2 ns
+   * - hold
+     - at least 1.0 + 0.55 - 5.0 = -3.45 ns
 
-Without delay chains ``d`` - ``c`` is about +0.7 ns at the slow corner (0.36 ns of clock-to-output, 0.16 ns for the ``sg13g2_buf_8`` pad driver, and a data pad that falls about 0.19 ns after the clock pad rises) and about -0.2 ns at the fast corner. Setup then has almost nothing and hold about 3.7 ns. Release 1.1's data chains are therefore not needed, and the added delay goes on the clock side, between the leaf ``bus_clock_out_clk`` and the ``out_clk`` pad. Its slow-corner value, derated early by 0.95, adds to setup, and its fast-corner value, derated late by 1.05, comes out of the hold slack. About 2.7 ns at the slow corner (1.1 ns at the fast corner) centres the window, with about 2.5 ns of setup and 2.6 ns of hold at 50% duty.
+Both must hold at every corner, with ``d`` late and ``c`` early for setup and the other way round for hold. The path from the ``clk`` pin to ``bus_clock_root`` is common to both, and sign-off credits the reconvergence pessimism of its cells (0.33 ns at the slow corner, 0.14 ns at the fast one), but it carries opposite edges and does not cancel. The input pad passes a falling edge about 0.66 ns later than a rising one at the slow corner and 0.28 ns later at the fast corner, and the whole path to the root 0.69 ns and 0.29 ns later (run e1).
 
-The capture edge is now the falling edge of ``clk`` at its pin, which release 1.1's bus did not depend on. A high time of 45% to 55% of the period moves that edge by up to 0.5 ns either way. The patched ``common.sdc`` therefore sets the uncertainty from ``clk`` to ``out_clk`` to 0.8 ns for setup and 0.55 ns for hold, which is 0.5 ns above that of every clock for each check. With the allowance every bit keeps about 2.0 ns of each. The targets are at least 1.5 ns of setup at the slow corner and 1.5 ns of hold at the fast corner on every bus bit, with the allowance in.
+Without the data chains, ``d`` is the register's clock-to-output, the ``sg13g2_buf_8`` pad driver and the data pad, and the delay that centres the window goes on the clock side, between the leaf ``bus_clock_out_clk`` and the ``out_clk`` pad. Its slow-corner value, derated early by 0.95, adds to setup, and its fast-corner value, derated late by 1.05, comes out of hold. At the slow corner about 10 ns of clock and pad delay carry the 5% derates, so setup and hold there share only about 2.25 ns, and hold at the slow corner binds as well as hold at the fast corner.
+
+The branch is an ``sg13g2_inv_8`` and a chain of ``sg13g2_dlygate4sd3_1``, sized by the ECO on its own extracted routes for equal setup at the slow corner and hold at the fast corner:
+
+.. list-table:: Worst bus bit in ``func`` (ns)
+   :header-rows: 1
+
+   * - Branch after ``bus_clock_out_clk``
+     - Branch delay, slow and fast
+     - Setup, slow
+     - Hold, fast
+     - Hold, slow
+     - Setup, fast
+   * - inverter and four delay cells (first round)
+     - 2.68, 1.15
+     - 2.38
+     - 1.66
+     - -0.19
+     - 1.15
+   * - inverter and three delay cells (release 1.2)
+     - 2.05, 0.89
+     - 1.81
+     - 1.93
+     - 0.44
+     - 0.90
+
+The capture edge is now the falling edge of ``clk`` at its pin, which release 1.1's bus did not depend on. A high time of 45% to 55% of the period moves that edge by up to 0.5 ns either way. The patched ``common.sdc`` therefore sets the uncertainty from ``clk`` to ``out_clk`` to 0.8 ns for setup and 0.55 ns for hold, which is 0.5 ns above that of every clock for each check, and the figures above include it. The targets are at least 1.5 ns of setup at the slow corner and 1.5 ns of hold at the fast corner on every bus bit, with the allowance in.
 
 SPI
 ~~~

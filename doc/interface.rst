@@ -147,7 +147,7 @@ Input times count from the launching edge at the clock pin, output times from th
 
 The frequency of ``sen_clk`` must not exceed that of ``clk``, since the chip takes one event per ``clk`` cycle.
 
-``out_clk`` is ``clk`` inverted, so the timing of the output bus depends on the high time of ``clk``. The data change while ``out_clk`` is high, before its falling edge, and the host captures them at each rising edge. The table gives the bus at the pins against the rising ``out_clk`` edge. Its figures come from the sign-off timing of release 1.2 at 50% duty, with the allowance for a high time of 45% to 55% included.
+``out_clk`` is ``clk`` inverted, so the timing of the output bus depends on the high time of ``clk``. The data change while ``out_clk`` is high, before its falling edge, and the host captures them at each rising edge. The table gives the bus at the pins against the rising ``out_clk`` edge, from the sign-off timing of release 1.2 (run e1) at 50% duty with 5% on-chip variation. A high time of 45% to 55% moves the rising edge by up to 0.5 ns, which shortens the window on one side by as much (the earlier edge shortens the time before it).
 
 .. list-table:: Output bus against the rising ``out_clk`` edge
    :header-rows: 1
@@ -158,20 +158,20 @@ The frequency of ``sen_clk`` must not exceed that of ``clk``, since the chip tak
      - Earliest change after the edge (ns)
      - Latest change after the edge (ns)
    * - slow
-     - @@
-     - @@
-     - @@
-     - @@
+     - 6.61
+     - 1.99
+     - 1.99
+     - 3.39
    * - typical
-     - @@
-     - @@
-     - @@
-     - @@
+     - 6.06
+     - 2.90
+     - 2.90
+     - 3.94
    * - fast
-     - @@
-     - @@
-     - @@
-     - @@
+     - 5.70
+     - 3.48
+     - 3.48
+     - 4.30
 
 Release 1.1 forwarded ``clk`` in phase, so its bus data changed just after a rising ``out_clk`` edge and were captured at the next one.
 

@@ -259,11 +259,11 @@ Each bus register sits beside its pad and drives it through a chain of delay cel
 Forwarded clock at mid-bit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 forwards ``clk`` inverted. In release 1.1 the bus data change one clock-to-output after the edge at which the host captures the previous word, so the host's 1.0 ns of hold needs about 1.9 ns from a bus register's clock pin to its pad at the fast corner. That path is built from 6 or 7 ``sg13g2_dlygate4sd3_1`` a bit and takes about 5.0 ns at the slow corner, which leaves about 0.9 ns for setup and hold together (0.543 ns and 0.327 ns on the worst bits of r8). With ``out_clk`` inverted, it rises half a period after the bus registers launch and the host captures near the middle of the bit. The delay that centres the window then sits on the clock side, between the leaf ``bus_clock_out_clk`` and the ``out_clk`` pad, and the data chains are not needed (Timing constraints, Forwarded clock at mid-bit). The capture edge is the falling edge of ``clk`` at its pin, so the bus depends on the duty cycle of ``clk``, which the interface bounds to 45% to 55% high.
+Release 1.2 forwards ``clk`` inverted. In release 1.1 the bus data change one clock-to-output after the edge at which the host captures the previous word, so the host's 1.0 ns of hold needs about 1.9 ns from a bus register's clock pin to its pad at the fast corner. That path is built from 6 or 7 ``sg13g2_dlygate4sd3_1`` a bit and takes about 5.0 ns at the slow corner, which leaves about 0.9 ns for setup and hold together (0.543 ns and 0.327 ns on the worst bits of r8). With ``out_clk`` inverted, it rises half a period after the bus registers launch and the host captures near the middle of the bit. The delay that centres the window then sits on the clock side, between the leaf ``bus_clock_out_clk`` and the ``out_clk`` pad, and the data chains are not needed (Timing constraints, Forwarded clock at mid-bit). The clock path above the subtree's root carries the rising edge to the data and the falling edge to ``out_clk``, and the ``clk`` input pad passes the falling edge about 0.66 ns later at the slow corner, so the branch comes out at about 2.05 ns at the slow corner rather than the 2.7 ns first estimated, and hold at the slow corner binds too. The capture edge is the falling edge of ``clk`` at its pin, so the bus depends on the duty cycle of ``clk``, which the interface bounds to 45% to 55% high.
 
 The change is the ECO ``bus_phase`` on release 1.1's routed database. Release 1.1 is still built by its unchanged RTL, constraints and flow, and ``make signoff`` builds release 1.1, then the ECO, and runs both sign-off configurations. ``eco/bus_phase.patch`` is applied by ``make bus-phase-source`` to a copy of the RTL and constraints. It drives ``out_clk`` through an ``sg13g2_inv_8`` behind the wrapper ``efc_clock_invert`` (instance ``u_core.u_out_clock``), generates ``out_clk`` from ``clk`` with ``create_generated_clock -invert``, and adds the duty allowance (``set_clock_uncertainty -from clk -to out_clk`` of 0.8 ns for setup and 0.55 ns for hold).
 
-``eco/bus_phase.tcl`` makes the change in the layout. It keeps the leaf ``bus_clock_out_clk`` and inserts an ``sg13g2_inv_8`` and delay cells between it and the ``out_clk`` pad. The leaf cannot simply be swapped for the inverter, because the kit's buffer has pins A and X and its inverter A and Y. The 17 data chains are removed where a trial shows that the incremental global route takes the removal, and otherwise their cells are taken down to ``sg13g2_buf_1`` and listed. ``dont_touch`` is cleared on the cells that change and set again afterwards, and the script stops at any swap or insertion that reports a failure. Only the new cells are placed and only the changed nets rerouted. Antennas are then repaired, and the fill (with the same spacing and per-net keep-out), the seal ring, the GDS and the hand-off views are built again.
+``eco/bus_phase.tcl`` makes the change in the layout. It keeps the leaf ``bus_clock_out_clk`` and inserts an ``sg13g2_inv_8`` and delay cells between it and the ``out_clk`` pad. The leaf cannot simply be swapped for the inverter, because the kit's buffer has pins A and X and its inverter A and Y. The 17 data chains are removed where a trial shows that the incremental global route takes the removal, and otherwise their cells are taken down to ``sg13g2_buf_1`` and listed. The trial routed the removal, so the chains are gone (run record Bus phase). ``dont_touch`` is cleared on the cells that change and set again afterwards, and the script stops at any swap or insertion that reports a failure. Only the new cells are placed and only the changed nets rerouted. Antennas are then repaired, and the fill (with the same spacing and per-net keep-out), the seal ring, the GDS and the hand-off views are built again.
 
 The ECO is signed off by ``signoff/kolyma_efc_bus_phase.toml``, whose ``[frozen]`` table compares it with release 1.1's final database:
 
@@ -277,11 +277,11 @@ The ECO is signed off by ``signoff/kolyma_efc_bus_phase.toml``, whose ``[frozen]
      - 
      - 
    * - placement
-     - the removed chain cells
+     - the 133 removed chain cells (``out_data_*_eco*``, ``out_valideco*``)
      - the chains are no longer needed
    * - clock tree
-     - the new cells of the ``out_clk`` branch
-     - inverter and delay cells after ``bus_clock_out_clk``
+     - 
+     - the check compares the tree's cells, places and sinks, which the branch after ``bus_clock_out_clk`` leaves as they were
    * - logic
      - the ``out_clk`` port and the input of its pad
      - the forwarded clock is inverted

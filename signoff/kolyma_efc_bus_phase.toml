@@ -28,8 +28,8 @@ extra_rules = false
 [frozen]
 start = "build/flow/results/ihp-sg13g2/kolyma_efc/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = []
-reason = ""
+except = ["out_data_*_eco*", "out_valideco*", "out_clk"]
+reason = "The ECO removes the 133 delay cells of the output bus chains, whose delay moves to the out_clk branch, and out_clk becomes clk inverted through the inverter ahead of the input of u_pad_out_clk. Every other port keeps its logic, and each bus register keeps the buffer to its scan successor."
 
 [[extra_bench]]
 top = "bus_phase_tb"
