@@ -3,6 +3,23 @@ Scan and BIST simulations on the final netlist
 
 Kolyma-EFC is tested through one scan chain of 4,789 flops, shifted at 25 MHz in ``scan_shift``, and through a March C- memory BIST over its nine SRAM macros at 100 MHz in ``mbist``. Two of the project's own scripts simulate both on the final netlist: ``checks/scan_shift`` and ``checks/bist_netlist``. A third, ``checks/reset_x``, looks for unknown outputs after reset on the RTL and on the same netlist. This record gives what they model, their runs on the release layout of run r7 and the bad cases that each must fail. Run r7 is one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit ``4b4a8ab``. The r5 figures are kept as the column before.
 
+Release 1.2
+-----------
+
+``make checks-bus-phase`` runs the same checks on the ECO's final netlist (``build/flow/results/ihp-sg13g2/kolyma_efc/bus_phase/6_final.v``). The ECO removes the bus chains but keeps each bus register's scan buffer, so the chain and the BIST run are unchanged (run e1)::
+
+    PASS scan_shift: chain of 4789 flops for 4789 scan flops with scan enable live, a walking one and 4821 random bits came out of scan_out unchanged after exactly 4789 shifts at 40 ns (53 s)
+    PASS reset_x: no control output unknown from the last reset cycle to 3000 cycles after rst_n rose, on the final netlist (12 s)
+    PASS bist_netlist: all 9 macros passed, bist_pass rose 6163 cycles after rst_n and stayed high (53 s)
+
+The ECO's own bench, ``eco/bus_phase_tb.sv``, drives 17 packets through the chip and holds ``out_data`` and ``out_valid`` to the host's window at each rising ``out_clk`` edge, with the high time of ``clk`` swept from 45% to 55%. ``make bus-phase-bench`` runs it on the patched RTL and ``make bus-phase-bench-bad`` on release 1.1's, where it must fail::
+
+    bus_phase_tb: 16105 rising out_clk edges in 16105 clk cycles checked, 4648 bus words in 17 packets, 11457 idle words, 3204 out_data changes
+    BENCH PASS
+    BENCH FAIL: out_data changed 0.000 ns after a rising out_clk edge (edge at 23415.000 ns, hold 1.0 ns)
+
+The kit's flop and clock gate models never change in Verilator, since their inputs pass through wires that only the specify blocks drive, so ``eco/bus_phase_cells.v`` gives plain models of ``sg13g2_dfrbpq_1`` and ``sg13g2_slgcp_1`` ahead of the kit's for these two targets. Sign-off runs the bench with its own cell models in its coverage and mutant runs.
+
 Release 1.1
 -----------
 
