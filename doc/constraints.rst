@@ -181,7 +181,7 @@ A bus word is launched by the rising edge of ``clk`` and captured by the ``out_c
    * - hold
      - at least 1.0 + 0.55 - 5.0 = -3.45 ns
 
-Both must hold at every corner, with ``d`` late and ``c`` early for setup and the other way round for hold. The path from the ``clk`` pin to ``bus_clock_root`` is common to both, and sign-off credits the reconvergence pessimism of its cells (0.33 ns at the slow corner, 0.14 ns at the fast one), but it carries opposite edges and does not cancel. The input pad passes a falling edge about 0.66 ns later than a rising one at the slow corner and 0.28 ns later at the fast corner, and the whole path to the root 0.69 ns and 0.29 ns later (run e1).
+Both must hold at every corner, with ``d`` late and ``c`` early for setup and the other way round for hold. The path from the ``clk`` pin to ``bus_clock_root`` is common to both, and sign-off credits the reconvergence pessimism of its cells (0.33 ns at the slow corner, 0.14 ns at the fast one), but it carries opposite edges and does not cancel. The input pad passes a falling edge about 0.66 ns later than a rising one at the slow corner and 0.28 ns later at the fast corner, and the whole path to the root 0.69 ns and 0.29 ns later (run r9).
 
 Without the data chains, ``d`` is the register's clock-to-output, the ``sg13g2_buf_8`` pad driver and the data pad, and the delay that centres the window goes on the clock side, between the leaf ``bus_clock_out_clk`` and the ``out_clk`` pad. Its slow-corner value, derated early by 0.95, adds to setup, and its fast-corner value, derated late by 1.05, comes out of hold. At the slow corner about 10 ns of clock and pad delay carry the 5% derates, so setup and hold there share only about 2.25 ns, and hold at the slow corner binds as well as hold at the fast corner.
 

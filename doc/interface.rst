@@ -147,7 +147,7 @@ Input times count from the launching edge at the clock pin, output times from th
 
 The frequency of ``sen_clk`` must not exceed that of ``clk``, since the chip takes one event per ``clk`` cycle.
 
-``out_clk`` is ``clk`` inverted, so the timing of the output bus depends on the high time of ``clk``. The data change while ``out_clk`` is high, before its falling edge, and the host captures them at each rising edge. The table gives the bus at the pins against the rising ``out_clk`` edge, from the sign-off timing of release 1.2 (run e1) at 50% duty with 5% on-chip variation. A high time of 45% to 55% moves the rising edge by up to 0.5 ns, which shortens the window on one side by as much (the earlier edge shortens the time before it).
+``out_clk`` is ``clk`` inverted, so the timing of the output bus depends on the high time of ``clk``. The data change while ``out_clk`` is high, before its falling edge, and the host captures them at each rising edge. The table gives the bus at the pins against the rising ``out_clk`` edge, from the sign-off timing of release 1.2 (run r9) at 50% duty with 5% on-chip variation. A high time of 45% to 55% moves the rising edge by up to 0.5 ns, which shortens the window on one side by as much (the earlier edge shortens the time before it).
 
 .. list-table:: Output bus against the rising ``out_clk`` edge
    :header-rows: 1

@@ -181,7 +181,7 @@ Every bit has at least 1.5 ns of setup at the slow corner and of hold at the fas
 Sign-off
 --------
 
-Run e1 is ``signoff run signoff/kolyma_efc_bus_phase.toml -j 6`` on the layout of ``make bus-phase`` from r8's final database (commit ``77b5b1e``'s scripts, 12 min 41 s for the ECO). ``[frozen]`` then passed in a run of its own with the ``except`` list that the first run's failure printed. Its figures:
+Run e1 is ``signoff run signoff/kolyma_efc_bus_phase.toml -j 6`` on the layout that ``make bus-phase`` built in 12 min 41 s from r8's final database, before the ``except`` list and the ECO's pending row were written. The clean-checkout run r9 (run record Release 1.2) built the same ``6_final.odb`` (sha256 ``c3054fbd3d66344e...``) and a filled GDS that ``strmcmp`` finds equal, and its sign-off gave the same figures in every item, so the figures of this record are r9's as well. ``[frozen]`` then passed in a run of its own with the ``except`` list that the first run's failure printed. Its figures:
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +197,9 @@ Run e1 is ``signoff run signoff/kolyma_efc_bus_phase.toml -j 6`` on the layout o
    * - ``nets_rerouted``
      - 156
 
-The ``clock_tree`` item passed without an ``except``, because the branch leaves the tree's cells, places and sinks as they were, so none is listed. Equivalence with the synthesized patched RTL, ``rtl``, gatesim, coverage (with ``bus_phase_tb``) and mutants passed, and DRC with the density deck and LVS were clean. The only failure was the ``tool:`` top-layer row, which the ECO's configuration lists as release 1.1's does.
+The ``clock_tree`` item passed without an ``except``, because the branch leaves the tree's cells, places and sinks as they were, so none is listed. Equivalence with the synthesized patched RTL, ``rtl``, gatesim, coverage (with ``bus_phase_tb``) and mutants passed, and DRC with the density deck and LVS were clean. In e1 the routing item failed on the ``tool:`` top-layer row, which the ECO's configuration now lists as release 1.1's does, and the record item had no row yet. r9 printed::
+
+    SIGNOFF OPEN kolyma_efc_bus_phase (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
 
 Tests
 -----

@@ -3,6 +3,21 @@ Fill coupling on the worst paths
 
 The metal fill of Kolyma-EFC exists only in the GDS. ``flow/fill.py`` draws squares of 4.8 um (4.0 um on Metal5), 2.0 um and 1.0 um on Metal1 to Metal5, at least 0.5 um from any other metal of the same layer. Sign-off extracts the routed database, which holds no fill, so no slack of run r5 includes the fill's capacitance. This record bounds that capacitance on the worst paths of r5 and times those paths again with it. It read the database ``build/flow/results/ihp-sg13g2/kolyma_efc/base/6_final.odb``, the filled ``6_final_fill.gds`` beside it, and the parasitics and slacks of r5 (the read-only copy ``build/signoff/r5_full``).
 
+Release 1.2
+-----------
+
+The ECO rebuilds the fill of release 1.1 with the same spacing, and ``make seal-fill`` finds the keep-out nets again on the ECO's extraction with the patched constraints. The output bus, which keeps over 1.8 ns now, is no longer among the 20 worst setup endpoints of a mode, so the keep-out covers other paths: 170 nets in ``func`` and 191 in ``mbist``, against 276 and 243 in release 1.1 (r9's ``make seal-fill`` of both layouts). The density deck passed on the new fill (sign-off drc, 3 of 3), and its lowest window was not measured again. ``make fill-coupling`` on the ECO's layout (sign-off run e1, whose layout equals that of r9) gave::
+
+    mode corner check before bound drawn one_sided (ns)
+    func fast_1p32V_m40C hold 0.1448 0.1276 0.1448 0.0980
+    func slow_1p08V_125C setup 0.3743 0.1143 0.3712 0.1143
+    scan_shift fast_1p32V_m40C hold 0.1448 0.1275 0.1448 0.0980
+    scan_shift slow_1p08V_125C setup 5.2783 5.0961 5.1204 5.0961
+    mbist fast_1p32V_m40C hold 0.1448 0.1276 0.1448 0.0980
+    mbist slow_1p08V_125C setup 0.3743 0.1143 0.3712 0.1143
+
+No path has a negative bound. The drawn fill keeps 0.371 ns of setup and 0.145 ns of hold, and one-sided hold is 0.098 ns, against 0.101 ns in r8.
+
 Release 1.1
 -----------
 

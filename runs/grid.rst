@@ -11,6 +11,17 @@ It ran for 75 s and ended with::
 
 Every figure below is taken from ``build/grid/grid.txt`` of the clone. The pictures in ``doc/images`` are that folder's ``drop_vdd.png`` and ``drop_vss.png``, the two files that ``make doc-grid-images`` copies. They were copied by hand, because in the clone the target would write into the clone's own ``doc/images``.
 
+Release 1.2
+-----------
+
+The ECO removes 133 delay cells and adds four, and the grid is unchanged. ``make grid`` on the ECO's sign-off run in the r9 checkout, with release 1.1's global route log::
+
+    VDD   2.804    0.260   3.505     0.325    2        1.551           clkbuf_4_4_0_core_clk_regs VDD  (1216.56, 1605.99)
+    VSS   2.570    0.238   3.212     0.297    2        1.647           clkbuf_6_4_0_core_clk_regs VSS  (430.8, 1496.49)
+    PASS grid: drop 0.32% at 1.25 times peak, current density within 70% of the limits, Metal5 13.0% taken over the macros, no overflow or failing path traced to the grid
+
+The drop maps were not drawn again.
+
 Release 1.1
 -----------
 

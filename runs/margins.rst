@@ -7,6 +7,11 @@ Kolyma-EFC signs off timing in run r7, the whole sign-off of a fresh clone of co
 
 The six sessions took 106 s together. The same target with ``ENDPOINTS_SIGNOFF`` at the release run's folder gives its tables. It was not run there, because that run was still writing its folder.
 
+Release 1.2
+-----------
+
+``make endpoints`` on the ECO's sign-off run in the r9 checkout matched sign-off's worst slack in every session. Setup at the slow corner still ends at ``bist_pass`` (0.374 ns), and the output bus has left the list: its bits now keep at least 1.806 ns, and the next endpoints are the bitmap writer's ``store_data`` registers from 1.280 ns. Hold at the fast corner is unchanged (0.145 ns on scan connections and hold chains).
+
 Release 1.1
 -----------
 

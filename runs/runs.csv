@@ -35,3 +35,8 @@ endpoints_r8,base,make endpoints on r8,0.374,,0.145,,,,worst setup bist_pass (po
 grid_r8,base,make grid on r8,,,,global route 0,,,PASS grid: drop VDD 0.260% and VSS 0.238% at 49.44 mW (0.324% and 0.297% at 1.25 times); current density worst 40.7% of the share (Metal1); Metal5 over the strips 12.9 to 13.0%
 fill_r8,base,make fill-coupling on r8 (50 endpoints a mode),0.374,,0.145,,,,drawn fill: setup 0.371 ns and hold 0.143 ns; bound 0.114 (bist_pass) and 0.131 ns; one-sided hold 0.101 ns; no path with a negative bound
 release_1_1,base,sign-off --release on r8's layout,0.374,0.000,0.145,global route 0,0,600668,SIGNOFF FAIL: 29 passed and only the routing top layer (the tool: row) failed under the release bars; record 17 of 17 against r8; 45 min
+e1,bus_phase,sign-off of the ECO on r8's layout,0.374,0.000,0.145,global route 0,0,598614,make bus-phase (12 min 41 s) and signoff run of kolyma_efc_bus_phase.toml; 28 passed; frozen failed until its except list named the 133 chain cells and out_clk (then 8 of 8); routing failed on the tool: top-layer row only; bus worst bit setup 1.806 ns at slow and hold 1.928 ns at fast
+fill_e1,bus_phase,make fill-coupling on e1 (50 endpoints a mode),0.374,,0.145,,,,drawn fill: setup 0.371 ns and hold 0.145 ns; bound 0.114 (bist_pass) and 0.128 ns; one-sided hold 0.098 ns; no path with a negative bound
+r9,bus_phase,sign-off (clean checkout),0.374,0.000,0.145,global route 0,0,598614,make signoff SIGNOFF_FLAGS=--record from a fresh clone of 77b5b1e in 3 h 05 min (release 1.2): release 1.1 rebuilt with r8's 6_final.odb then the ECO (6_final.odb equal to e1's); SIGNOFF OPEN in both configurations with only the tool: top-layer row; every own script on both layouts; bus worst bit setup 1.806 ns at slow and hold 1.928 ns at fast
+grid_r9,bus_phase,make grid on r9's ECO sign-off,,,,global route 0,,,PASS grid: drop VDD 0.260% and VSS 0.238% at 49.46 mW (0.325% and 0.297% at 1.25 times); current density within 70% of the limits
+endpoints_r9,bus_phase,make endpoints on r9's ECO sign-off,0.374,,0.145,,,,worst setup bist_pass then store_data from 1.280 ns (the output bus left the list); worst hold 0.145 ns; every session matched sign-off
