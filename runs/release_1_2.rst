@@ -20,7 +20,7 @@ Every own script passed on both layouts (``make checks``, ``make check-views`` a
      - Outcome
      - Record
    * - ``signoff run signoff/kolyma_efc_bus_phase.toml --release -j 6 --out build/signoff/release_bus_phase``
-     - started at 20:51, not finished at this commit
+     - ``SIGNOFF FAIL kolyma_efc_bus_phase (not signed off): 29 passed; failed: mutants, routing``, record 17 of 17 against r9, 47 min; mutants 25 of 30 against the design's own bench alone (below)
      - this record
    * - ``make bus-phase-window``
      - the slack of each bus bit and the window at the pins, equal to e1's
@@ -32,7 +32,7 @@ Every own script passed on both layouts (``make checks``, ``make check-views`` a
      - drawn setup 0.371 ns and hold 0.145 ns, one-sided hold 0.098 ns, bound 0.114 ns at ``bist_pass``; no path with a negative bound (run on e1's sign-off, whose layout and figures equal r9's)
      - Fill coupling on the worst paths, Release 1.2
    * - ``make drc-extra FLOW_VARIANT=bus_phase``
-     - started at 17:15 on e1's GDS, which ``strmcmp`` finds equal to r9's; not finished at this commit
+     - ``PASS drc 3 of 3 items passed, 15147 s`` on e1's GDS, which ``strmcmp`` finds equal to r9's; every group of the extra rules, the front-end and latch-up groups included, ended with no marker, and the 958 ``Pad.fR`` markers inside the bond pads and their I/O cells are not counted, as on release 1.0
      - this record
 
 Before and after
@@ -91,6 +91,11 @@ Open and unchecked
 ------------------
 
 - The routing top-layer row stays open in both configurations as a fault of the tool. signoff 1.6d was run again on r8's layout and still counts the 50 bond pads on TopMetal2.
+- The release bars fail mutants as well as the tool's row. At a release only the design's own bench counts, and the locked testbench captures the bus at the rising ``out_clk`` edge whatever its phase, so the new mutant ``efc_clock_invert.sv:6`` (``clk`` inverted at pin A of ``u_core.u_out_clock.u_cell``, which puts ``out_clk`` back in phase) survives it::
+
+      fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+  ``bus_phase_tb`` catches it, and r9's whole run, which counts the ECO's bench, passed with 26 of 30 and 19 of 20. The locked testbench is not changed by the project, so this is listed and not mended.
 - Hold at the slow corner is now the smallest bus slack (0.439 ns), because the ``clk`` pad passes the falling edge about 0.66 ns later than the rising edge at the slow corner (run record Bus phase). It has no target of its own.
 - The hold buffers that the tree stage adds for the sensor inputs are left as they are.
 - The lowest Metal3 density window of the new fill was not measured again; the density deck passed.

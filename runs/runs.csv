@@ -40,3 +40,5 @@ fill_e1,bus_phase,make fill-coupling on e1 (50 endpoints a mode),0.374,,0.145,,,
 r9,bus_phase,sign-off (clean checkout),0.374,0.000,0.145,global route 0,0,598614,make signoff SIGNOFF_FLAGS=--record from a fresh clone of 77b5b1e in 3 h 05 min (release 1.2): release 1.1 rebuilt with r8's 6_final.odb then the ECO (6_final.odb equal to e1's); SIGNOFF OPEN in both configurations with only the tool: top-layer row; every own script on both layouts; bus worst bit setup 1.806 ns at slow and hold 1.928 ns at fast
 grid_r9,bus_phase,make grid on r9's ECO sign-off,,,,global route 0,,,PASS grid: drop VDD 0.260% and VSS 0.238% at 49.46 mW (0.325% and 0.297% at 1.25 times); current density within 70% of the limits
 endpoints_r9,bus_phase,make endpoints on r9's ECO sign-off,0.374,,0.145,,,,worst setup bist_pass then store_data from 1.280 ns (the output bus left the list); worst hold 0.145 ns; every session matched sign-off
+drc_extra_e1,bus_phase,make drc-extra on e1's GDS (equal to r9's by strmcmp),,,,,0,,PASS drc 3 of 3 with the kit's extra rules in 4 h 12 min (15147 s); 958 Pad.fR markers inside the bond pads and I/O cells not counted
+release_1_2,bus_phase,sign-off --release of the ECO on r9's layout,0.374,0.000,0.145,global route 0,0,598614,SIGNOFF FAIL: 29 passed; failed mutants (25 of 30 by the locked bench alone; the out_clk inversion mutant survives it) and the tool: routing row; record 17 of 17 against r9; 47 min

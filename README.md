@@ -6,7 +6,7 @@ Kolyma-EFC is an event-vision filter and compressor chip in IHP SG13G2. It sits 
 
 This is release 1.2. It forwards `clk` inverted on `out_clk`, so that the host captures each bus word half a period after it is launched, and it was made as the ECO `bus_phase` on release 1.1's routed database (`runs/bus_phase.rst`). One `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit `77b5b1e` (run r9, `runs/release_1_2.rst`) rebuilt release 1.1 from its unchanged RTL, constraints and flow, then the ECO, and ran both sign-off configurations and the project's own scripts on both layouts. Release 1.1's layout came out byte-equal to that of run r8. The picture is release 1.2's layout.
 
-The design is **not signed off**. The ECO's sign-off printed `SIGNOFF OPEN kolyma_efc_bus_phase (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record`, and the only item open is the routing top layer, a fault of the tool that counts the 50 bond pads on TopMetal2 as signal routing (`signoff/pending`; run again with signoff 1.6d, which still counts them). Every bus bit now keeps at least 1.5 ns of setup at the slow corner and of hold at the fast corner with the allowance for a `clk` high time of 45% to 55%, where release 1.1 kept 0.543 ns and 0.327 ns. The rest is as release 1.1: the ECO changes no register, and its `[frozen]` check holds ports, pins, outline, placement, clock tree and logic to release 1.1 but for the 133 removed chain cells and the inverted `out_clk`. The release bars (`signoff run --release`) were run on the ECO's configuration after r9; see `runs/release_1_2.rst` for whether it finished.
+The design is **not signed off**. The ECO's sign-off printed `SIGNOFF OPEN kolyma_efc_bus_phase (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record`, and the only item open is the routing top layer, a fault of the tool that counts the 50 bond pads on TopMetal2 as signal routing (`signoff/pending`; run again with signoff 1.6d, which still counts them). Every bus bit now keeps at least 1.5 ns of setup at the slow corner and of hold at the fast corner with the allowance for a `clk` high time of 45% to 55%, where release 1.1 kept 0.543 ns and 0.327 ns. The rest is as release 1.1: the ECO changes no register, and its `[frozen]` check holds ports, pins, outline, placement, clock tree and logic to release 1.1 but for the 133 removed chain cells and the inverted `out_clk`. The release bars (`signoff run --release` on the ECO's configuration in the r9 checkout, 47 min) printed `SIGNOFF FAIL kolyma_efc_bus_phase (not signed off): 29 passed; failed: mutants, routing`, with the record check equal to r9's figures (17 of 17). Besides the tool's row, the release bars count mutants against the design's own bench alone, and the locked bench cannot tell the phase of `out_clk`, so the mutant that undoes the inversion survives there (25 of 30 against 26 asked); the ECO's own bench catches it, and the whole run counts 26 of 30 (see Open).
 
 `make signoff` still builds release 1.1 (run r8, commit `9938a25`, `runs/release_1_1.rst`), whose RTL, constraints and flow are unchanged; release 1.0 is rebuilt by commit `4b4a8ab` (run r7). The RTL is frozen (`runs/rtl_freeze.rst`), and release 1.2's RTL change is the patch `eco/bus_phase.patch`, which make applies to a copy under `build/`.
 
@@ -39,7 +39,7 @@ Figures are release 1.2's from run r9 (commit `77b5b1e`, figures in `runs/signof
 | reset | no control output unknown | pass on the ECO's netlist | `checks/reset_x` |
 | coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | sign-off mutants |
-| DRC | no marker | none in the main and density decks; the kit's extra rules were started on the ECO's GDS beside r9 and had not finished at this commit | sign-off drc, `make drc-extra` |
+| DRC | no marker | none in the main and density decks; the kit's extra rules (`make drc-extra FLOW_VARIANT=bus_phase`, 4 h 12 min) found none either, on e1's GDS, which `strmcmp` finds equal to r9's | sign-off drc, `make drc-extra` |
 | LVS | clean | 25 of 25 | sign-off lvs |
 | views | each view's ports match the pin table, `out_clk` arcs (now negative unate) within 10 ps of STA | pass | `checks/view_ports` in `make checks-bus-phase` |
 
@@ -78,6 +78,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 - The routing top layer stays open as a fault of the tool (`tool:` rows of both configurations in `signoff/pending`). The check counts the 50 signal ports, which are the kit's bond pads on TopMetal2, as routing above Metal5. `checks/floorplan.tcl` (routing group) holds every routed signal wire to Metal1 to Metal5 on both final databases in `make signoff`, and fails on its bad case. This row is why a clean run ends in SIGNOFF OPEN and not SIGNOFF PASS, and why the release run fails.
 - Release 1.1, which `make signoff` still builds, keeps its output bus miss: 0.543 ns of setup at the slow corner against 1.0 ns (row `bus-setup`, narrowed to release 1.1). Release 1.2 replaces that bus timing.
 - Release 1.2's smallest bus slack is hold at the slow corner, 0.439 ns. The clock path above the bus subtree carries the rising edge of `clk` to the data and the falling edge to `out_clk`, and the `clk` input pad passes the falling edge about 0.66 ns later at the slow corner, which the plan had not counted (`runs/bus_phase.rst`).
+- Under the release bars, mutants count the design's own bench alone, which is the locked testbench. It captures the bus at each rising `out_clk` edge in either phase, so the mutant that feeds `u_core.u_out_clock.u_cell` with `clk` inverted (`out_clk` in phase again) survives, and the release run counts 25 of 30 against the 26 asked. `bus_phase_tb` catches that mutant, and the whole run of r9, which counts the ECO's bench, gives 26 of 30. The locked testbench is not the project's to change, so this stays a release-bar miss of release 1.2.
 - The metal fill is in no sign-off slack, since sign-off times the database. `make fill-coupling` estimates it on the 50 worst paths of each mode: setup at the slow corner keeps 0.371 ns of its 0.374 ns with the fill that the GDS draws (0.114 ns with fill beside every segment, at `bist_pass`), and hold at the fast corner keeps 0.145 ns (0.098 ns with fill on the capture clock alone); no path has a negative bound (`runs/fill_coupling.rst`).
 - Five mutants survive, and none of them can change an output within the specification (`runs/function.rst`).
 - The tree stage's hold repair, with both corners loaded, still chases the sensor inputs at -3.1 ns where the fast corner alone reads -0.6 ns, and adds about 780 hold buffers. The ECO of release 1.1 takes back what the extracted layout does not need (`runs/hold_buffers.rst`). The ECO of release 1.2 leaves them as they are.
