@@ -177,10 +177,11 @@ BUS_PHASE_SOURCE = $(BUS_PHASE)/source
 
 bus-phase-source:
 	rm -rf $(BUS_PHASE_SOURCE) && mkdir -p $(BUS_PHASE_SOURCE)
-	cp -r rtl constraints design.json $(BUS_PHASE_SOURCE)/
+	cp -r rtl constraints tb design.json $(BUS_PHASE_SOURCE)/
 	patch -d $(BUS_PHASE_SOURCE) -p1 --no-backup-if-mismatch -s < eco/bus_phase.patch
-	sed -i -e 's|"rtl/|"$(BUS_PHASE_SOURCE)/rtl/|' -e 's|"constraints/|"$(BUS_PHASE_SOURCE)/constraints/|' $(BUS_PHASE_SOURCE)/design.json
-	! grep -q '"\(rtl\|constraints\)/' $(BUS_PHASE_SOURCE)/design.json
+	patch -d $(BUS_PHASE_SOURCE) -p1 --no-backup-if-mismatch -s < eco/bus_phase_bench.patch
+	sed -i -e 's,"\(rtl\|constraints\|tb\)/,"$(BUS_PHASE_SOURCE)/\1/,' $(BUS_PHASE_SOURCE)/design.json
+	! grep -q '"\(rtl\|constraints\|tb\)/' $(BUS_PHASE_SOURCE)/design.json
 
 # The ECO starts from release 1.1's final database. Its first round removes
 # the chains of the output bus and inserts the inverter and a first branch,
@@ -245,24 +246,38 @@ BENCH_MODELS = eco/bus_phase_cells.v $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/s
 	$(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 BUS_PHASE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BUS_PHASE_SOURCE)/design.json"))["files"]))')
 BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
-	-Wno-ASSIGNIN -Wno-MODDUP -Wno-ZERODLY -j 4 --build-jobs 4 --top-module bus_phase_tb -o bus_phase_tb
+	-Wno-ASSIGNIN -Wno-MODDUP -Wno-ZERODLY -j 4 --build-jobs 4
 
-.PHONY: bus-phase-bench bus-phase-bench-bad
+.PHONY: bus-phase-bench bus-phase-bench-bad bus-phase-main-bench-bad
 
 bus-phase-bench: bus-phase-source
-	$(BENCH_VERILATOR) --Mdir $(BUS_PHASE)/bench $(BENCH_MODELS) $(BUS_PHASE_RTL) eco/bus_phase_tb.sv > $(BUS_PHASE)/bench_build.log 2>&1
+	$(BENCH_VERILATOR) --top-module bus_phase_tb -o bus_phase_tb --Mdir $(BUS_PHASE)/bench $(BENCH_MODELS) $(BUS_PHASE_RTL) eco/bus_phase_tb.sv > $(BUS_PHASE)/bench_build.log 2>&1
 	$(BUS_PHASE)/bench/bus_phase_tb +period_ns=10 > $(BUS_PHASE)/bench.log
 	grep -v '^- ' $(BUS_PHASE)/bench.log | tail -n 2
 	grep -v '^- ' $(BUS_PHASE)/bench.log | tail -n 1 | grep -qx 'BENCH PASS'
 
 bus-phase-bench-bad:
 	mkdir -p $(BUS_PHASE)
-	$(BENCH_VERILATOR) --Mdir $(BUS_PHASE)/bench_bad $(BENCH_MODELS) $(DESIGN_SOURCES) eco/bus_phase_tb.sv > $(BUS_PHASE)/bench_bad_build.log 2>&1
+	$(BENCH_VERILATOR) --top-module bus_phase_tb -o bus_phase_tb --Mdir $(BUS_PHASE)/bench_bad $(BENCH_MODELS) $(DESIGN_SOURCES) eco/bus_phase_tb.sv > $(BUS_PHASE)/bench_bad_build.log 2>&1
 	$(BUS_PHASE)/bench_bad/bus_phase_tb +period_ns=10 > $(BUS_PHASE)/bench_bad.log
 	tail -n 1 $(BUS_PHASE)/bench_bad.log
 	grep -q '^BENCH FAIL: out_data changed 0.000 ns after a rising out_clk edge' $(BUS_PHASE)/bench_bad.log \
 		|| { echo "bus-phase-bench-bad: the bench did not fail on release 1.1's RTL as it must"; exit 1; }
 	@echo "the bench failed on release 1.1's RTL, as it must"
+
+# The project's testbench with the ECO's additions, on release 1.1's RTL, must
+# fail at the first bus change, which meets the rising out_clk edge there.
+BUS_PHASE_TB = $(BUS_PHASE_SOURCE)/tb/efc_model_pkg.sv $(BUS_PHASE_SOURCE)/tb/kolyma_efc_tb.sv
+
+bus-phase-main-bench-bad: bus-phase-source
+	$(BENCH_VERILATOR) --top-module kolyma_efc_tb -o kolyma_efc_tb --Mdir $(BUS_PHASE)/main_bench_bad $(BENCH_MODELS) \
+		$(DESIGN_SOURCES) $(BUS_PHASE_TB) > $(BUS_PHASE)/main_bench_bad_build.log 2>&1
+	$(BUS_PHASE)/main_bench_bad/kolyma_efc_tb +test=workload +period_ns=10 > $(BUS_PHASE)/main_bench_bad.log
+	grep -m 1 '^ERROR' $(BUS_PHASE)/main_bench_bad.log
+	grep -q '^ERROR at [0-9.]* ns: out_data changed 0.000 ns after a rising out_clk edge' $(BUS_PHASE)/main_bench_bad.log \
+		|| { echo "bus-phase-main-bench-bad: the patched testbench did not fail on release 1.1's RTL as it must"; exit 1; }
+	grep -q '^BENCH FAIL' $(BUS_PHASE)/main_bench_bad.log
+	@echo "the patched testbench failed on release 1.1's RTL, as it must"
 
 # from a clean checkout: the flow to the filled GDS, sign-off and the own checks
 # (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
@@ -347,7 +362,7 @@ BUS_PHASE_CHECKS = $(CURDIR)/build/checks/bus_phase
 
 .PHONY: checks-bus-phase
 
-checks-bus-phase: bus-phase-bench bus-phase-bench-bad bus-phase-bad-master
+checks-bus-phase: bus-phase-bench bus-phase-bench-bad bus-phase-main-bench-bad bus-phase-bad-master
 	$(PYTHON) checks/scan_shift --netlist $(BUS_PHASE_RESULTS)/6_final.v --out $(BUS_PHASE_CHECKS)/scan_shift
 	$(PYTHON) checks/reset_x --only netlist --netlist $(BUS_PHASE_RESULTS)/6_final.v --out $(BUS_PHASE_CHECKS)/reset_x
 	$(PYTHON) checks/bist_netlist --netlist $(BUS_PHASE_RESULTS)/6_final.v --out $(BUS_PHASE_CHECKS)/bist_netlist
@@ -498,7 +513,7 @@ ci-function:
 	signoff run signoff/kolyma_efc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function
 
 # the ECO's patched copy: lock, design and bench runs, with the ECO's own bench and its bad case
-ci-bus-phase: bus-phase-bench bus-phase-bench-bad
+ci-bus-phase: bus-phase-bench bus-phase-bench-bad bus-phase-main-bench-bad
 	signoff run signoff/kolyma_efc_bus_phase.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/bus_phase
 
 ci-early: ci-flow
