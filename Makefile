@@ -569,6 +569,20 @@ grid-bad:
 	$(call expect_fail,grid_line,$(PYTHON) flow/grid_report.py --signoff $(GRID_BAD)/line --db $(RESULTS)/6_final.odb --grt-log $(GRID_GRT_LOG) --out $(GRID_BAD)/line/out,VDD.voltage.csv:7 cannot be read)
 	@echo "the grid reports failed on both bad runs, as they must"
 
+# local density windows of the filled layout, placed as the kit's density deck places them,
+# and the unfilled layout, whose metal windows must fall below 25%
+DENSITY_OUT ?= build/density_windows/$(FLOW_VARIANT)
+
+.PHONY: density-windows density-windows-bad
+
+density-windows:
+	$(PYTHON) flow/density_windows.py --gds $(RESULTS)/6_final_fill.gds --out $(DENSITY_OUT)
+
+density-windows-bad:
+	$(call expect_fail,density_unfilled,$(PYTHON) flow/density_windows.py --gds $(RESULTS)/6_final.gds --out $(CHECKS_BAD)/density_unfilled,Metal[1-5] window .* is not above M[1-5]Fil.h 25.00%)
+	$(call expect_fail,density_missing,$(PYTHON) flow/density_windows.py --gds $(RESULTS)/6_missing.gds --out $(CHECKS_BAD)/density_missing,6_missing.gds not found)
+	@echo "the density windows failed on the unfilled and the missing layout, as they must"
+
 # ten worst setup endpoints of each mode at the slow corner and hold endpoints at the fast corner,
 # timed on a sign-off run's own layout and parasitics; a session fails unless its worst slack is
 # the run's figure within 2 ps
