@@ -288,7 +288,7 @@ The ECO is signed off by ``signoff/kolyma_efc_bus_phase.toml``, whose ``[frozen]
 
 Keeping logic holds the scan connection of every bus register, whose ``Q`` also feeds its scan successor through its own ``sg13g2_buf_1``. Equivalence compares with ``scan_en`` at 0 and does not see that connection.
 
-The bench ``eco/bus_phase_tb.sv`` checks that ``out_data`` and ``out_valid`` keep their value across every rising ``out_clk`` edge and change at most once a period, and it fails on release 1.1's RTL. In the Liberty views the arcs of ``out_clk`` from ``clk`` become negative unate, and ``make check-views`` compares them with STA at each corner.
+The bench ``eco/bus_phase_tb.sv`` checks that ``out_data`` and ``out_valid`` keep their value across every rising ``out_clk`` edge and change at most once a period, and it fails on release 1.1's RTL. The project's testbench, as the ECO's copy runs it, holds the bus to the same window in each of its runs (``eco/bus_phase_bench.patch``), so that the bench that counts at a release sees the phase too. In the Liberty views the arcs of ``out_clk`` from ``clk`` become negative unate, and ``make check-views`` compares them with STA at each corner.
 
 SPI crossing
 ~~~~~~~~~~~~
