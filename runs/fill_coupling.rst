@@ -6,7 +6,7 @@ The metal fill of Kolyma-EFC exists only in the GDS. ``flow/fill.py`` draws squa
 Release 1.2
 -----------
 
-The ECO rebuilds the fill of release 1.1 with the same spacing, and ``make seal-fill`` finds the keep-out nets again on the ECO's extraction with the patched constraints. The output bus, which keeps over 1.8 ns now, is no longer among the 20 worst setup endpoints of a mode, so the keep-out covers other paths: 170 nets in ``func`` and 191 in ``mbist``, against 276 and 243 in release 1.1 (r9's ``make seal-fill`` of both layouts). The density deck passed on the new fill (sign-off drc, 3 of 3), and its lowest window was not measured again. ``make fill-coupling`` on the ECO's layout (sign-off run e1, whose layout equals that of r9) gave::
+The ECO rebuilds the fill of release 1.1 with the same spacing, and ``make seal-fill`` finds the keep-out nets again on the ECO's extraction with the patched constraints. The output bus, which keeps over 1.8 ns now, is no longer among the 20 worst setup endpoints of a mode, so the keep-out covers other paths: 170 nets in ``func`` and 191 in ``mbist``, against 276 and 243 in release 1.1 (r9's ``make seal-fill`` of both layouts). The density deck passed on the new fill (sign-off drc, 3 of 3). ``make density-windows`` on the filled GDS of run r10 (release 1.2.1, the same layout) puts its lowest Metal3 window at 25.13%, in the same window from (800, 1600) to (1600, 2400) that held 25.16% in release 1.1 (run record Release 1.2.1). ``make fill-coupling`` on the ECO's layout (sign-off run e1, whose layout equals that of r9) gave::
 
     mode corner check before bound drawn one_sided (ns)
     func fast_1p32V_m40C hold 0.1448 0.1276 0.1448 0.0980

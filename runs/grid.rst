@@ -9,7 +9,21 @@ It ran for 75 s and ended with::
 
     PASS grid: drop 0.32% at 1.25 times peak, current density within 70% of the limits, Metal5 13.0% taken over the macros, no overflow or failing path traced to the grid
 
-Every figure below is taken from ``build/grid/grid.txt`` of the clone. The pictures in ``doc/images`` are that folder's ``drop_vdd.png`` and ``drop_vss.png``, the two files that ``make doc-grid-images`` copies. They were copied by hand, because in the clone the target would write into the clone's own ``doc/images``.
+Every figure below is taken from ``build/grid/grid.txt`` of the clone. The pictures in ``doc/images`` are now those of run r10 (section Release 1.2.1).
+
+Release 1.2.1
+-------------
+
+Run r10 (release 1.2.1, a fresh clone of commit ``ea88c89``) rebuilt both layouts byte-equal to r9. ``make grid`` on the ECO's sign-off run in the r10 checkout, with release 1.1's global route log, took 96 s and gave r9's lines::
+
+    make grid FLOW_VARIANT=bus_phase GRID_SIGNOFF=build/signoff/kolyma_efc_bus_phase GRID_OUT=build/grid_bus_phase \
+        GRID_GRT_LOG=build/flow/logs/ihp-sg13g2/kolyma_efc/base/5_1_grt.log
+
+    VDD   2.804    0.260   3.505     0.325    2        1.551           clkbuf_4_4_0_core_clk_regs VDD  (1216.56, 1605.99)
+    VSS   2.570    0.238   3.212     0.297    2        1.647           clkbuf_6_4_0_core_clk_regs VSS  (430.8, 1496.49)
+    PASS grid: drop 0.32% at 1.25 times peak, current density within 70% of the limits, Metal5 13.0% taken over the macros, no overflow or failing path traced to the grid
+
+The drop maps in ``doc/images`` are that run's ``drop_vdd.png`` and ``drop_vss.png`` from ``build/grid_bus_phase``, copied by hand, because in the clone ``make doc-grid-images`` would write into the clone's own ``doc/images``.
 
 Release 1.2
 -----------
@@ -20,7 +34,7 @@ The ECO removes 133 delay cells and adds four, and the grid is unchanged. ``make
     VSS   2.570    0.238   3.212     0.297    2        1.647           clkbuf_6_4_0_core_clk_regs VSS  (430.8, 1496.49)
     PASS grid: drop 0.32% at 1.25 times peak, current density within 70% of the limits, Metal5 13.0% taken over the macros, no overflow or failing path traced to the grid
 
-The drop maps were not drawn again.
+The drop maps were not drawn again for r9.
 
 Release 1.1
 -----------
@@ -91,12 +105,12 @@ The limit is the specification's 2% at 1.25 times peak. Both worst nodes lie at 
 .. figure:: ../doc/images/drop_vdd.png
    :width: 45%
 
-   VDD drop at peak on r7, worst node of each 4 um bin. Each macro takes the colour of its worst supply pin, and the ring marks the worst node.
+   VDD drop at peak on r10 (release 1.2.1's layout), worst node of each 4 um bin. Each macro takes the colour of its worst supply pin, and the ring marks the worst node.
 
 .. figure:: ../doc/images/drop_vss.png
    :width: 45%
 
-   VSS drop at peak on r7, drawn in the same way.
+   VSS drop at peak on r10, drawn in the same way.
 
 Power by class
 --------------

@@ -95,7 +95,7 @@ Open and unchecked
 
       fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
 
-  ``bus_phase_tb`` catches it, and r9's whole run, which counts the ECO's bench, passed with 26 of 30 and 19 of 20. The locked testbench is not changed by the project, so this is listed and not mended.
+  ``bus_phase_tb`` catches it, and r9's whole run, which counts the ECO's bench, passed with 26 of 30 and 19 of 20. The locked testbench is not changed by the project, so this is listed and not mended here. Release 1.2.1 mends it with a patch to the ECO's copy of the testbench (run record Release 1.2.1).
 - Hold at the slow corner is now the smallest bus slack (0.439 ns), because the ``clk`` pad passes the falling edge about 0.66 ns later than the rising edge at the slow corner (run record Bus phase). It has no target of its own.
 - The hold buffers that the tree stage adds for the sensor inputs are left as they are.
-- The lowest Metal3 density window of the new fill was not measured again; the density deck passed.
+- The lowest Metal3 density window of the new fill was not measured in r9; the density deck passed. Release 1.2.1 measured it on the same layout at 25.13% (run record Release 1.2.1).

@@ -42,3 +42,8 @@ grid_r9,bus_phase,make grid on r9's ECO sign-off,,,,global route 0,,,PASS grid: 
 endpoints_r9,bus_phase,make endpoints on r9's ECO sign-off,0.374,,0.145,,,,worst setup bist_pass then store_data from 1.280 ns (the output bus left the list); worst hold 0.145 ns; every session matched sign-off
 drc_extra_e1,bus_phase,make drc-extra on e1's GDS (equal to r9's by strmcmp),,,,,0,,PASS drc 3 of 3 with the kit's extra rules in 4 h 12 min (15147 s); 958 Pad.fR markers inside the bond pads and I/O cells not counted
 release_1_2,bus_phase,sign-off --release of the ECO on r9's layout,0.374,0.000,0.145,global route 0,0,598614,SIGNOFF FAIL: 29 passed; failed mutants (25 of 30 by the locked bench alone; the out_clk inversion mutant survives it) and the tool: routing row; record 17 of 17 against r9; 47 min
+bp121_function,bus_phase,"sign-off --only design,bench,gatesim,coverage,mutants on e1's layout",,,,,,,the ECO's copy of the testbench with eco/bus_phase_bench.patch (host window at each rising out_clk edge); bench 11 runs and gatesim 22 of 22 pass; mutants 26 of 30 and 19 of 20 by the design's own bench alone (the out_clk inversion mutant caught); a trial twelfth run (+test=settings) left the same five survivors and was not added
+r10,bus_phase,sign-off (clean checkout),0.374,0.000,0.145,global route 0,0,598614,make signoff SIGNOFF_FLAGS=--record from a fresh clone of ea88c89 in 3 h 12 min (release 1.2.1): both 6_final.odb equal to r9's and both filled GDS equal by strmcmp; SIGNOFF OPEN in both configurations with only the tool: top-layer row; every own script on both layouts and bus-phase-main-bench-bad failing as it must; signoff.csv unchanged
+grid_r10,bus_phase,make grid on r10's ECO sign-off,,,,global route 0,,,PASS grid: drop VDD 0.260% and VSS 0.238% at 49.46 mW (0.325% and 0.297% at 1.25 times); drop maps in doc/images redrawn from this run
+density_r10,bus_phase,make density-windows on r10's filled GDS files,,,,,,,PASS on both: ECO lowest Metal3 25.13% and release 1.1 25.16% in the window (800 1600) to (1600 2400); Activ 25.90%; every layer of both within its rule
+release_1_2_1,bus_phase,sign-off --release of the ECO on r10's layout,0.374,0.000,0.145,global route 0,0,598614,SIGNOFF FAIL: 30 passed; failed only the tool: routing row; mutants 26 of 30 and 19 of 20 by the design's own bench (the patched testbench); record 17 of 17 against r9's figures; 50 min 30 s

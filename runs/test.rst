@@ -3,6 +3,20 @@ Scan and BIST simulations on the final netlist
 
 Kolyma-EFC is tested through one scan chain of 4,789 flops, shifted at 25 MHz in ``scan_shift``, and through a March C- memory BIST over its nine SRAM macros at 100 MHz in ``mbist``. Two of the project's own scripts simulate both on the final netlist: ``checks/scan_shift`` and ``checks/bist_netlist``. A third, ``checks/reset_x``, looks for unknown outputs after reset on the RTL and on the same netlist. This record gives what they model, their runs on the release layout of run r7 and the bad cases that each must fail. Run r7 is one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit ``4b4a8ab``. The r5 figures are kept as the column before.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 changes no netlist. In run r10 (a fresh clone of commit ``ea88c89``), ``make checks-bus-phase`` gave release 1.2's results on the ECO's netlist, which is byte-equal to r9's::
+
+    PASS scan_shift: chain of 4789 flops for 4789 scan flops with scan enable live, a walking one and 4821 random bits came out of scan_out unchanged after exactly 4789 shifts at 40 ns (72 s)
+    PASS reset_x: no control output unknown from the last reset cycle to 3000 cycles after rst_n rose, on the final netlist (21 s)
+    PASS bist_netlist: all 9 macros passed, bist_pass rose 6163 cycles after rst_n and stayed high (68 s)
+
+The ECO's copy of the project's testbench (``eco/bus_phase_bench.patch``) now also holds the bus to the host's window in each of its eleven runs, and ``make bus-phase-main-bench-bad`` runs it on release 1.1's RTL, where it must fail (run record Release 1.2.1). In r10::
+
+    ERROR at 25325.0 ns: out_data changed 0.000 ns after a rising out_clk edge (edge at 25325.000 ns, hold 1.0 ns)
+    the patched testbench failed on release 1.1's RTL, as it must
+
 Release 1.2
 -----------
 
