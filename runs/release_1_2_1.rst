@@ -11,13 +11,13 @@ Bench change
      tb/kolyma_efc_tb.sv |   70 +++++++++++++++++++++++++++++++++++++++++++++++++++
      1 file changed, 70 insertions(+)
 
-It holds ``out_data`` and ``out_valid`` to the host's window in every run, from 4.0 ns before each rising ``out_clk`` edge to 1.0 ns after it, while ``rst_n`` is high and ``test_mode`` low. The bench keeps ``clk`` 50% high and changes the bus only at rising ``clk`` edges, so with ``out_clk`` inverted every change lies 5 ns from the edges on both sides. A change in the same time step as an edge counts as after it, whichever process runs first, which is the form that a zero-delay simulation can see. A run also fails if it checked no edge. No existing check, run, watchdog or plusarg was removed or loosened, and the bench still has eleven runs, which took 4.9 s together in the bench check of run bp121_function. Each run prints what it checked, for example the ``workload`` run::
+It holds ``out_data`` and ``out_valid`` to the host's window in every run, from 4.0 ns before each rising ``out_clk`` edge to 1.0 ns after it, while ``rst_n`` is high and ``test_mode`` low. The bench keeps ``clk`` 50% high and changes the bus only at rising ``clk`` edges, so with ``out_clk`` inverted every change lies 5 ns from the edges on both sides. A change in the same time step as an edge counts as after it, whichever process runs first, which is the form that a zero-delay simulation can see. A run also fails if it checked no edge. No existing check, run, watchdog or plusarg was removed or loosened, and the bench still has eleven runs, which took 4.6 s of wall time together in the bench check of run bp121_function and 5.4 s in r10's sign-off. Each run prints what it checked, for example the ``workload`` run::
 
     bus window: 27256 rising out_clk edges and 315 bus changes checked
 
 On release 1.1's RTL, where ``out_clk`` is ``clk``, the patched bench fails at the first bus change (``make bus-phase-main-bench-bad``, in ``make checks-bus-phase`` and ``make ci``)::
 
-    ERROR at 27305.0 ns: out_data changed 0.000 ns after a rising out_clk edge (edge at 27305.000 ns, hold 1.0 ns)
+    ERROR at 25325.0 ns: out_data changed 0.000 ns after a rising out_clk edge (edge at 25325.000 ns, hold 1.0 ns)
     BENCH FAIL: 38 errors in test workload
 
 ``bus_phase_tb`` stays as the ECO's ``[[extra_bench]]``, because it sweeps the ``clk`` high time from 45% to 55%, which the main bench does not.
@@ -60,8 +60,6 @@ The two sign-off runs printed::
 
     ERROR at 25325.0 ns: out_data changed 0.000 ns after a rising out_clk edge (edge at 25325.000 ns, hold 1.0 ns)
     the patched testbench failed on release 1.1's RTL, as it must
-
-The first error comes at another time than in bp121_function (27305.0 ns), because the Verilator build of ``make`` seeds its runs differently from the sign-off's.
 
 In the r10 checkout, after the sign-off:
 
