@@ -11,9 +11,10 @@ Bench change
      tb/kolyma_efc_tb.sv |   70 +++++++++++++++++++++++++++++++++++++++++++++++++++
      1 file changed, 70 insertions(+)
 
-It holds ``out_data`` and ``out_valid`` to the host's window in every run, from 4.0 ns before each rising ``out_clk`` edge to 1.0 ns after it, while ``rst_n`` is high and ``test_mode`` low. The bench keeps ``clk`` 50% high and changes the bus only at rising ``clk`` edges, so with ``out_clk`` inverted every change lies 5 ns from the edges on both sides. A change in the same time step as an edge counts as after it, whichever process runs first, which is the form that a zero-delay simulation can see. A run also fails if it checked no edge. No existing check, run, watchdog or plusarg was removed or loosened, and the bench still has eleven runs, which took 4.6 s of wall time together in the bench check of run bp121_function and 5.4 s in r10's sign-off. Each run prints what it checked, for example the ``workload`` run::
+It holds ``out_data`` and ``out_valid`` to the host's window in every run, from 4.0 ns before each rising ``out_clk`` edge to 1.0 ns after it, while ``rst_n`` is high and ``test_mode`` low. The bench keeps ``clk`` 50% high and changes the bus only at rising ``clk`` edges, so with ``out_clk`` inverted every change lies 5 ns from the edges on both sides. A change in the same time step as an edge counts as after it, whichever process runs first, which is the form that a zero-delay simulation can see. A run also fails if it checked no edge. No existing check, run, watchdog or plusarg was removed or loosened, and the bench still has eleven runs, which took 4.6 s of wall time together in the bench check of run bp121_function and 5.4 s in r10's sign-off. Each run prints what it checked, for example the ``workload`` and ``tables`` runs of r10::
 
-    bus window: 27256 rising out_clk edges and 315 bus changes checked
+    bus window: 9962 rising out_clk edges and 345 bus changes checked
+    bus window: 63238 rising out_clk edges and 10130 bus changes checked
 
 On release 1.1's RTL, where ``out_clk`` is ``clk``, the patched bench fails at the first bus change (``make bus-phase-main-bench-bad``, in ``make checks-bus-phase`` and ``make ci``)::
 
