@@ -6,7 +6,7 @@ ORFS = $(if $(FLOW_HOME),,$(error FLOW_HOME must point at OpenROAD-flow-scripts)
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 CHECK = openroad -exit -no_init checks/floorplan.tcl
 
-.PHONY: synth floorplan place cts route eco final seal-fill views bus-phase-source bus-phase signoff drc-extra ci-flow check-floorplan test-floorplan-check report-place ir-estimate image doc-image doc-layout-image
+.PHONY: synth floorplan place cts route eco final seal-fill views signoff drc-extra ci-flow check-floorplan test-floorplan-check report-place ir-estimate image doc-image doc-layout-image
 
 # ORFS redoes a stage by file dates alone. The scripts and settings of each
 # stage are hashed together with the hash of the stage before, and a stage
@@ -170,210 +170,60 @@ views:
 	done
 	cp $(RESULTS)/6_final_fill.gds $(VIEWS)/kolyma_efc.gds
 
-# ECO bus_phase: eco/bus_phase.patch applied to a copy of the RTL and
-# constraints, whose design.json names the copy
-BUS_PHASE = build/bus_phase
-BUS_PHASE_SOURCE = $(BUS_PHASE)/source
-
-bus-phase-source:
-	rm -rf $(BUS_PHASE_SOURCE) && mkdir -p $(BUS_PHASE_SOURCE)
-	cp -r rtl constraints tb design.json $(BUS_PHASE_SOURCE)/
-	patch -d $(BUS_PHASE_SOURCE) -p1 --no-backup-if-mismatch -s < eco/bus_phase.patch
-	patch -d $(BUS_PHASE_SOURCE) -p1 --no-backup-if-mismatch -s < eco/bus_phase_bench.patch
-	sed -i -e 's,"\(rtl\|constraints\|tb\)/,"$(BUS_PHASE_SOURCE)/\1/,' $(BUS_PHASE_SOURCE)/design.json
-	! grep -q '"\(rtl\|constraints\|tb\)/' $(BUS_PHASE_SOURCE)/design.json
-
-# The ECO starts from release 1.1's final database. Its first round removes
-# the chains of the output bus and inserts the inverter and a first branch,
-# the second sizes the branch on that round's extracted routes.
-BUS_PHASE_START = $(WORK_HOME)/results/ihp-sg13g2/kolyma_efc/base/6_final.odb
-BUS_PHASE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/kolyma_efc/bus_phase
-BUS_PHASE_ECO = $(WORK_HOME)/eco/bus_phase
-BUS_PHASE_CONSTRAINTS = $(CURDIR)/$(BUS_PHASE_SOURCE)/constraints
-BUS_PHASE_FLOW = FLOW_VARIANT=bus_phase DESIGN_JSON=$(CURDIR)/$(BUS_PHASE_SOURCE)/design.json \
-	FLOW_SDC=$(BUS_PHASE_CONSTRAINTS)/kolyma_efc.sdc FLOW_CONSTRAINTS=$(BUS_PHASE_CONSTRAINTS)
-BUS_PHASE_BRANCH = sg13g2_inv_8 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
-BUS_PHASE_CHAINS ?= remove
-BUS_PHASE_ENV = FLOW_DIR=$(CURDIR)/flow ECO_REPORTS=$(BUS_PHASE_ECO) MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) \
-	MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) FILL_CELLS="$(call setting,FILL_CELLS)"
-
-define bus_phase_round
-	ECO_DB=$(1) ECO_OUT=$(2) BUS_PHASE_BRANCH="$(3)" $(4) $(BUS_PHASE_ENV) \
-		openroad -exit -no_init eco/bus_phase.tcl > $(BUS_PHASE_ECO)/$(5).log 2>&1 || { tail -20 $(BUS_PHASE_ECO)/$(5).log; exit 1; }
-	grep "^bus_phase:" $(BUS_PHASE_ECO)/$(5).log
-endef
-
-define bus_phase_timing
-	EXTRACT_DB=$(1) EXTRACT_DIR=$(BUS_PHASE_ECO)/spef_$(2) FLOW_DIR=$(CURDIR)/flow \
-		openroad -exit -no_init -threads 8 flow/extract.tcl > $(BUS_PHASE_ECO)/extract_$(2).log 2>&1 || { tail -20 $(BUS_PHASE_ECO)/extract_$(2).log; exit 1; }
-	for corner in slow fast; do \
-		{ BUS_DB=$(1) BUS_CORNER=$$corner BUS_SDC=$(BUS_PHASE_CONSTRAINTS)/func.sdc BUS_SPEF=$(BUS_PHASE_ECO)/spef_$(2)/$$corner.spef \
-			BUS_OUT=$(BUS_PHASE_ECO)/bus_$(2)_$$corner.txt FLOW_DIR=$(CURDIR)/flow \
-			openroad -exit -no_init -threads 4 eco/bus_phase_timing.tcl > $(BUS_PHASE_ECO)/bus_$(2)_$$corner.log 2>&1; \
-			echo $$? > $(BUS_PHASE_ECO)/bus_$(2)_$$corner.status; } & \
-	done; wait
-	for corner in slow fast; do \
-		test "$$(cat $(BUS_PHASE_ECO)/bus_$(2)_$$corner.status)" = 0 -a -s $(BUS_PHASE_ECO)/bus_$(2)_$$corner.txt \
-			|| { tail -5 $(BUS_PHASE_ECO)/bus_$(2)_$$corner.log; exit 1; }; \
-	done
-endef
-
-bus-phase: bus-phase-source
-	rm -f $(WORK_HOME)/stamps/bus_phase/synth.hash
-	$(MAKE) synth $(BUS_PHASE_FLOW)
-	test -s $(BUS_PHASE_START)
-	rm -rf $(BUS_PHASE_ECO) && mkdir -p $(BUS_PHASE_ECO) $(BUS_PHASE_RESULTS)
-	$(call bus_phase_round,$(BUS_PHASE_START),$(BUS_PHASE_ECO)/edit.odb,$(BUS_PHASE_BRANCH),BUS_PHASE_CHAINS=$(BUS_PHASE_CHAINS),edit)
-	$(call bus_phase_timing,$(BUS_PHASE_ECO)/edit.odb,edit)
-	tclsh eco/bus_phase_size.tcl $(BUS_PHASE_ECO)/bus_edit_slow.txt $(BUS_PHASE_ECO)/bus_edit_fast.txt $(BUS_PHASE_BRANCH) \
-		> $(BUS_PHASE_ECO)/branch.txt
-	$(call bus_phase_round,$(BUS_PHASE_ECO)/edit.odb,$(BUS_PHASE_RESULTS)/5_route.odb,$$(cat $(BUS_PHASE_ECO)/branch.txt),,size)
-	$(call bus_phase_timing,$(BUS_PHASE_RESULTS)/5_route.odb,final)
-	tclsh eco/bus_phase_size.tcl $(BUS_PHASE_ECO)/bus_final_slow.txt $(BUS_PHASE_ECO)/bus_final_fast.txt $$(cat $(BUS_PHASE_ECO)/branch.txt) > /dev/null
-	BUS_DB=$(BUS_PHASE_RESULTS)/5_route.odb BUS_SDC=$(BUS_PHASE_CONSTRAINTS)/kolyma_efc.sdc BUS_SDC_OUT=$(BUS_PHASE_RESULTS)/5_route.sdc \
-		FLOW_DIR=$(CURDIR)/flow openroad -exit -no_init eco/bus_phase_sdc.tcl > $(BUS_PHASE_ECO)/sdc.log 2>&1 || { tail -5 $(BUS_PHASE_ECO)/sdc.log; exit 1; }
-	$(MAKE) final views $(BUS_PHASE_FLOW) VIEWS=$(CURDIR)/build/flow/views_bus_phase
-
-# The ECO's own bench on the patched RTL, and on release 1.1's RTL, where the
-# bus changes at the rising out_clk edge and the bench must fail. The kit's
-# flop and clock gate models never change in Verilator, so plain models of
-# those two cells stand ahead of the kit's.
-BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-BENCH_MODELS = eco/bus_phase_cells.v $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v \
-	$(BENCH_KIT)/sg13g2_io/verilog/sg13g2_io.v \
-	$(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
-	$(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-	$(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-BUS_PHASE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BUS_PHASE_SOURCE)/design.json"))["files"]))')
-BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
-	-Wno-ASSIGNIN -Wno-MODDUP -Wno-ZERODLY -j 4 --build-jobs 4
-
-.PHONY: bus-phase-bench bus-phase-bench-bad bus-phase-main-bench-bad
-
-bus-phase-bench: bus-phase-source
-	$(BENCH_VERILATOR) --top-module bus_phase_tb -o bus_phase_tb --Mdir $(BUS_PHASE)/bench $(BENCH_MODELS) $(BUS_PHASE_RTL) eco/bus_phase_tb.sv > $(BUS_PHASE)/bench_build.log 2>&1
-	$(BUS_PHASE)/bench/bus_phase_tb +period_ns=10 > $(BUS_PHASE)/bench.log
-	grep -v '^- ' $(BUS_PHASE)/bench.log | tail -n 2
-	grep -v '^- ' $(BUS_PHASE)/bench.log | tail -n 1 | grep -qx 'BENCH PASS'
-
-bus-phase-bench-bad:
-	mkdir -p $(BUS_PHASE)
-	$(BENCH_VERILATOR) --top-module bus_phase_tb -o bus_phase_tb --Mdir $(BUS_PHASE)/bench_bad $(BENCH_MODELS) $(DESIGN_SOURCES) eco/bus_phase_tb.sv > $(BUS_PHASE)/bench_bad_build.log 2>&1
-	$(BUS_PHASE)/bench_bad/bus_phase_tb +period_ns=10 > $(BUS_PHASE)/bench_bad.log
-	tail -n 1 $(BUS_PHASE)/bench_bad.log
-	grep -q '^BENCH FAIL: out_data changed 0.000 ns after a rising out_clk edge' $(BUS_PHASE)/bench_bad.log \
-		|| { echo "bus-phase-bench-bad: the bench did not fail on release 1.1's RTL as it must"; exit 1; }
-	@echo "the bench failed on release 1.1's RTL, as it must"
-
-# The project's testbench with the ECO's additions, on release 1.1's RTL, must
-# fail at the first bus change, which meets the rising out_clk edge there.
-BUS_PHASE_TB = $(BUS_PHASE_SOURCE)/tb/efc_model_pkg.sv $(BUS_PHASE_SOURCE)/tb/kolyma_efc_tb.sv
-
-bus-phase-main-bench-bad: bus-phase-source
-	$(BENCH_VERILATOR) --top-module kolyma_efc_tb -o kolyma_efc_tb --Mdir $(BUS_PHASE)/main_bench_bad $(BENCH_MODELS) \
-		$(DESIGN_SOURCES) $(BUS_PHASE_TB) > $(BUS_PHASE)/main_bench_bad_build.log 2>&1
-	$(BUS_PHASE)/main_bench_bad/kolyma_efc_tb +test=workload +period_ns=10 > $(BUS_PHASE)/main_bench_bad.log
-	grep -m 1 '^ERROR' $(BUS_PHASE)/main_bench_bad.log
-	grep -q '^ERROR at [0-9.]* ns: out_data changed 0.000 ns after a rising out_clk edge' $(BUS_PHASE)/main_bench_bad.log \
-		|| { echo "bus-phase-main-bench-bad: the patched testbench did not fail on release 1.1's RTL as it must"; exit 1; }
-	grep -q '^BENCH FAIL' $(BUS_PHASE)/main_bench_bad.log
-	@echo "the patched testbench failed on release 1.1's RTL, as it must"
-
 # from a clean checkout: the flow to the filled GDS, sign-off and the own checks
 # (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
 SIGNOFF_OUT = build/signoff/kolyma_efc
 SIGNOFF_FLAGS ?=
 
-BUS_PHASE_SIGNOFF_OUT = build/signoff/kolyma_efc_bus_phase
-
-# Release 1.1's sign-off runs beside the ECO, whose own sign-off starts once
-# the first has ended, so that the two never write runs/signoff.csv together.
 signoff:
 	$(MAKE) synth floorplan place route eco final views
 	mkdir -p build/signoff
-	{ signoff run signoff/kolyma_efc.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff/kolyma_efc.log 2>&1; \
-		echo $$? > build/signoff/kolyma_efc.status; } & first=$$!; \
-	$(MAKE) bus-phase; built=$$?; wait $$first; cat build/signoff/kolyma_efc.log; \
-	status=$$(cat build/signoff/kolyma_efc.status); \
-	if [ $$built = 0 ]; then \
-		signoff run signoff/kolyma_efc_bus_phase.toml -j 6 $(SIGNOFF_FLAGS) --out $(BUS_PHASE_SIGNOFF_OUT) || status=1; \
-	else status=1; fi; \
-	$(MAKE) -k checks check-views test-floorplan-check || status=1; \
-	test $$built = 0 && $(MAKE) -k checks-bus-phase || status=1; exit $$status
+	status=0; signoff run signoff/kolyma_efc.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k checks check-views test-floorplan-check bus-bench bus-bench-bad || status=1; exit $$status
 
-# A buffer swapped for an inverter, in the flow's sizing step and as the
-# branch's first cell, must stop the step.
-BAD_MASTER = $(CHECKS_BAD)/bad_master
+# bus_phase_tb, which sweeps the clk high time over 45% to 55% with the host's
+# window at the pins, runs in Verilator on the RTL. With an out_clk that is clk
+# not inverted (tests/cases/bad_clock_invert.sv, as release 1.1 forwarded it),
+# it and the project's testbench must both fail at the first bus change. The
+# kit's flop and clock gate models never change in Verilator, so plain models
+# of those two cells stand ahead of the kit's.
+BUS_BENCH = build/bus_bench
+BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MODELS = tb/verilator_cells.v $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v \
+	$(BENCH_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+	$(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+	$(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-ASSIGNIN -Wno-MODDUP -Wno-ZERODLY -j 4 --build-jobs 4
+BAD_CLOCK_SOURCES = $(subst rtl/efc_clock_invert.sv,tests/cases/bad_clock_invert.sv,$(DESIGN_SOURCES))
+MAIN_BENCH = tb/efc_model_pkg.sv tb/kolyma_efc_tb.sv
 
-.PHONY: bus-phase-bad-master
+.PHONY: bus-bench bus-bench-bad
 
-bus-phase-bad-master:
-	mkdir -p $(BAD_MASTER)
-	BAD_DB=$(BUS_PHASE_START) FLOW_DIR=$(CURDIR)/flow openroad -exit -no_init tests/cases/bad_swap_master.tcl \
-		> $(BAD_MASTER)/swap.log 2>&1; status=$$?; tail -n 1 $(BAD_MASTER)/swap.log; \
-	test $$status -ne 0 && grep -q "eco: swapMaster refused sg13g2_inv_8 for bus_clock_out_clk" $(BAD_MASTER)/swap.log \
-		|| { echo "bus-phase-bad-master: the swap of a buffer for an inverter did not stop the step"; exit 1; }
-	ECO_DB=$(BUS_PHASE_START) ECO_OUT=$(BAD_MASTER)/insert.odb BUS_PHASE_BRANCH="sg13g2_buf_8 sg13g2_dlygate4sd3_1" \
-		$(BUS_PHASE_ENV) ECO_REPORTS=$(BAD_MASTER) openroad -exit -no_init eco/bus_phase.tcl > $(BAD_MASTER)/insert.log 2>&1; \
-	status=$$?; tail -n 1 $(BAD_MASTER)/insert.log; \
-	test $$status -ne 0 && grep -q "bus_phase: sg13g2_buf_8 is not an inverter" $(BAD_MASTER)/insert.log && test ! -e $(BAD_MASTER)/insert.odb \
-		|| { echo "bus-phase-bad-master: a buffer as the branch's inverter did not stop the ECO"; exit 1; }
-	@echo "both bad masters stopped their step, as they must"
+bus-bench:
+	mkdir -p $(BUS_BENCH)
+	$(BENCH_VERILATOR) --top-module bus_phase_tb -o bus_phase_tb --Mdir $(BUS_BENCH)/bench $(BENCH_MODELS) $(DESIGN_SOURCES) tb/bus_phase_tb.sv > $(BUS_BENCH)/bench_build.log 2>&1
+	$(BUS_BENCH)/bench/bus_phase_tb +period_ns=10 > $(BUS_BENCH)/bench.log
+	grep -v '^- ' $(BUS_BENCH)/bench.log | tail -n 2
+	grep -v '^- ' $(BUS_BENCH)/bench.log | tail -n 1 | grep -qx 'BENCH PASS'
 
-# make grid, endpoints and fill-coupling on the ECO's sign-off run. The ECO
-# routes incrementally, so the global route log is release 1.1's.
-.PHONY: bus-phase-reports
-
-bus-phase-reports:
-	$(MAKE) grid FLOW_VARIANT=bus_phase GRID_SIGNOFF=$(BUS_PHASE_SIGNOFF_OUT) GRID_OUT=build/grid_bus_phase \
-		GRID_GRT_LOG=$(WORK_HOME)/logs/ihp-sg13g2/kolyma_efc/base/5_1_grt.log
-	$(MAKE) endpoints ENDPOINTS_SIGNOFF=$(BUS_PHASE_SIGNOFF_OUT) ENDPOINTS_OUT=build/endpoints_bus_phase \
-		FLOW_CONSTRAINTS=$(BUS_PHASE_CONSTRAINTS)
-	$(MAKE) fill-coupling FLOW_VARIANT=bus_phase FILL_SIGNOFF=$(CURDIR)/$(BUS_PHASE_SIGNOFF_OUT) \
-		FLOW_CONSTRAINTS=$(BUS_PHASE_CONSTRAINTS)
-
-# Setup and hold of every bus bit in func at each corner, on the ECO's sign-off
-# parasitics, and the window around each rising out_clk edge at the pins in
-# which the bus is stable: the slack plus the host's time and the clock
-# uncertainty, at 50% duty.
-BUS_PHASE_WINDOW = build/bus_phase/window
-
-.PHONY: bus-phase-window
-
-bus-phase-window:
-	mkdir -p $(BUS_PHASE_WINDOW)
-	for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
-		corner=$${pair%%:*}; BUS_DB=$(BUS_PHASE_SIGNOFF_OUT)/layout/final.odb BUS_CORNER=$$corner \
-		BUS_SDC=$(BUS_PHASE_CONSTRAINTS)/func.sdc BUS_SPEF=$(BUS_PHASE_SIGNOFF_OUT)/parasitics/$${pair#*:}.spef \
-		BUS_OUT=$(BUS_PHASE_WINDOW)/$$corner.txt FLOW_DIR=$(CURDIR)/flow \
-		openroad -exit -no_init -threads 4 eco/bus_phase_timing.tcl > $(BUS_PHASE_WINDOW)/$$corner.log 2>&1 \
-			|| { tail -5 $(BUS_PHASE_WINDOW)/$$corner.log; exit 1; }; \
-	done
-	@echo "corner worst_setup worst_hold stable_before stable_after earliest_change latest_change (ns)"
-	@for corner in slow typ fast; do \
-		awk -v corner=$$corner '$$1 != "branch" { if (setup == "" || $$2 < setup) setup = $$2; if (hold == "" || $$3 < hold) hold = $$3 } \
-			END { before = setup + 4.0 + 0.8; after = hold + 1.0 + 0.55; \
-				printf "%s %.3f %.3f %.3f %.3f %.3f %.3f\n", corner, setup, hold, before, after, after, 10 - before }' \
-			$(BUS_PHASE_WINDOW)/$$corner.txt; \
-	done
-
-# the own checks on the ECO's final layout and netlist
-BUS_PHASE_CHECKS = $(CURDIR)/build/checks/bus_phase
-
-.PHONY: checks-bus-phase
-
-checks-bus-phase: bus-phase-bench bus-phase-bench-bad bus-phase-main-bench-bad bus-phase-bad-master
-	$(PYTHON) checks/scan_shift --netlist $(BUS_PHASE_RESULTS)/6_final.v --out $(BUS_PHASE_CHECKS)/scan_shift
-	$(PYTHON) checks/reset_x --only netlist --netlist $(BUS_PHASE_RESULTS)/6_final.v --out $(BUS_PHASE_CHECKS)/reset_x
-	$(PYTHON) checks/bist_netlist --netlist $(BUS_PHASE_RESULTS)/6_final.v --out $(BUS_PHASE_CHECKS)/bist_netlist
-	$(PYTHON) checks/current_density --ir $(BUS_PHASE_SIGNOFF_OUT)/ir --report $(BUS_PHASE_SIGNOFF_OUT)/report.json \
-		--odb $(BUS_PHASE_RESULTS)/6_final.odb --out $(BUS_PHASE_CHECKS)/current_density
-	$(PYTHON) checks/tm2_spacing --gds $(BUS_PHASE_RESULTS)/6_final.gds --out $(BUS_PHASE_CHECKS)/tm2_spacing
-	$(PYTHON) checks/keepout_gds --gds $(BUS_PHASE_RESULTS)/6_final_fill.gds --def $(BUS_PHASE_RESULTS)/6_final.def \
-		--out $(BUS_PHASE_CHECKS)/keepout_gds
-	$(MAKE) check-floorplan CHECK_INPUT=$(BUS_PHASE_RESULTS)/6_final.odb
-	$(PYTHON) checks/view_ports --views $(CURDIR)/build/flow/views_bus_phase --database $(BUS_PHASE_RESULTS)/6_final.odb \
-		--out $(BUS_PHASE_CHECKS)/view_ports
+bus-bench-bad:
+	mkdir -p $(BUS_BENCH)
+	echo "$(BAD_CLOCK_SOURCES)" | grep -q tests/cases/bad_clock_invert.sv
+	$(BENCH_VERILATOR) --top-module bus_phase_tb -o bus_phase_tb --Mdir $(BUS_BENCH)/bench_bad $(BENCH_MODELS) $(BAD_CLOCK_SOURCES) tb/bus_phase_tb.sv > $(BUS_BENCH)/bench_bad_build.log 2>&1
+	$(BUS_BENCH)/bench_bad/bus_phase_tb +period_ns=10 > $(BUS_BENCH)/bench_bad.log
+	tail -n 1 $(BUS_BENCH)/bench_bad.log
+	grep -q '^BENCH FAIL: out_data changed 0.000 ns after a rising out_clk edge' $(BUS_BENCH)/bench_bad.log \
+		|| { echo "bus-bench-bad: bus_phase_tb did not fail on an out_clk that is not inverted, as it must"; exit 1; }
+	$(BENCH_VERILATOR) --top-module kolyma_efc_tb -o kolyma_efc_tb --Mdir $(BUS_BENCH)/main_bench_bad $(BENCH_MODELS) \
+		$(BAD_CLOCK_SOURCES) $(MAIN_BENCH) > $(BUS_BENCH)/main_bench_bad_build.log 2>&1
+	$(BUS_BENCH)/main_bench_bad/kolyma_efc_tb +test=workload +period_ns=10 > $(BUS_BENCH)/main_bench_bad.log
+	grep -m 1 '^ERROR' $(BUS_BENCH)/main_bench_bad.log
+	grep -q '^ERROR at [0-9.]* ns: out_data changed 0.000 ns after a rising out_clk edge' $(BUS_BENCH)/main_bench_bad.log \
+		|| { echo "bus-bench-bad: the testbench did not fail on an out_clk that is not inverted, as it must"; exit 1; }
+	grep -q '^BENCH FAIL' $(BUS_BENCH)/main_bench_bad.log
+	@echo "both benches failed on an out_clk that is not inverted, as they must"
 
 # The whole runs leave the kit's extra DRC rules out, as a release run does
 # over 10,000 cells. This runs them on their own (over four hours).
@@ -505,16 +355,12 @@ model:
 SIGNOFF_CORES ?= 8
 CI_OUT = $(CURDIR)/build/ci
 
-.PHONY: ci ci-function ci-early ci-bus-phase
+.PHONY: ci ci-function ci-early
 
-ci: ci-function ci-flow ci-early ci-bus-phase
+ci: ci-function ci-flow ci-early bus-bench bus-bench-bad
 
 ci-function:
 	signoff run signoff/kolyma_efc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function
-
-# the ECO's patched copy: lock, design and bench runs, with the ECO's own bench and its bad case
-ci-bus-phase: bus-phase-bench bus-phase-bench-bad bus-phase-main-bench-bad
-	signoff run signoff/kolyma_efc_bus_phase.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/bus_phase
 
 ci-early: ci-flow
 	signoff run signoff/kolyma_efc.toml --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out $(CI_OUT)/early

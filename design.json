@@ -8,6 +8,7 @@
     "rtl/efc_cell_counter.sv",
     "rtl/efc_clear_ctrl.sv",
     "rtl/efc_clock_gate.sv",
+    "rtl/efc_clock_invert.sv",
     "rtl/efc_clock_mux.sv",
     "rtl/efc_coincidence_filter.sv",
     "rtl/efc_core.sv",

@@ -2,10 +2,15 @@
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name sen_clk -period 10.0 [get_ports sen_clk]
 create_clock -name spi_sck -period 40.0 [get_ports spi_sck]
-create_generated_clock -name out_clk -source [get_ports clk] -divide_by 1 [get_ports out_clk]
+create_generated_clock -name out_clk -source [get_ports clk] -divide_by 1 -invert [get_ports out_clk]
 
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# The host captures the bus at the falling edge of clk, which moves with the duty cycle. A high time
+# of 45% to 55% at the pin moves that edge by up to 0.5 ns, which is added to both checks.
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks out_clk] -setup 0.8
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks out_clk] -hold 0.55
 
 # create_clock leaves a clock ideal, and the flow sources this file again after the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -200,8 +200,13 @@ module efc_core
     .running       (running)
   );
 
-  // forwarded clock, scan_out low until scan is inserted
-  assign out_clk = clk;
+  // forwarded clock, inverted so that the host captures at mid-bit
+  efc_clock_invert u_out_clock (
+    .clk   (clk),
+    .clk_n (out_clk)
+  );
+
+  // scan_out low until scan is inserted
   assign scan_out = 1'b0;
 
   // sensor events

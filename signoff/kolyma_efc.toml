@@ -29,3 +29,8 @@ sdc = ["constraints/mbist.sdc"]
 # out, as a release run does over 10,000 cells. They are run on their own.
 [decks]
 extra_rules = false
+
+# sweeps the clk high time over 45% to 55%, which the project's testbench keeps at 50%
+[[extra_bench]]
+top = "bus_phase_tb"
+files = ["tb/bus_phase_tb.sv"]

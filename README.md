@@ -4,6 +4,8 @@ Kolyma-EFC is an event-vision filter and compressor chip in IHP SG13G2. It sits 
 
 ![routed layout](doc/images/layout.png)
 
+The head is on its way to release 1.3, a power-recovery respin of release 1.2.1 from synthesis. Release 1.2's ECO is now in the source: `rtl/efc_clock_invert.sv` drives `out_clk`, the constraints generate `out_clk` inverted from `clk` with the duty allowance, and `tb/kolyma_efc_tb.sv` is release 1.2.1's testbench with the ECO's additions. The flow at this commit still builds release 1.1's output-bus chains, so `make signoff` is not yet meaningful here; the layouts below are rebuilt from their own commits.
+
 This is release 1.2.1. Its layout is release 1.2's, which forwards `clk` inverted on `out_clk` so that the host captures each bus word half a period after it is launched, made as the ECO `bus_phase` on release 1.1's routed database (`runs/bus_phase.rst`). Release 1.2.1 changes only the ECO's testbench: the ECO's configuration runs the project's testbench with the ECO's additions (`eco/bus_phase_bench.patch`), which hold `out_data` and `out_valid` to the host's window at every rising `out_clk` edge, so the bench that counts at a release sees the phase of `out_clk` (`runs/release_1_2_1.rst`). One `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit `ea88c89` (run r10) rebuilt release 1.1 and then the ECO, both byte-equal to run r9, and ran both sign-off configurations and the project's own scripts on both layouts. The picture is the ECO's layout.
 
 The design is **not signed off**. Both sign-off runs of r10 printed SIGNOFF OPEN with only the routing top layer open, a fault of the tool that counts the 50 bond pads on TopMetal2 as signal routing (`signoff/pending`): `SIGNOFF OPEN kolyma_efc_bus_phase (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record`. The release bars (`signoff run signoff/kolyma_efc_bus_phase.toml --release` in the r10 checkout, 50 min) printed `SIGNOFF FAIL kolyma_efc_bus_phase (not signed off): 30 passed; failed: routing`, so they now fail on the tool's row alone, with mutants at 26 of 30 and 19 of 20 by the design's own bench and the record check equal to r9's figures (17 of 17). Every bus bit keeps at least 1.5 ns of setup at the slow corner and of hold at the fast corner with the allowance for a `clk` high time of 45% to 55%, where release 1.1 kept 0.543 ns and 0.327 ns. The rest is as release 1.1: the ECO changes no register, and its `[frozen]` check holds ports, pins, outline, placement, clock tree and logic to release 1.1 but for the 133 removed chain cells and the inverted `out_clk`.
@@ -60,13 +62,10 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | lock, design, bench, coverage and mutants; the flow through global placement with its checks; the early constraint run on that placement; lock, design and bench of the ECO's patched copy, with the ECO's own bench and the bad cases of both benches |
+| `make ci` | lock, design, bench, coverage and mutants; the flow through global placement with its checks; the early constraint run on that placement; `bus_phase_tb` on the RTL and both benches with an `out_clk` that is not inverted (`bus-bench`, `bus-bench-bad`) |
 | `make place` | synthesis, scan replacement, floorplan, grid and placement |
 | `make route`, `make eco`, `make final`, `make views` | clock tree and routing, the three scripted ECO rounds on the routed database, GDS with seal ring and fill, and the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) under `build/` |
 | `make signoff` | rebuilds release 1.1's layout, then the ECO, and runs both sign-off configurations and the project's own scripts on both layouts (about 3 hours; `SIGNOFF_FLAGS=--record` records the figures of both) |
-| `make bus-phase` | the ECO alone on release 1.1's final database: the patched copy, its synthesis, two ECO rounds, fill, GDS and views (`build/flow/views_bus_phase`) |
-| `make checks-bus-phase` | the project's own scripts on the ECO's layout and netlist, the ECO's bench on both RTLs (`bus-phase-bench`, `bus-phase-bench-bad`), the patched testbench on release 1.1's RTL (`bus-phase-main-bench-bad`) and the bad masters (`bus-phase-bad-master`) |
-| `make bus-phase-window`, `make bus-phase-reports` | each bus bit's slack and the window at the pins per corner; grid, endpoint and fill reports of the ECO's sign-off run |
 | `make grid`, `make endpoints`, `make fill-coupling` | reports of a whole sign-off run: the grid at the workload, the ten worst endpoints of each mode, and the fill's coupling on the 50 worst paths of each mode |
 | `make density-windows`, `make density-windows-bad` | the lowest and highest 800 um density window of Activ and Metal1 to Metal5 in the filled GDS, placed as the kit's density deck places them; the unfilled GDS and a missing file must fail |
 | `make check-views` | opens each hand-off view in a tool session of its own, compares its ports with the pin table and the `out_clk` arcs of each Liberty model with STA |
