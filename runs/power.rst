@@ -1,0 +1,112 @@
+Power
+=====
+
+Kolyma-EFC draws 49.457 mW at the slow corner on the workload of release 1.2.1's sign-off (run r10, layout ``bus_phase/6_final.odb``). This record splits that figure by cell class and takes the clock tree and the hold cells apart, as the starting point of release 1.3. Register enables and macro accesses are measured from simulation and are not covered here.
+
+Release 1.2.1
+-------------
+
+The tables were written by ``flow/power_tables.py`` on r10's sign-off folder and the flow's stage databases of that run::
+
+    python3 flow/power_tables.py --signoff <r10>/signoff/kolyma_efc_bus_phase \
+        --results <r10>/flow/results/ihp-sg13g2/kolyma_efc --eco <r10>/flow/eco --variant bus_phase \
+        --sdc-dir build/bus_phase/source/constraints --out build/power_r10
+
+Power by class is the grid report's split of the power check's per-instance figures, and it sums to the run's ``power_mw``. Each clock tree cell is placed in a kind by its name or master, and its stage is the number of tree cells between the clock's pad and it. Switching power is shared between wire and pins in proportion to the net's wire and pin capacitance at the slow corner. Loads are the input pins on the cell's output net, and sinks are those of registers, macros and pads. Clock pin slews were read in a session with only the typical Liberty and r10's typical SPEF, in mode func. Hold slack was read at the fast corner with r10's fast SPEF, in a session for each mode, over every endpoint that a cell reaches. Each session reproduced sign-off's worst setup and hold slack of its mode and corner within 2 ps, and the worst clock pin slew matches sign-off's own timing table.
+
+.. table:: Power by class, kolyma_efc_bus_phase, 49.457 mW
+
+   =====================  ======  ======  ====
+   class                  cells   mW      %
+   =====================  ======  ======  ====
+   sequential             4859    12.102  24.5
+   combinational          25730   1.553   3.1
+   clock tree             1686    16.970  34.3
+   SRAM macros            9       12.610  25.5
+   pads                   449     6.221   12.6
+   fill, tap and antenna  595870  0.000   0.0
+   =====================  ======  ======  ====
+
+.. table:: Clock tree class by kind, kolyma_efc_bus_phase (mW at the slow corner on the workload)
+
+   =====================================  =====  ======  ======================================================================================================================================  ========  =====  =====  ======  =====  =====
+   kind                                   cells  stages  masters                                                                                                                                 internal  wire   pins   total   loads  sinks
+   =====================================  =====  ======  ======================================================================================================================================  ========  =====  =====  ======  =====  =====
+   tree builder buffers, stage  2         1      2       1 sg13g2_buf_16                                                                                                                         0.000     0.000  0.000  0.001   2      0
+   tree builder buffers, stage  3         3      3       3 sg13g2_buf_16                                                                                                                         0.012     0.002  0.004  0.018   4      0
+   tree builder buffers, stage  4         5      4       5 sg13g2_buf_16                                                                                                                         0.046     0.010  0.010  0.066   6      0
+   tree builder buffers, stage  5         7      5       7 sg13g2_buf_16                                                                                                                         0.058     0.018  0.011  0.088   8      0
+   tree builder buffers, stage  6         7      6       7 sg13g2_buf_16                                                                                                                         0.069     0.022  0.011  0.103   7      0
+   tree builder buffers, stage  7         6      7       6 sg13g2_buf_16                                                                                                                         0.069     0.032  0.014  0.116   8      0
+   tree builder buffers, stage  8         8      8       8 sg13g2_buf_16                                                                                                                         0.082     0.067  0.024  0.173   22     0
+   tree builder buffers, stage  9         20     9       20 sg13g2_buf_16                                                                                                                        0.142     0.126  0.028  0.296   34     0
+   tree builder buffers, stage 10         29     10      29 sg13g2_buf_16                                                                                                                        0.160     0.100  0.091  0.351   131    72
+   tree builder buffers, stage 11         41     11      41 sg13g2_buf_16                                                                                                                        0.463     0.158  0.114  0.735   267    250
+   tree builder buffers, stage 12         28     12      28 sg13g2_buf_16                                                                                                                        0.293     0.062  0.061  0.417   144    125
+   tree builder buffers, stage 13         11     13      11 sg13g2_buf_16                                                                                                                        0.087     0.015  0.027  0.129   23     0
+   tree builder buffers, stage 14         41     14      41 sg13g2_buf_16                                                                                                                        0.165     0.038  0.043  0.247   124    74
+   tree builder buffers, stage 15         44     15      44 sg13g2_buf_16                                                                                                                        0.261     0.069  0.070  0.400   104    0
+   tree builder buffers, stage 16         99     16      99 sg13g2_buf_16                                                                                                                        0.421     0.077  0.179  0.677   449    240
+   tree builder buffers, stage 17         188    17      188 sg13g2_buf_16                                                                                                                       1.054     0.231  0.414  1.700   1040   712
+   tree builder buffers, stage 18         250    18      250 sg13g2_buf_16                                                                                                                       1.613     0.237  0.372  2.224   1675   1568
+   tree builder buffers, stage 19         25     19      25 sg13g2_buf_16                                                                                                                        0.287     0.086  0.057  0.430   30     0
+   tree builder buffers, stage 20         31     20      31 sg13g2_buf_16                                                                                                                        0.356     0.079  0.098  0.533   52     0
+   tree builder buffers, stage 21         51     21      51 sg13g2_buf_16                                                                                                                        0.597     0.289  0.380  1.266   217    5
+   tree builder buffers, stage 22         181    22      181 sg13g2_buf_16                                                                                                                       2.058     0.555  0.509  3.122   1217   1092
+   tree builder buffers, stage 23         62     23      62 sg13g2_buf_16                                                                                                                        0.705     0.182  0.144  1.032   411    386
+   tree builder buffers, stage 24         39     24      39 sg13g2_buf_16                                                                                                                        0.446     0.127  0.099  0.672   218    184
+   tree builder buffers, stage 25         18     25      18 sg13g2_buf_16                                                                                                                        0.203     0.030  0.033  0.267   91     83
+   tree builder buffers, stage 26         12     26      12 sg13g2_buf_16                                                                                                                        0.136     0.017  0.028  0.181   64     55
+   tree builder dummy loads               318    11-27   110 sg13g2_inv_1, 78 sg13g2_inv_4, 46 sg13g2_inv_2, 36 sg13g2_buf_16, 35 sg13g2_buf_8, 6 sg13g2_inv_8, 4 sg13g2_inv_16, 3 sg13g2_buf_1  0.473     0.000  0.000  0.474   0      0
+   tree builder delay buffers             0      -       -                                                                                                                                       0         0      0      0       0      0
+   splits (clock_split_*)                 2      13      2 sg13g2_buf_16                                                                                                                         0.000     0.000  0.000  0.000   16     0
+   far-load buffers (clock_far_*)         124    1-25    124 sg13g2_buf_8                                                                                                                        0.678     0.043  0.232  0.953   144    12
+   port register delays (*_clock_delay*)  1      14      1 sg13g2_buf_2                                                                                                                          0.000     0.000  0.000  0.000   1      1
+   SPI test-clock delays (*_test_delay*)  8      11-14   8 sg13g2_buf_2                                                                                                                          0.012     0.001  0.002  0.016   8      0
+   bus subtree (bus_clock_*)              9      13-15   6 sg13g2_buf_8, 3 sg13g2_buf_16                                                                                                         0.070     0.098  0.018  0.186   26     17
+   out_clk branch (bus_phase_*)           4      16-19   3 sg13g2_dlygate4sd3_1, 1 sg13g2_inv_8                                                                                                  0.011     0.002  0.005  0.018   4      1
+   clock gates                            8      11-13   8 sg13g2_slgcp_1                                                                                                                        0.012     0.000  0.004  0.016   8      0
+   clock multiplexers                     3      2-8     3 sg13g2_mux2_2                                                                                                                         0.002     0.000  0.002  0.004   3      1
+   inverters                              0      -       -                                                                                                                                       0         0      0      0       0      0
+   other sg13g2_buf_16                    2      2-24    2 sg13g2_buf_16                                                                                                                         0.024     0.030  0.006  0.059   6      0
+   all                                    1686                                                                                                                                                   11.067    2.803  3.091  16.970
+   =====================================  =====  ======  ======================================================================================================================================  ========  =====  =====  ======  =====  =====
+
+.. table:: Hold and delay cells by endpoint class, kolyma_efc_bus_phase (worst hold slack in ns, fast corner)
+
+   ==============  =====  ============================================================================================================  =====  ==========  =====  =============  ===========
+   class           cells  masters                                                                                                       func   scan_shift  mbist  no hold check  over 0.5 ns
+   ==============  =====  ============================================================================================================  =====  ==========  =====  =============  ===========
+   SRAM inputs     38     25 sg13g2_dlygate4sd3_1, 8 sg13g2_buf_1, 4 sg13g2_dlygate4sd2_1, 1 sg13g2_dlygate4sd1_1                       0.153  0.153       0.153  0              0
+   sensor inputs   91     83 sg13g2_dlygate4sd3_1, 6 sg13g2_dlygate4sd2_1, 2 sg13g2_buf_1                                               0.910  0.554       0.554  0              91
+   port registers  19     12 sg13g2_dlygate4sd3_1, 3 sg13g2_dlygate4sd2_1, 3 sg13g2_buf_1, 1 sg13g2_dlygate4sd1_1                       0.164  0.164       0.164  0              3
+   scan paths      668    400 sg13g2_dlygate4sd3_1, 129 sg13g2_dlygate4sd1_1, 83 sg13g2_buf_1, 56 sg13g2_dlygate4sd2_1                  0.146  0.146       0.146  0              0
+   other           537    247 sg13g2_dlygate4sd3_1, 190 sg13g2_buf_1, 56 sg13g2_dlygate4sd1_1, 42 sg13g2_dlygate4sd2_1, 2 sg13g2_buf_2  0.149  0.149       0.149  19             0
+   ==============  =====  ============================================================================================================  =====  ==========  =====  =============  ===========
+
+.. table:: Hold and delay cells by the stage that added them, kolyma_efc_bus_phase
+
+   ====================  =====  ===========  =============  ==============  ==========  =====
+   stage                 cells  SRAM inputs  sensor inputs  port registers  scan paths  other
+   ====================  =====  ===========  =============  ==============  ==========  =====
+   4_1_cts               778    7            57             11              426         277
+   5_1_grt               208    11           34             1               58          104
+   5_2_route             0      0            0              0               0           0
+   eco 5_route_prepared  364    20           0              4               184         156
+   eco 5_route_chains    0      0            0              0               0           0
+   5_route               0      0            0              0               0           0
+   bus_phase ECO         3      0            0              3               0           0
+   final only            0      0            0              0               0           0
+   ====================  =====  ===========  =============  ==============  ==========  =====
+
+The session lines of the same run::
+
+    clock pins at typ_1p20V_25C, func: worst slew 99.9 ps at u_core.u_bank0.g_macro[0].u_ram.u_macro/B_CLK, 0 of 4877 pins (18 on macros) over 150 ps
+    clock tree power: 11.067 mW internal, 2.803 mW switching wire, 3.091 mW switching pins, 0.0098 mW leakage; the 807 cells that drive register, macro or pad clock pins switch 1.072 mW of wire and 1.393 mW of pins
+    hold cells: 1353 in the final database, 1350 named hold*; hold* names by stage 4_1_cts 779, 5_1_grt 986, 5_2_route 986, eco 5_route_prepared 1350, eco 5_route_chains 1350, 5_route 1350, bus_phase ECO 1350
+
+Almost all of the clock tree's 16.97 mW is in the tree builder's own buffers, which are 1,207 ``sg13g2_buf_16`` cells drawing 15.24 mW. Across the class, 11.07 mW is internal power of the cells and 5.89 mW charges the clock nets, 2.80 mW in wire and 3.09 mW in input pins. The 807 cells that drive register, macro or pad clock pins switch only 1.07 mW of leaf wire and 1.39 mW of leaf pins, so the leaf wiring is not where the power goes. Note that the path from the ``clk`` pad to the deepest leaf passes 26 cells, because the far-load pass of the clock stage buffers trunk nets as well as leaves (``clock_far_*`` sit at stages 1 to 25). The 318 dummy loads add 0.47 mW, and the worst clock pin sees 99.9 ps, well inside the 150 ps limit.
+
+The final database holds 1,353 hold and delay cells: the 1,350 ``hold*`` buffers of the repair passes and the three ``bus_phase_delay*`` cells of the out_clk branch. The clock stage left 779 ``hold*`` cells, of which 778 remain, after reading -3.134 ns of hold with both corners loaded (``worst slack min -3.134`` in its log), so the plan's two figures are reproduced in count. The plan places those 780 on the sensor inputs, which the tables do not bear out. Only 57 of them sit on paths from the ``sen_*`` ports, 426 sit on scan paths and 277 on other register inputs. All 91 cells on the sensor inputs keep more than 0.5 ns of hold slack at every endpoint in every mode (0.554 ns at worst, 0.910 ns in func), and 19 cells reach only the first stages of the ``efc_sync`` synchronizers, whose hold checks are false paths in every mode. These 110 cells are the ones that the final timing may not need. The scan, SRAM and other classes sit within 0.05 ns of the 0.1 ns hold margin and must stay.
+
+Not checked: the -0.60 ns that the plan quotes for the clock stage at the fast corner alone was not re-timed, and the removal of any cell was not tried.
