@@ -6,6 +6,7 @@ module efc_bitmap_bank
   input  logic                 clk,
   input  logic                 sys_rst_n,
   input  logic                 dp_rst_n,
+  input  logic                 test_enable,
 
   input  logic                 wr_valid,
   input  logic [1:0]           wr_macro,
@@ -50,6 +51,7 @@ module efc_bitmap_bank
   logic [2:0][31:0]           store_data;
 
   logic [31:0]                merged;
+  logic                       store_clk;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -74,6 +76,17 @@ module efc_bitmap_bank
 
     store_macro <= {store_macro[1:0], merge_macro};
     store_addr <= {store_addr[1:0], merge_addr};
+  end
+
+  // write data, clocked while an event of this set is in the stages
+  efc_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (merge_valid || store_valid[1:0] != 2'b00),
+    .test_enable (test_enable),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
     store_data <= {store_data[1:0], merged};
   end
 
@@ -105,11 +118,16 @@ module efc_bitmap_bank
     logic [ADDR_BITS-1:0] b_addr;
     logic [31:0]          b_wdata;
     logic [31:0]          read_word;
+    logic                 read_issued;
+    logic                 read_clk;
 
     assign writer_read = wr_valid && wr_macro == k;
     assign scan_read = sc_read && sc_read_mask[k];
     assign merge_write = store_valid[0] && store_macro[0] == k;
-    assign scan_clear = sc_clear && sc_clear_mask[k];
+
+    // the scanner clears only a word that held a set bit, which read_word
+    // holds in the clear cycle. the clear pass still writes every word.
+    assign scan_clear = sc_clear && sc_clear_mask[k] && read_word != 32'h0;
 
     always_comb begin
       if (bist_active) begin
@@ -137,9 +155,27 @@ module efc_bitmap_bank
       .b_wdata (b_wdata)
     );
 
+    // read-data register, clocked after a read
+    // the gate also opens during reset, because a simulator applies the
+    // asynchronous reset only at a reset or clock edge
+    always_ff @(posedge clk or negedge sys_rst_n) begin
+      if (!sys_rst_n) begin
+        read_issued <= 1'b0;
+      end else begin
+        read_issued <= a_en;
+      end
+    end
+
+    efc_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_issued || !sys_rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (read_clk)
+    );
+
     // The macro data arrive 7.4 ns after the edge at the slow corner, so
     // nothing may sit between A_DOUT and these registers.
-    always_ff @(posedge clk or negedge sys_rst_n) begin
+    always_ff @(posedge read_clk or negedge sys_rst_n) begin
       if (!sys_rst_n) begin
         read_word <= 32'h0;
       end else begin

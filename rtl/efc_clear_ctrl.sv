@@ -3,6 +3,7 @@ module efc_clear_ctrl
 (
   input  logic                 clk,
   input  logic                 sys_rst_n,
+  input  logic                 test_enable,
 
   input  logic                 mark_dirty,
   input  logic                 bist_busy,
@@ -12,8 +13,18 @@ module efc_clear_ctrl
   output logic                 bitmap_ready
 );
 
+  logic pass_clk;
+
+  // clocked only around a pass and held open in reset
+  efc_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (mark_dirty || bist_busy || cl_write || !bitmap_ready || !sys_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (pass_clk)
+  );
+
   // a new mark or a running bist throws the pass away
-  always_ff @(posedge clk or negedge sys_rst_n) begin
+  always_ff @(posedge pass_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       cl_write <= 1'b0;
       cl_addr <= '0;

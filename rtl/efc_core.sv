@@ -214,6 +214,7 @@ module efc_core
     .clk          (sen_clk_core),
     .rst_n        (sen_rst_n),
     .por_rst_n    (sen_por_rst_n),
+    .test_enable  (test_se),
     .sen_valid    (sen_valid),
     .sen_pol      (sen_pol),
     .sen_x        (sen_x),
@@ -225,17 +226,18 @@ module efc_core
   );
 
   efc_event_fifo u_event_fifo (
-    .wr_clk   (sen_clk_core),
-    .wr_rst_n (sen_por_rst_n),
-    .wr_valid (fifo_valid),
-    .wr_data  (fifo_data),
-    .wr_ready (fifo_ready),
-    .rd_clk   (clk),
-    .rd_rst_n (sys_rst_n),
-    .rd_valid (ev_valid),
-    .rd_data  (ev_data),
-    .rd_pop   (ev_pop),
-    .flush    (fifo_flush)
+    .wr_clk      (sen_clk_core),
+    .wr_rst_n    (sen_por_rst_n),
+    .wr_valid    (fifo_valid),
+    .wr_data     (fifo_data),
+    .wr_ready    (fifo_ready),
+    .rd_clk      (clk),
+    .rd_rst_n    (sys_rst_n),
+    .rd_valid    (ev_valid),
+    .rd_data     (ev_data),
+    .rd_pop      (ev_pop),
+    .flush       (fifo_flush),
+    .test_enable (test_se)
   );
 
   // host access
@@ -337,6 +339,7 @@ module efc_core
   efc_clear_ctrl u_clear_ctrl (
     .clk          (clk),
     .sys_rst_n    (sys_rst_n),
+    .test_enable  (test_se),
     .mark_dirty   (dp_rst_rise || bist_finished),
     .bist_busy    (bist_busy),
     .cl_write     (cl_write),
@@ -348,6 +351,7 @@ module efc_core
     .clk             (clk),
     .sys_rst_n       (sys_rst_n),
     .dp_rst_n        (dp_rst_n),
+    .test_enable     (test_se),
     .wr_valid        (dec_valid && !dec_set),
     .wr_macro        (dec_macro),
     .wr_addr         (dec_addr),
@@ -373,6 +377,7 @@ module efc_core
     .clk             (clk),
     .sys_rst_n       (sys_rst_n),
     .dp_rst_n        (dp_rst_n),
+    .test_enable     (test_se),
     .wr_valid        (dec_valid && dec_set),
     .wr_macro        (dec_macro),
     .wr_addr         (dec_addr),
@@ -416,6 +421,7 @@ module efc_core
     .clk             (clk),
     .sys_rst_n       (sys_rst_n),
     .dp_rst_n        (dp_rst_n),
+    .test_enable     (test_se),
     .close_request   (close_request),
     .active_set      (active_set),
     .swap            (swap),
@@ -539,6 +545,7 @@ module efc_core
   efc_huffman_coder u_coder (
     .clk             (clk),
     .dp_rst_n        (dp_rst_n),
+    .test_enable     (test_se),
     .sym_valid       (sym_valid),
     .sym             (sym),
     .sym_first       (sym_first),
@@ -577,6 +584,7 @@ module efc_core
   efc_out_fifo u_out_fifo (
     .clk             (clk),
     .dp_rst_n        (dp_rst_n),
+    .test_enable     (test_se),
     .reserve         (reserve),
     .push            (push),
     .push_data       (push_data),

@@ -11,7 +11,8 @@ module efc_event_fifo (
   output logic [17:0] rd_data,
   input  logic        rd_pop,
 
-  input  logic        flush
+  input  logic        flush,
+  input  logic        test_enable
 );
 
   localparam int DEPTH = 16;
@@ -24,7 +25,7 @@ module efc_event_fifo (
     READ_RELEASE = 2'b01
   } read_state_t;
 
-  logic [17:0] storage [DEPTH];
+  logic [DEPTH-1:0][17:0] storage;
 
   logic [4:0] write_binary;
   logic [4:0] write_gray;
@@ -88,9 +89,19 @@ module efc_event_fifo (
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (push) begin
-      storage[write_binary[3:0]] <= wr_data;
+  // one clock gate a word
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    logic word_clk;
+
+    efc_clock_gate u_word_gate (
+      .clk         (wr_clk),
+      .enable      (push && write_binary[3:0] == 4'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      storage[i] <= wr_data;
     end
   end
 

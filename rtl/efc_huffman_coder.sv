@@ -1,6 +1,7 @@
 module efc_huffman_coder (
   input  logic        clk,
   input  logic        dp_rst_n,
+  input  logic        test_enable,
 
   input  logic        sym_valid,
   input  logic [5:0]  sym,
@@ -44,6 +45,7 @@ module efc_huffman_coder (
   logic [5:0]  total;
   logic        emit_full;
   logic        emit_tail;
+  logic        word_clk;
 
   // table switch
   // the table changes at the edge after the first symbol, so the lookup
@@ -85,8 +87,15 @@ module efc_huffman_coder (
   assign pack_first = lookup_first[LOOKUP_CYCLES-1];
   assign pack_last = lookup_last[LOOKUP_CYCLES-1];
 
-  // packet fields
-  always_ff @(posedge clk) begin
+  // packet fields and payload word, clocked only when one of them loads
+  efc_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (pack_first || emit_full || emit_tail || flush_pending),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (pack_first) begin
       packet_window <= sym_window;
       packet_table_id <= table_id;
@@ -127,8 +136,7 @@ module efc_huffman_coder (
     end
   end
 
-  // payload word
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (emit_full || emit_tail) begin
       word <= merged[46:15];
     end else if (flush_pending) begin

@@ -47,6 +47,7 @@ module efc_huffman_table (
   logic                     invalid;
   logic                     overfull;
 
+  logic                     check_clk;
   logic                     active_enable;
   logic                     active_clk;
   logic [SYMBOLS-1:0][3:0]  active_length;
@@ -95,6 +96,15 @@ module efc_huffman_table (
   // the codes of every length must end at or below 2^length, which is the
   // Kraft sum taken one length at a time. a length of 0 fills the code space
   // by itself, so a table that has one always fails.
+  // the check registers are clocked only while a check runs. first_code is
+  // cleared by the check_run cycles ahead of the first count.
+  efc_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (check_run || group_valid || count_valid),
+    .test_enable (test_enable),
+    .gated_clk   (check_clk)
+  );
+
   for (genvar group = 0; group < 3; group++) begin : g_group
     logic [3:0] tally;
 
@@ -105,7 +115,7 @@ module efc_huffman_table (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge check_clk) begin
       group_count[group] <= tally;
     end
   end
@@ -134,7 +144,7 @@ module efc_huffman_table (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     group_length <= check_length;
     count <= 6'(group_count[0]) + 6'(group_count[1]) + 6'(group_count[2]);
     count_length <= group_length;
@@ -143,7 +153,7 @@ module efc_huffman_table (
   // first code of each length
   assign code_end = first_code + 16'(count);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     if (count_valid) begin
       first_code <= {code_end[14:0], 1'b0};
     end else begin
@@ -183,7 +193,7 @@ module efc_huffman_table (
     logic [n-1:0] pending_first;
     logic [n-1:0] active_first;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge check_clk) begin
       if (count_valid && count_length == n) begin
         pending_first <= first_code[n-1:0];
       end

@@ -31,6 +31,7 @@ module efc_max_pool
   localparam int PAUSE = 3;
 
   logic                                pair_clk;
+  logic                                window_clk;
   logic [PAIRS-1:0][5:0]               pair_max;
   logic [PAIRS-1:0][5:0]               pooled;
   logic [SEGMENTS-1:0][PAIRS-1:0][5:0] pair_ring;
@@ -86,15 +87,38 @@ module efc_max_pool
   assign empty = read_pointer == write_pointer;
   assign full = (read_pointer ^ write_pointer) == 4'b1000;
 
-  always_ff @(posedge clk) begin
-    if (row_out) begin
-      entry_symbols[write_pointer[2:0]] <= pooled;
-      entry_first[write_pointer[2:0]] <= row_first;
-      entry_last[write_pointer[2:0]] <= row_last;
-      entry_short[write_pointer[2:0]] <= row_short;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    efc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (row_out && write_pointer[2:0] == 3'(e)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_symbols[e] <= pooled;
+      entry_first[e] <= row_first;
+      entry_last[e] <= row_last;
+      entry_short[e] <= row_short;
     end
+  end
+
+  // window numbers, in and out of the buffer
+  efc_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      ((row_out && row_first) || (send && send_first)),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (row_out && row_first) begin
       entry_window <= cell_window;
+    end
+    if (send && send_first) begin
+      sym_window <= entry_window;
     end
   end
 
@@ -144,9 +168,6 @@ module efc_max_pool
   always_ff @(posedge clk) begin
     if (send) begin
       sym <= entry_symbols[read_pointer[2:0]][symbol_index];
-    end
-    if (send && send_first) begin
-      sym_window <= entry_window;
     end
   end
 

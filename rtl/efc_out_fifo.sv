@@ -1,6 +1,7 @@
 module efc_out_fifo (
   input  logic        clk,
   input  logic        dp_rst_n,
+  input  logic        test_enable,
 
   input  logic        reserve,
   input  logic        push,
@@ -31,6 +32,7 @@ module efc_out_fifo (
   logic        full;
   logic        store_word;
   logic        store_header;
+  logic        pointer_clk;
 
   logic        a_en;
   logic [8:0]  a_addr;
@@ -39,6 +41,8 @@ module efc_out_fifo (
   logic [8:0]  b_addr;
   logic [31:0] b_wdata;
   logic [31:0] read_word;
+  logic        read_issued;
+  logic        read_clk;
 
   // write side
   // a packet that meets a full FIFO loses the rest of its words and is
@@ -50,14 +54,27 @@ module efc_out_fifo (
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
+      packet_dropped <= 1'b0;
+    end else begin
+      packet_dropped <= finish && overflow;
+    end
+  end
+
+  // pointers, clocked on a command or a read and held open in reset
+  efc_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (reserve || push || finish || read || !dp_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
       write_pointer <= '0;
       header_pointer <= '0;
       commit_pointer <= '0;
       overflow <= 1'b0;
-      packet_dropped <= 1'b0;
     end else begin
-      packet_dropped <= finish && overflow;
-
       if (finish && overflow) begin
         write_pointer <= header_pointer;
       end else if ((reserve || (push && !overflow)) && !full) begin
@@ -83,7 +100,7 @@ module efc_out_fifo (
   // read side
   assign read_available = read_pointer != commit_pointer;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge pointer_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       read_pointer <= '0;
     end else if (read) begin
@@ -118,8 +135,20 @@ module efc_out_fifo (
     .b_wdata (b_wdata)
   );
 
-  // read data straight from the macro pins
+  // read data straight from the macro pins, clocked after a read
+  // read_issued has no reset, because the BIST reads while dp_rst_n is low
   always_ff @(posedge clk) begin
+    read_issued <= a_en;
+  end
+
+  efc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_word <= a_rdata;
   end
 

@@ -68,6 +68,8 @@ module efc_regs (
   logic [5:0]  length_index;
   logic        config_open;
   logic        config_clk;
+  logic        access_clk;
+  logic        status_clk;
 
   logic [7:0]  irq_enable;
   logic [7:0]  irq_status;
@@ -100,7 +102,15 @@ module efc_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // access and read-data registers, clocked only around an access
+  efc_clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (request_synced != request_taken || access_valid),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (request_synced != request_taken) begin
       access_write <= request_write;
       access_address <= request_address;
@@ -193,6 +203,15 @@ module efc_regs (
     end
   end
 
+  // counters and interrupt status, clocked on a write or an interrupt event
+  // and held open in reset
+  efc_clock_gate u_gate_status (
+    .clk         (clk),
+    .enable      (write_strobe || irq_events != 8'd0 || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (status_clk)
+  );
+
   // dropped events, gray count from the sensor clock
   for (genvar i = 0; i < 16; i++) begin : g_sync_dropped
     efc_sync u_sync (
@@ -207,7 +226,7 @@ module efc_regs (
     assign dropped_binary[i] = ^dropped_synced[15:i];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_events <= '0;
     end else begin
@@ -216,7 +235,7 @@ module efc_regs (
   end
 
   // counters, a write clears and wins over all but the increment of its own cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       deferred_closes <= '0;
     end else if (write_strobe && access_address == ADDRESS_DEFERRED_CLOSES) begin
@@ -226,7 +245,7 @@ module efc_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_packets <= '0;
     end else if (write_strobe && access_address == ADDRESS_DROPPED_PACKETS) begin
@@ -258,12 +277,18 @@ module efc_regs (
 
   assign irq_clear = write_strobe && access_address == ADDRESS_IRQ_STATUS ? access_data[7:0] : 8'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= '0;
-      irq <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_events;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq <= 1'b0;
+    end else begin
       irq <= |(irq_status & irq_enable);
     end
   end
@@ -302,7 +327,7 @@ module efc_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (access_valid && !access_write) begin
       read_data <= read_value;
     end

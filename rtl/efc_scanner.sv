@@ -7,6 +7,7 @@ module efc_scanner
   input  logic                    clk,
   input  logic                    sys_rst_n,
   input  logic                    dp_rst_n,
+  input  logic                    test_enable,
 
   input  logic                    close_request,
   output logic                    active_set,
@@ -60,6 +61,8 @@ module efc_scanner
 
   logic [COUNT_BITS-1:0] scan_cycles;
   logic [COUNT_BITS-1:0] scan_cycles_max;
+  logic                  window_clk;
+  logic                  max_clk;
 
   // close and swap
   assign close = close_request || pending;
@@ -67,21 +70,35 @@ module efc_scanner
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      active_set <= 1'b0;
       swap <= 1'b0;
       pending <= 1'b0;
       deferred <= 1'b0;
-      window_number <= '0;
-      st_window <= '0;
     end else begin
       swap <= start_swap;
       pending <= close && !idle_clear;
       deferred <= close_request && !idle_clear && !pending;
-      if (start_swap) begin
-        active_set <= !active_set;
-        window_number <= window_number + 1'b1;
-        st_window <= window_number;
-      end
+    end
+  end
+
+  // set and window number, clocked at a swap
+  // the gate also opens during reset, because a simulator applies the
+  // asynchronous reset only at a reset or clock edge
+  efc_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (start_swap || !dp_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      active_set <= 1'b0;
+      window_number <= '0;
+      st_window <= '0;
+    end else begin
+      active_set <= !active_set;
+      window_number <= window_number + 1'b1;
+      st_window <= window_number;
     end
   end
 
@@ -180,7 +197,14 @@ module efc_scanner
 
   // longest swap to clear, kept through a datapath reset
   // a clear in the cycle of a new result keeps the result
-  always_ff @(posedge clk or negedge sys_rst_n) begin
+  efc_clock_gate u_max_gate (
+    .clk         (clk),
+    .enable      (st_last || clear_max || !sys_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (max_clk)
+  );
+
+  always_ff @(posedge max_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       scan_cycles_max <= '0;
     end else if (st_last && (clear_max || scan_cycles > scan_cycles_max)) begin

@@ -2,6 +2,7 @@ module efc_sensor_if (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        por_rst_n,
+  input  logic        test_enable,
 
   input  logic        sen_valid,
   input  logic        sen_pol,
@@ -23,6 +24,8 @@ module efc_sensor_if (
   logic        in_range;
   logic        drop;
   logic [15:0] dropped_count;
+  logic        drop_last;
+  logic        drop_clk;
 
   // two cycles of arming after the reset release keep the first four
   // sen_clk edges after rst_n from taking an event
@@ -65,10 +68,25 @@ module efc_sensor_if (
     fifo_data <= {1'b0, input_pol, input_y, input_x};
   end
 
-  // drop counter
+  // drop counter and its gray copy, clocked around a drop and held open in reset
   assign drop = fifo_valid && !fifo_ready;
 
   always_ff @(posedge clk or negedge por_rst_n) begin
+    if (!por_rst_n) begin
+      drop_last <= 1'b0;
+    end else begin
+      drop_last <= drop;
+    end
+  end
+
+  efc_clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (drop || drop_last || !por_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge por_rst_n) begin
     if (!por_rst_n) begin
       dropped_count <= '0;
     end else if (drop && dropped_count != 16'hFFFF) begin
@@ -76,7 +94,7 @@ module efc_sensor_if (
     end
   end
 
-  always_ff @(posedge clk or negedge por_rst_n) begin
+  always_ff @(posedge drop_clk or negedge por_rst_n) begin
     if (!por_rst_n) begin
       dropped_gray <= '0;
     end else begin
