@@ -412,8 +412,13 @@ def summarise(counters, counts):
     clocked = sum(group["ungated"] for group in groups.values())
     idle = sum(item["bits"] * (1 - counts[number] / cycles[item["domain"]]) for number, item in enumerate(counters)
                if item["kind"] == "load" and not item["gate"])
+    open_share = {item["gate"]: counts[number] / cycles[item["domain"]]
+                  for number, item in enumerate(counters) if item["kind"] == "gate"}
+    clocked_share = sum(item["bits"] * (open_share[item["gate"]] if item["gate"] else 1)
+                        for item in counters if item["kind"] == "load")
     return {"cycles": cycles, "flops": flops, "gated_flops": gated, "free_flops": free,
-            "enabled_ungated_flops": clocked - free, "idle_ungated_flops": idle, "registers": registers,
+            "enabled_ungated_flops": clocked - free, "idle_ungated_flops": idle, "clocked_flops": clocked_share,
+            "registers": registers,
             "gates": sorted(gates, key=lambda gate: gate["gate"]), "macros": dict(sorted(macros.items()))}
 
 
@@ -434,10 +439,11 @@ def tables(summary):
     macros = [[f"``{short(name)}``", item["read"], item["write"], item["zero_write"], item["zero_on_zero"]]
               for name, item in summary["macros"].items()]
     totals = [[summary["cycles"]["clk"], summary["flops"], summary["gated_flops"], summary["free_flops"],
-               summary["enabled_ungated_flops"], f"{summary['idle_ungated_flops']:.0f}"]]
+               summary["enabled_ungated_flops"], f"{summary['idle_ungated_flops']:.0f}",
+               f"{summary['clocked_flops']:.0f}"]]
     return "\n\n".join([
-        table(["clk cycles", "Flops", "Behind a gate", "Free-running", "Enabled, ungated", "Idle ungated flops"],
-              totals),
+        table(["clk cycles", "Flops", "Behind a gate", "Free-running", "Enabled, ungated", "Idle ungated flops",
+               "Clocked flops"], totals),
         table(["Register group", "Bits", "Clock", "Duty (%)", "Gated", "Async reset"], registers),
         table(["Clock gate", "Open (%)"], gates),
         table(["Macro", "Port A reads", "Port B writes", "Writes of zero", "Zero over zero"], macros),
