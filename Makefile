@@ -17,8 +17,8 @@ STAGES = synth floorplan place cts route
 STAGE_INPUTS_synth = flow/config.mk flow/layer_rc.tcl design.json $(DESIGN_SOURCES) constraints/kolyma_efc.sdc flow/check_constraints.tcl
 STAGE_INPUTS_floorplan = flow/setup.tcl flow/check_layout.tcl flow/scan.tcl flow/floorplan.tcl flow/tracks.tcl flow/pdn.tcl flow/pad_supply.tcl
 STAGE_INPUTS_place = flow/global_place.tcl flow/stitch.tcl flow/place.tcl
-STAGE_INPUTS_cts = flow/clock.tcl
-STAGE_INPUTS_route = flow/route.tcl flow/global_route.tcl
+STAGE_INPUTS_cts = flow/clock.tcl flow/hold.tcl
+STAGE_INPUTS_route = flow/route.tcl flow/global_route.tcl flow/hold.tcl
 stage_hash = { cat $(STAMPS)/$(2).hash 2>/dev/null; cat $(STAGE_INPUTS_$(1)); } | sha256sum | cut -d' ' -f1
 
 define stamp_stages
@@ -63,16 +63,15 @@ route:
 	$(call stamp_stages,route)
 	$(ORFS) route
 
-# the output bus judged one corner at a time on the routes, and its delay
-# chains rebuilt on the routed database
+# the output bus judged one corner at a time on the routes, and the delay
+# cells of the out_clk branch sized again on the routed database
 ECO_DIR = $(WORK_HOME)/eco/$(FLOW_VARIANT)
 
 ECO_ENV = FLOW_DIR=$(CURDIR)/flow ECO_REPORTS=$(ECO_DIR) FLOW_SDC=$(CURDIR)/constraints/kolyma_efc.sdc \
 	MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
 	FILL_CELLS="$(call setting,FILL_CELLS)" FLOW_KEEPOUT=$(call setting,FLOW_KEEPOUT) \
 	FLOW_SPI_TEST_CLOCK_DELAY=$(call setting,FLOW_SPI_TEST_CLOCK_DELAY) \
-	FLOW_ECO_HOLD_MARGIN=$(call setting,FLOW_ECO_HOLD_MARGIN) \
-	FLOW_BUS_SETUP=$(call setting,FLOW_BUS_SETUP) FLOW_BUS_HOLD=$(call setting,FLOW_BUS_HOLD)
+	FLOW_ECO_HOLD_MARGIN=$(call setting,FLOW_ECO_HOLD_MARGIN)
 
 define eco_extract
 	EXTRACT_DB=$(1) EXTRACT_DIR=$(ECO_DIR)/$(2) FLOW_DIR=$(CURDIR)/flow \
@@ -95,12 +94,12 @@ eco:
 		openroad -exit -no_init -threads 4 flow/bus_timing.tcl > $(ECO_DIR)/bus_$$corner.log 2>&1 & \
 	done; wait
 	test -s $(ECO_DIR)/bus_slow.txt && test -s $(ECO_DIR)/bus_fast.txt
-	ECO_DB=$(ECO_DIR)/5_route_prepared.odb ECO_OUT=$(ECO_DIR)/5_route_chains.odb ECO_SLOW=$(ECO_DIR)/bus_slow.txt \
-	ECO_FAST=$(ECO_DIR)/bus_fast.txt $(ECO_ENV) \
+	tclsh flow/bus_branch.tcl $(ECO_DIR)/bus_slow.txt $(ECO_DIR)/bus_fast.txt $(call setting,FLOW_OUT_CLOCK_BRANCH) > $(ECO_DIR)/branch.txt
+	ECO_DB=$(ECO_DIR)/5_route_prepared.odb ECO_OUT=$(ECO_DIR)/5_route_branch.odb ECO_BRANCH="$$(cat $(ECO_DIR)/branch.txt)" $(ECO_ENV) \
 		openroad -exit -no_init flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	grep "^eco:" $(ECO_DIR)/eco.log
-	$(call eco_extract,$(ECO_DIR)/5_route_chains.odb,spef_chains)
-	ECO_DB=$(ECO_DIR)/5_route_chains.odb ECO_SPEF=$(ECO_DIR)/spef_chains ECO_OUT=$(RESULTS)/5_route.odb $(ECO_ENV) \
+	$(call eco_extract,$(ECO_DIR)/5_route_branch.odb,spef_branch)
+	ECO_DB=$(ECO_DIR)/5_route_branch.odb ECO_SPEF=$(ECO_DIR)/spef_branch ECO_OUT=$(RESULTS)/5_route.odb $(ECO_ENV) \
 		openroad -exit -no_init flow/eco_loads.tcl > $(ECO_DIR)/loads.log 2>&1 || { tail -20 $(ECO_DIR)/loads.log; exit 1; }
 	grep "^eco:" $(ECO_DIR)/loads.log
 	$(call eco_extract,$(RESULTS)/5_route.odb,spef_final)
@@ -414,6 +413,55 @@ grid-bad:
 	$(call expect_fail,grid_missing,$(PYTHON) flow/grid_report.py --signoff $(GRID_BAD)/missing --db $(RESULTS)/6_final.odb --grt-log $(GRID_GRT_LOG) --out $(GRID_BAD)/missing/out,missing .*VDD.voltage.csv)
 	$(call expect_fail,grid_line,$(PYTHON) flow/grid_report.py --signoff $(GRID_BAD)/line --db $(RESULTS)/6_final.odb --grt-log $(GRID_GRT_LOG) --out $(GRID_BAD)/line/out,VDD.voltage.csv:7 cannot be read)
 	@echo "the grid reports failed on both bad runs, as they must"
+
+# Setup and hold of every bus bit in func at each corner, on a sign-off run's
+# parasitics, and the window around each rising out_clk edge at the pins in
+# which the bus is stable: the slack plus the host's time and the clock
+# uncertainty, at 50% duty.
+BUS_WINDOW_SIGNOFF ?= build/signoff/kolyma_efc
+BUS_WINDOW = build/bus_window
+
+.PHONY: bus-window
+
+bus-window:
+	mkdir -p $(BUS_WINDOW)
+	for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+		corner=$${pair%%:*}; BUS_DB=$(BUS_WINDOW_SIGNOFF)/layout/final.odb BUS_CORNER=$$corner \
+		BUS_SPEF=$(BUS_WINDOW_SIGNOFF)/parasitics/$${pair#*:}.spef BUS_OUT=$(BUS_WINDOW)/$$corner.txt FLOW_DIR=$(CURDIR)/flow \
+		openroad -exit -no_init -threads 4 flow/bus_timing.tcl > $(BUS_WINDOW)/$$corner.log 2>&1 \
+			|| { tail -5 $(BUS_WINDOW)/$$corner.log; exit 1; }; \
+	done
+	@echo "corner worst_setup worst_hold stable_before stable_after earliest_change latest_change (ns)"
+	@for corner in slow typ fast; do \
+		awk -v corner=$$corner '$$1 != "branch" { if (setup == "" || $$2 < setup) setup = $$2; if (hold == "" || $$3 < hold) hold = $$3 } \
+			END { before = setup + 4.0 + 0.8; after = hold + 1.0 + 0.55; \
+				printf "%s %.3f %.3f %.3f %.3f %.3f %.3f\n", corner, setup, hold, before, after, after, 10 - before }' \
+			$(BUS_WINDOW)/$$corner.txt; \
+	done
+
+# the power check's figures of a sign-off run by class, the clock tree by kind
+# and stage, and the hold cells by endpoint class and by the stage that added them
+POWER_SIGNOFF ?= build/signoff/kolyma_efc
+POWER_RESULTS ?= $(WORK_HOME)/results/ihp-sg13g2/kolyma_efc
+POWER_ECO ?= $(WORK_HOME)/eco
+POWER_SDC_DIR ?= constraints
+POWER_OUT ?= build/power_$(FLOW_VARIANT)
+
+.PHONY: power-tables power-estimate
+
+power-tables:
+	$(PYTHON) flow/power_tables.py --signoff $(POWER_SIGNOFF) --results $(POWER_RESULTS) \
+		$(if $(POWER_ECO),--eco $(POWER_ECO)) --variant $(FLOW_VARIANT) --sdc-dir $(POWER_SDC_DIR) --out $(POWER_OUT)
+
+# the workload's power on a stage's database before detailed routing, with
+# the activity of a sign-off run
+POWER_STAGE ?= 4_1_cts.odb
+POWER_ACTIVITY ?= $(POWER_SIGNOFF)/activity/activity.tcl
+
+power-estimate:
+	POWER_DB=$(RESULTS)/$(POWER_STAGE) POWER_ACTIVITY=$(POWER_ACTIVITY) FLOW_DIR=$(CURDIR)/flow \
+		POWER_ESTIMATE=$(if $(filter 5_%,$(POWER_STAGE)),global_routing,placement) \
+		openroad -exit -no_init -threads 2 flow/power_estimate.tcl
 
 # local density windows of the filled layout, placed as the kit's density deck places them,
 # and the unfilled layout, whose metal windows must fall below 25%

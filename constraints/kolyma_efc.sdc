@@ -20,3 +20,9 @@ set_false_path -from [get_clocks spi_sck] -through $spi_pads -to [get_clocks clk
 set_false_path -from [get_clocks clk] -through $spi_pads -to [get_clocks spi_sck]
 set_false_path -from [get_clocks clk] -through [get_pins u_pad_spi_miso/c2p] -to [get_clocks spi_sck]
 set_false_path -from [get_clocks spi_sck] -through [get_pins u_pad_spi_miso/c2p] -to [get_clocks clk]
+
+# The output bus is captured by out_clk, clk inverted through the tree, the inverter and the
+# branch to its pad. With ideal clocks, or with both corners loaded, out_clk takes no latency or
+# a mix of the two, so the flow leaves the bus here and sizes the branch in the ECO stage,
+# timing one corner at a time.
+set_false_path -to [get_ports {out_valid out_data[*]}]

@@ -217,17 +217,42 @@ foreach mid $mids {
 }
 lappend bus_tree $root
 
-# out_clk takes a leaf of its own beside its pad, on the nearer half
+# out_clk takes a leaf of its own beside its pad, on the nearer half. The
+# RTL's inverter follows the leaf, and delay cells follow the inverter, so
+# that the host's window sits at mid-bit. The ECO stage sizes them again.
 set pad_pin [$clock_pad findITerm c2p]
-set source [$pad_pin getNet]
-$pad_pin disconnect
+set invert {}
+foreach iterm [[$pad_pin getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set invert [$iterm getInst]
+  }
+}
+if {$invert eq {} || [$invert findITerm Y] eq "NULL"} {
+  error "clock: the out_clk pad is not driven by an inverter"
+}
+set invert_pin [$invert findITerm A]
+set source [$invert_pin getNet]
+$invert_pin disconnect
 set pad_y [expr {([[$clock_pad getBBox] yMin] + [[$clock_pad getBBox] yMax]) / 2}]
 set pad_x [lindex [[lindex $bus_registers 0 1] getLocation] 0]
 set nearest [lindex [lsort -integer -index 0 [lmap mid $mids {list [expr {abs([lindex [$mid getLocation] 1] - $pad_y)}] $mid}]] 0 1]
 set leaf [bus_buffer sg13g2_buf_8 bus_clock_out_clk $pad_x $pad_y]
 [$leaf findITerm A] connect [[$nearest findITerm X] getNet]
-$pad_pin connect [[$leaf findITerm X] getNet]
-lappend bus_tree $leaf
+$invert_pin connect [[$leaf findITerm X] getNet]
+$invert setLocation $pad_x $pad_y
+$invert setPlacementStatus PLACED
+set net [[$invert findITerm Y] getNet]
+$net setSigType CLOCK
+$pad_pin disconnect
+set index 0
+foreach master $::env(FLOW_OUT_CLOCK_BRANCH) {
+  set cell [bus_buffer $master bus_clock_delay[incr index] $pad_x $pad_y]
+  [$cell findITerm A] connect $net
+  set net [[$cell findITerm X] getNet]
+  lappend bus_tree $cell
+}
+$pad_pin connect $net
+lappend bus_tree $leaf $invert
 
 # a net's clock path back to the clk pad through buffers alone
 proc buffered_from_pad {net} {
@@ -315,12 +340,10 @@ while {[clock_loads $source] == 0} {
   set source $upstream
 }
 
-# The host holds the bus for 1.0 ns after out_clk, so each register feeds its
-# pad through a chain of delay cells and a buffer as strong as the one ahead of
-# the out_clk pad, beside the register. Its scan successor takes Q through a
-# buffer of its own, which keeps the long scan wire off the bus path.
-set delay_master [[ord::get_db] findMaster $::env(FLOW_OUTPUT_DELAY_CELL)]
-set delay_cells {}
+# Each bus register drives its pad through a strong buffer beside it, and its
+# scan successor takes Q through a buffer of its own, which keeps the long scan
+# wire off the bus path.
+set drive_cells {}
 foreach item $bus_registers {
   lassign $item y register pad
   set base [regsub -all {[^A-Za-z0-9]+} [pad_key $pad] _]
@@ -342,16 +365,6 @@ foreach item $bus_registers {
     [$buffer findITerm A] connect $net
   }
 
-  for {set index 0} {$index < $::env(FLOW_OUTPUT_DELAY_CELLS)} {incr index} {
-    set name ${base}delay$index
-    set cell [odb::dbInst_create $::chip_block $delay_master $name]
-    $cell setLocation {*}$location
-    $cell setPlacementStatus PLACED
-    [$cell findITerm A] connect $net
-    set net [odb::dbNet_create $::chip_block ${name}_out]
-    [$cell findITerm X] connect $net
-    lappend delay_cells $name
-  }
   set driver [odb::dbInst_create $::chip_block [[ord::get_db] findMaster sg13g2_buf_8] ${base}drive]
   $driver setLocation {*}$location
   $driver setPlacementStatus PLACED
@@ -359,13 +372,15 @@ foreach item $bus_registers {
   set net [odb::dbNet_create $::chip_block ${base}drive_out]
   [$driver findITerm X] connect $net
   $pad_pin connect $net
-  lappend delay_cells ${base}drive
+  lappend drive_cells ${base}drive
 }
-puts "clock: [llength $bus_registers] bus bits with chains of $::env(FLOW_OUTPUT_DELAY_CELLS) $::env(FLOW_OUTPUT_DELAY_CELL)"
+puts "clock: [llength $bus_registers] bus bits, out_clk branch [lmap cell [lrange $bus_tree end-[expr {[llength $::env(FLOW_OUT_CLOCK_BRANCH)] + 1}] end] {[$cell getMaster] getName}]"
 
-# global_connect skips dont_touch cells, so the chains are connected first
+# global_connect skips dont_touch cells, so the bus cells are connected first.
+# The bus is judged one corner at a time in the ECO stage, since with both
+# corners loaded out_clk takes a latency that mixes them.
 global_connect
-set_dont_touch [get_cells $delay_cells]
+set_dont_touch [get_cells $drive_cells]
 set_dont_touch [get_cells [lmap buffer $bus_tree {$buffer getName}]]
 set_false_path -to [get_ports {out_valid out_data[*]}]
 
@@ -374,7 +389,9 @@ report_clock_min_period
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-repair_timing_helper
+repair_timing_helper -setup
+source $::env(FLOW_DIR)/hold.tcl
+repair_hold_by_mode $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -96,15 +96,17 @@ export SETUP_SLACK_MARGIN = 0.05
 
 # clock tree. Liberty allows a fanout of 8, clock nets included.
 export CTS_CLUSTER_SIZE = 8
+# The tree builder takes the strongest buffer of its list for the root and
+# the leaves. The platform's default list put sg13g2_buf_16 on every stage,
+# which drew 15.2 of release 1.2.1's 17.0 mW of clock power.
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
-export FLOW_OUTPUT_DELAY_CELL = sg13g2_dlygate4sd3_1
-export FLOW_OUTPUT_DELAY_CELLS = 6
-# ECO: bus slack targets, setup at the slow corner and hold at the fast one
-export FLOW_BUS_SETUP = 1.0
-export FLOW_BUS_HOLD = 0.3
+# delay cells between the out_clk inverter and its pad, as release 1.2.1's
+# ECO sized them (run r10); the ECO stage sizes them again on the routes
+export FLOW_OUT_CLOCK_BRANCH = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 # ECO: in mbist the SPI registers took clk 0.55 ns before the mean arrival
 # at the slow corner (sign-off run r2), against a band of 0.5 ns
 export FLOW_SPI_TEST_CLOCK_DELAY = 0.35

@@ -89,7 +89,8 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+source $::env(FLOW_DIR)/hold.tcl
+repair_hold_by_mode $hold_margin
 
 route_changes $before $::env(ECO_REPORTS)/prepare_route_drc.rpt
 finish_eco $::env(ECO_OUT)

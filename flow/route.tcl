@@ -58,3 +58,12 @@ set faults [supply_faults]
 if {[llength $faults] > 0} {
   error "[llength $faults] supply pins on no net, such as [lindex $faults 0]"
 }
+
+# The stage's timing repair holds each mode in turn (hold.tcl), so the flow's
+# helper is replaced with one that repairs setup alone and then hold by mode.
+source $::env(FLOW_DIR)/hold.tcl
+rename repair_timing_helper flow_repair_timing_helper
+proc repair_timing_helper {args} {
+  flow_repair_timing_helper -setup
+  repair_hold_by_mode $::env(HOLD_SLACK_MARGIN)
+}

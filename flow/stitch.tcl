@@ -26,25 +26,20 @@ proc tie_low {inst pin master} {
   [$inst findITerm $pin] connect $net
 }
 
-# the clock a flop shifts on, found through clock gates up to the pad or a clock mux
+# the clock a flop shifts on: its clock gate, or the pad or clock mux ahead
+# of it. Gated branches arrive apart from the free tree, so a chain that
+# crossed between them at every few flops needed a hold cell at each crossing.
 proc clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {![string match PAD* [[$driver getMaster] getType]]} {
+        return [$driver getName]
       }
     }
-    if {$driver eq {} || [string match PAD* [[$driver getMaster] getType]]} {
-      return [$net getName]
-    }
-    if {![string match sg13g2_slgcp* [[$driver getMaster] getName]]} {
-      return [$driver getName]
-    }
-    set net [[$driver findITerm CLK] getNet]
   }
-  error "scan: no clock root for [$inst getName]"
+  return [$net getName]
 }
 
 # registers that drive an output pad go beside it, with the buffers between
