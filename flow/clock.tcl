@@ -287,6 +287,61 @@ proc clock_loads {net} {
   return $count
 }
 
+# buffers left without a load once a tap moved
+proc remove_unloaded {net} {
+  while {[clock_loads $net] == 0} {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {$driver eq {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set upstream [[$driver findITerm A] getNet]
+    puts "clock: [$driver getName] drove nothing once its load moved and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+# the register tree's net within reach (um) of a point whose arrival is
+# nearest wanted
+proc nearest_tap {wanted x0 y0 reach skip} {
+  set best {}
+  foreach net [$::chip_block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [clock_loads $net] >= 8 || ![buffered_from_pad $net]} {
+      continue
+    }
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {[$driver getName] eq "u_pad_clk" || [lsearch -exact $skip $driver] >= 0} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    if {abs($x - $x0) + abs($y - $y0) > [um $reach]} {
+      continue
+    }
+    set error [expr {abs([get_property [sta::find_pin [$driver getName]/X] arrival_max_rise] - $wanted)}]
+    if {$best eq {} || $error < [lindex $best 0]} {
+      set best [list $error $net]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# clock pins below a net, through buffers
+proc tree_sinks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend pins {*}[tree_sinks [[$inst findITerm X] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins "[$inst getName]/CLK"
+    }
+  }
+  return $pins
+}
+
 # the tap: first where out_clk left the tree, then the register tree's net
 # whose arrival is nearest the mean less the subtree's own delay
 set root_pin [$root findITerm A]
@@ -302,43 +357,58 @@ for {set round 0} {$round < 3} {incr round} {
   if {abs($bus_mean - $mean) < 0.1} {
     break
   }
-  set wanted [expr {$tap_arrival + $mean - $bus_mean}]
-  set best {}
-  foreach net [$::chip_block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [clock_loads $net] >= 8 || ![buffered_from_pad $net]} {
-      continue
-    }
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    if {[$driver getName] eq "u_pad_clk" || [lsearch -exact $bus_tree $driver] >= 0} {
-      continue
-    }
-    lassign [$driver getLocation] x y
-    if {abs($x - $root_x) + abs($y - $root_y) > [um 700]} {
-      continue
-    }
-    set error [expr {abs([get_property [sta::find_pin [$driver getName]/X] arrival_max_rise] - $wanted)}]
-    if {$best eq {} || $error < [lindex $best 0]} {
-      set best [list $error $net]
-    }
+  set tap [nearest_tap [expr {$tap_arrival + $mean - $bus_mean}] $root_x $root_y 700 $bus_tree]
+  if {$tap eq {}} {
+    error "clock: no net of the register tree near the bus root arrives near [format %.3f [expr {$tap_arrival + $mean - $bus_mean}]] ns"
   }
-  if {$best eq {}} {
-    error "clock: no net of the register tree near the bus root arrives near [format %.3f $wanted] ns"
-  }
-  $root_pin connect [lindex $best 1]
+  $root_pin connect $tap
 }
 
-# buffers left without a load where out_clk was taken off
-while {[clock_loads $source] == 0} {
-  set driver [lindex [lmap iterm [$source getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-  if {$driver eq {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-    break
-  }
-  set upstream [[$driver findITerm A] getNet]
-  puts "clock: [$driver getName] drove nothing once out_clk moved and is removed"
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $source
-  set source $upstream
+remove_unloaded $source
+
+# In the test modes the SPI registers take clk through their clock mux, below
+# which the tree builder made a tree of its own for spi_sck. The register
+# that drives spi_miso sits beside its pad at the end of that tree, and in the
+# test modes it is timed to the tester on clk. The mux's clk input is tapped
+# from the register tree where that register meets 0.3 ns before the mean,
+# as the other port registers do. The tree below the mux is deep, so the tap
+# may lie anywhere up to the root.
+set miso_register [lindex [pad_driver_path [$::chip_block findInst u_pad_spi_miso]] end]
+if {$miso_register eq {}} {
+  error "clock: no register drives the spi_miso pad"
 }
+set miso_pin "[$miso_register getName]/CLK"
+set_case_analysis 1 [get_ports test_mode]
+foreach mux [$::chip_block getInsts] {
+  if {![string match *u_mux_spi_sck.u_cell [$mux getName]]} {
+    continue
+  }
+  set mux_pin [$mux findITerm A1]
+  set start [$mux_pin getNet]
+  lassign [$mux getLocation] mux_x mux_y
+  if {[lsearch -exact [tree_sinks [[$mux findITerm X] getNet]] $miso_pin] < 0} {
+    continue
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set arrival [get_property [sta::find_pin $miso_pin] arrival_max_rise]
+    set tap_arrival [get_property [sta::find_pin [$mux getName]/A1] arrival_max_rise]
+    puts [format "clock: %s at %.3f ns in the test modes, %.3f before the mean, tap %s at %.3f" \
+      $miso_pin $arrival [expr {$mean - $arrival}] [[$mux_pin getNet] getName] $tap_arrival]
+    if {abs($mean - 0.3 - $arrival) < 0.1} {
+      break
+    }
+    set tap [nearest_tap [expr {$tap_arrival + $mean - 0.3 - $arrival}] $mux_x $mux_y 2000 $bus_tree]
+    if {$tap eq {}} {
+      error "clock: no net of the register tree near [$mux getName] for its clk input"
+    }
+    $mux_pin connect $tap
+  }
+  if {[$mux_pin getNet] ne $start} {
+    remove_unloaded $start
+  }
+}
+unset_case_analysis [get_ports test_mode]
 
 # Each bus register drives its pad through a strong buffer beside it, and its
 # scan successor takes Q through a buffer of its own, which keeps the long scan
