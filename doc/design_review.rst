@@ -143,3 +143,43 @@ The plan of release 1.2's inverted forwarded clock, the ECO ``bus_phase`` (Desig
      - medium
      - ``[frozen]`` keeps logic, and only the ``out_clk`` port and the input of its pad are excepted, with the reason written beside them.
      - ``[frozen]`` logic in the ECO's sign-off; the scan shift simulation on the ECO's netlist
+
+Release 1.3 power recovery
+--------------------------
+
+The plan of release 1.3 (Design plan, Power recovery) was reviewed against the requirements, the plan and the records and sources of release 1.2.1. Each case below was fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - The plan sized the tree's leaves to the Liberty slew of 2.5 ns, while sign-off holds every clock pin to 150 ps at the typical corner. An ``sg13g2_buf_1`` leaf reaches 150 ps at about 35 fF and eight flop clock pins take 22 fF, so a leaf whose loads span 60 um passes the Liberty limit and fails the clocks check. The far-load buffers exist for this limit.
+     - medium
+     - Leaves and far-load buffers are sized to 150 ps at the typical corner, and the tree's power is derived from that.
+     - sign-off clocks on release 1.3's final database; the clock tree by kind in the run record Power
+   * - 14
+     - A new gate over flops with an asynchronous reset stays closed through a reset held from time zero. In gate simulation from a random start, flops enabled about once in 1,000 cycles (the scanner's ``window_number`` and ``st_window``) never see a reset edge and keep a random value, and the workload's window number check fails.
+     - medium
+     - Every gate over flops with an asynchronous reset is also open while that reset is asserted, as the gates of the BIST, the register file and the Huffman table are. The gating table has a column for it.
+     - sign-off gatesim from three random starts and all ones, on the synthesized and the final netlist; the gating table in the RTL freeze record
+   * - 15
+     - The class split quoted as release 1.2.1's sums to 49.27 mW, which is release 1.0's run r7. Run r10's grid report gave drop figures only, and r10's tree differs by the ``out_clk`` branch, so the 11.0 mW target had no measured baseline.
+     - low
+     - The split is named as r7's, and the first step of the work measures r10's split by class, by clock tree kind and stage, by register group and by macro port.
+     - the first section of the run record Power, on r10; the run record Power activity
+   * - 16
+     - With the lock holding the patched testbench, ``make signoff`` at the commits of releases 1.0 to 1.2.1 fails the lock check, so those commits no longer reproduce runs r7 to r10 as the README promised.
+     - low
+     - The README promises byte-equal databases and GDS from those commits, gives their recorded verdicts and says why their lock check fails now.
+     - the README's release table
+   * - 17
+     - The plan said the tree stage's 780 hold buffers fix misses that neither corner shows alone. The record gives -3.1 ns with both corners loaded where the fast corner alone reads -0.60 ns, so repair by mode still needs about 0.7 ns on each sensor input, about 60 delay cells.
+     - low
+     - The premise is corrected, and those cells are budgeted inside the 700.
+     - the hold cells by endpoint class in the run record Power

@@ -226,13 +226,13 @@ A reset of one side of the event FIFO never clears a pointer that the other side
 Forwarded clock
 ~~~~~~~~~~~~~~~
 
-In release 1.1 ``out_clk`` is ``clk`` passed through an output pad of the same kind as the bus pads (``sg13g2_IOPadOut16mA``). The 17 bus registers (``out_data`` and ``out_valid``) and that pad hang on one subtree of the ``clk`` tree, built after clock tree synthesis:
+``out_clk`` is ``clk`` inverted by an ``sg13g2_inv_8`` behind the wrapper ``efc_clock_invert`` (instance ``u_core.u_out_clock``) and passed through an output pad of the same kind as the bus pads (``sg13g2_IOPadOut16mA``). It rises half a period after the bus registers launch, so the host captures near the middle of the bit. The 17 bus registers (``out_data`` and ``out_valid``) and the inverter hang on one subtree of the ``clk`` tree, built after clock tree synthesis:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Buffer
+     - Cell
      - Placed
      - Drives
    * - root
@@ -250,45 +250,17 @@ In release 1.1 ``out_clk`` is ``clk`` passed through an output pad of the same k
    * - ``out_clk`` leaf
      - ``bus_clock_out_clk`` (``sg13g2_buf_8``)
      - beside the ``out_clk`` pad, below the nearer half
+     - the inverter
+   * - branch
+     - ``u_core.u_out_clock.u_cell`` (``sg13g2_inv_8``), then ``bus_clock_delayN`` (``sg13g2_dlygate4sd*``)
+     - beside the ``out_clk`` pad
      - the ``out_clk`` pad
 
-The root is tapped from the register tree at the depth where the bus registers come out at the mean arrival of ``clk``, so they stay inside the 0.5 ns band of the port registers. Data and forwarded clock then share their clock path down to the half buffer, so the shared part scales equally between corners and earns clock reconvergence credit, and only a leaf and its wires are timed apart.
+The root is tapped from the register tree at the depth where the bus registers come out at the mean arrival of ``clk``, so they stay inside the 0.5 ns band of the port registers. Data and forwarded clock share their clock path down to the half buffer, so the shared part scales equally between corners and earns clock reconvergence credit. Each bus register sits beside its pad and drives it through an ``sg13g2_buf_8`` of the same strength as the ``out_clk`` leaf, and its scan successor takes ``Q`` through an ``sg13g2_buf_1`` of its own, which keeps the long scan wire off the bus path.
 
-Each bus register sits beside its pad and drives it through a chain of delay cells and an ``sg13g2_buf_8`` of the same strength as the ``out_clk`` leaf, so that both pads see the same input slew. The register's scan successor takes ``Q`` through an ``sg13g2_buf_1`` of its own, which keeps the long scan wire off the bus path. The chains are sized on the extracted routes (Timing constraints, Output bus).
+The delay that centres the host's window sits on the clock side, between the inverter and the ``out_clk`` pad. The clock stage builds the branch of ``FLOW_OUT_CLOCK_BRANCH`` (three ``sg13g2_dlygate4sd3_1``, as release 1.2.1's ECO sized it), and the ECO stage sizes it again on the routed and extracted layout, timing the bus in one session for each corner (``flow/bus_branch.tcl``). The delay added at the fast corner (x) grows by the ratio of the branch's slow and fast delays at the slow corner, setup gains it with the early derate and hold loses it with the late one, so the worst setup at the slow corner and the worst hold at the fast corner meet at x = (hold - setup) / (0.95 ratio + 1.05). The clock path above the root carries the rising edge to the data and the falling edge to ``out_clk``, and the ``clk`` input pad passes the falling edge about 0.66 ns later at the slow corner, so the branch comes out at about 2.05 ns at the slow corner and hold at the slow corner binds too. The capture edge is the falling edge of ``clk`` at its pin, so the bus depends on the duty cycle of ``clk``, which the interface bounds to 45% to 55% high (Timing constraints, Forwarded clock at mid-bit).
 
-Forwarded clock at mid-bit
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 forwards ``clk`` inverted. In release 1.1 the bus data change one clock-to-output after the edge at which the host captures the previous word, so the host's 1.0 ns of hold needs about 1.9 ns from a bus register's clock pin to its pad at the fast corner. That path is built from 6 or 7 ``sg13g2_dlygate4sd3_1`` a bit and takes about 5.0 ns at the slow corner, which leaves about 0.9 ns for setup and hold together (0.543 ns and 0.327 ns on the worst bits of r8). With ``out_clk`` inverted, it rises half a period after the bus registers launch and the host captures near the middle of the bit. The delay that centres the window then sits on the clock side, between the leaf ``bus_clock_out_clk`` and the ``out_clk`` pad, and the data chains are not needed (Timing constraints, Forwarded clock at mid-bit). The clock path above the subtree's root carries the rising edge to the data and the falling edge to ``out_clk``, and the ``clk`` input pad passes the falling edge about 0.66 ns later at the slow corner, so the branch comes out at about 2.05 ns at the slow corner rather than the 2.7 ns first estimated, and hold at the slow corner binds too. The capture edge is the falling edge of ``clk`` at its pin, so the bus depends on the duty cycle of ``clk``, which the interface bounds to 45% to 55% high.
-
-The change is the ECO ``bus_phase`` on release 1.1's routed database. Release 1.1 is still built by its unchanged RTL, constraints and flow, and ``make signoff`` builds release 1.1, then the ECO, and runs both sign-off configurations. ``eco/bus_phase.patch`` is applied by ``make bus-phase-source`` to a copy of the RTL and constraints. It drives ``out_clk`` through an ``sg13g2_inv_8`` behind the wrapper ``efc_clock_invert`` (instance ``u_core.u_out_clock``), generates ``out_clk`` from ``clk`` with ``create_generated_clock -invert``, and adds the duty allowance (``set_clock_uncertainty -from clk -to out_clk`` of 0.8 ns for setup and 0.55 ns for hold).
-
-``eco/bus_phase.tcl`` makes the change in the layout. It keeps the leaf ``bus_clock_out_clk`` and inserts an ``sg13g2_inv_8`` and delay cells between it and the ``out_clk`` pad. The leaf cannot simply be swapped for the inverter, because the kit's buffer has pins A and X and its inverter A and Y. The 17 data chains are removed where a trial shows that the incremental global route takes the removal, and otherwise their cells are taken down to ``sg13g2_buf_1`` and listed. The trial routed the removal, so the chains are gone (run record Bus phase). ``dont_touch`` is cleared on the cells that change and set again afterwards, and the script stops at any swap or insertion that reports a failure. Only the new cells are placed and only the changed nets rerouted. Antennas are then repaired, and the fill (with the same spacing and per-net keep-out), the seal ring, the GDS and the hand-off views are built again.
-
-The ECO is signed off by ``signoff/kolyma_efc_bus_phase.toml``, whose ``[frozen]`` table compares it with release 1.1's final database:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Kept
-     - Except
-     - Reason
-   * - ports, pins, pin order, outline
-     - 
-     - 
-   * - placement
-     - the 133 removed chain cells (``out_data_*_eco*``, ``out_valideco*``)
-     - the chains are no longer needed
-   * - clock tree
-     - 
-     - the check compares the tree's cells, places and sinks, which the branch after ``bus_clock_out_clk`` leaves as they were
-   * - logic
-     - the ``out_clk`` port and the input of its pad
-     - the forwarded clock is inverted
-
-Keeping logic holds the scan connection of every bus register, whose ``Q`` also feeds its scan successor through its own ``sg13g2_buf_1``. Equivalence compares with ``scan_en`` at 0 and does not see that connection.
-
-The bench ``eco/bus_phase_tb.sv`` checks that ``out_data`` and ``out_valid`` keep their value across every rising ``out_clk`` edge and change at most once a period, and it fails on release 1.1's RTL. The project's testbench, as the ECO's copy runs it, holds the bus to the same window in each of its runs (``eco/bus_phase_bench.patch``), so that the bench that counts at a release sees the phase too. In the Liberty views the arcs of ``out_clk`` from ``clk`` become negative unate, and ``make check-views`` compares them with STA at each corner.
+Release 1.1 forwarded ``clk`` itself and delayed each bus bit through a chain of six or seven ``sg13g2_dlygate4sd3_1``, which left about 0.9 ns for setup and hold together. Release 1.2 made the change as the ECO ``bus_phase`` on release 1.1's routed database, and release 1.3 builds it from the source. The bench ``tb/bus_phase_tb.sv`` sweeps the high time of ``clk`` over 45% to 55% and checks that ``out_data`` and ``out_valid`` keep their value across every rising ``out_clk`` edge, and the project's testbench holds the bus to the same window in each of its runs. Both fail with an ``out_clk`` that is not inverted (``make bus-bench-bad``). In the Liberty views the arcs of ``out_clk`` from ``clk`` are negative unate, and ``make check-views`` compares them with STA at each corner.
 
 SPI crossing
 ~~~~~~~~~~~~
