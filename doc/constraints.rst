@@ -1,7 +1,7 @@
 Kolyma-EFC timing constraints
 =============================
 
-Kolyma-EFC is timed as one flat level, pads included, at 100 MHz on ``clk``. The sensor bus arrives on its own clock ``sen_clk``, the host talks over SPI on ``spi_sck``, and the output bus leaves with ``out_clk``, which is ``clk`` forwarded through an output pad. Inside the core ``sen_clk`` and ``spi_sck`` each pass a clock multiplexer (``efc_clock_mux``), which selects ``clk`` when ``test_mode`` is high. Every path between the clocks goes through an ``efc_sync`` or carries data that is held until a synchronized flag says it may be taken.
+Kolyma-EFC is timed as one flat level, pads included, at 100 MHz on ``clk``. The sensor bus arrives on its own clock ``sen_clk``, the host talks over SPI on ``spi_sck``, and the output bus leaves with ``out_clk``, which is ``clk`` inverted and forwarded through an output pad. Inside the core ``sen_clk`` and ``spi_sck`` each pass a clock multiplexer (``efc_clock_mux``), which selects ``clk`` when ``test_mode`` is high. Every path between the clocks goes through an ``efc_sync`` or carries data that is held until a synchronized flag says it may be taken.
 
 The constraints are in ``constraints/``.
 
@@ -23,9 +23,12 @@ The constraints are in ``constraints/``.
    * - ``func.sdc``, ``scan_shift.sdc``, ``mbist.sdc``
      - sign-off, one for each mode
      - the period of ``clk`` and the case analysis of the mode
+   * - ``scan.sdc``
+     - the flow
+     - the multicycle path to ``scan_out``
    * - ``kolyma_efc.sdc``
      - the flow
-     - all of the above with ``test_mode`` and ``scan_en`` left free
+     - all of the above with ``test_mode`` and ``scan_en`` left free, the mixed clock pairs cut at the sensor and SPI pads, and the output bus left to the ECO stage
 
 ``common.sdc`` takes the period of ``clk`` from the Tcl variable ``clk_period``, which each top file sets before sourcing it.
 
@@ -52,7 +55,7 @@ Clocks and modes
      - 40
      - the SPI slave, in ``func`` only
    * - ``out_clk``
-     - port ``out_clk``, generated from ``clk`` divided by 1, and inverted in release 1.2
+     - port ``out_clk``, generated from ``clk`` divided by 1 and inverted
      - as ``clk``
      - the host, which captures ``out_valid`` and ``out_data``
 
@@ -76,7 +79,7 @@ Clocks and modes
      - 0
      - 10
 
-The modes hold ``test_mode`` and ``scan_en`` by case analysis. In the test modes ``sen_clk`` and ``spi_sck`` are still defined, but case analysis stops them at the clock multiplexers, so every register runs on ``clk``. Every clock has an uncertainty of 0.3 ns for setup and 0.05 ns for hold. Cells and nets are derated by 5% early and late. No instance has only a typical view (the SRAMs' fast view is at -55 C), so no 10% derate applies.
+The modes hold ``test_mode`` and ``scan_en`` by case analysis. In the test modes ``sen_clk`` and ``spi_sck`` are still defined, but case analysis stops them at the clock multiplexers, so every register runs on ``clk``. Every clock has an uncertainty of 0.3 ns for setup and 0.05 ns for hold, and the paths from ``clk`` to ``out_clk`` have 0.8 ns and 0.55 ns for the duty cycle of ``clk`` (Forwarded clock at mid-bit). Cells and nets are derated by 5% early and late. No instance has only a typical view (the SRAMs' fast view is at -55 C), so no 10% derate applies.
 
 When the flow sources the SDC again after clock tree synthesis it sets ``::clock_tree_built`` to 1 first, and the SDC then propagates every clock. The flow reads a copy of ``kolyma_efc.sdc`` from its results folder during synthesis, so the file finds ``common.sdc`` through ``FLOW_SDC`` when it is not beside it.
 
@@ -143,33 +146,12 @@ Sensor bus
 
 Data is valid from 1.0 ns to 4.5 ns after the rising ``sen_clk`` edge and is captured at the next one. Setup leaves 10 - 4.5 - 0.3 = 5.2 ns for the input pad (up to 0.75 ns at the slow corner), the wire and the setup time, plus the insertion delay of ``sen_clk`` at the input registers. Hold leaves 1.0 - 0.05 = 0.95 ns, from which the part of the ``sen_clk`` insertion delay after the clock pad (clock multiplexer and tree) and the hold time are taken. The input registers of ``efc_sensor_if`` must therefore stay next to the west pads.
 
-Output bus
-~~~~~~~~~~
-
-This section is release 1.1's, whose constraints are unchanged. Release 1.2 is constrained as in Forwarded clock at mid-bit below.
-
-The output registers launch on ``clk`` and the host captures at the next ``out_clk`` edge with 4.0 ns of setup and 1.0 ns of hold. ``out_clk`` is generated on its port from ``clk`` and leaves from the bus registers' own subtree (Design plan, Forwarded clock), so the clock path that data and clock share earns reconvergence credit, and the two differ only by the register, its delay chain and pad driver, and the pads. With ``D`` the delay from the register's clock pin to the input of its pad, and ``Pd`` and ``Pc`` the delays of the data and clock pads with their derates, the slacks are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Slack
-   * - setup, slow corner
-     - 10 - 4.0 - 0.3 - ``D`` - (``Pd`` - ``Pc``)
-   * - hold, fast corner
-     - ``D`` - 1.0 - 0.05 - (``Pc`` - ``Pd``)
-
-Both pads drive the board's 5 pF, so most of their delay cancels. What is left is their rise and fall difference and the derates. At the slow corner the data pad takes up to 3.42 ns late and the rising clock pad 3.23 ns early, so setup loses about 0.2 ns. At the fast corner the data pad falls in 1.07 ns early and the clock pad rises in 1.50 ns late, so hold needs ``D`` of at least 1.48 ns there before any margin.
-
-``D`` is made of the register's clock-to-output, a chain of delay cells and an ``sg13g2_buf_8``, and it is about 2.65 times longer at the slow corner than at the fast one, derates included. Every 0.1 ns of hold margin at the fast corner therefore costs about 0.27 ns of setup at the slow corner, and the two slacks together come to about 0.9 ns, so 1.0 ns of setup and 0.3 ns of hold cannot both be had (run record Output bus). The chains are sized for 0.3 ns of hold, and setup keeps what remains, since a hold miss at the host cannot be recovered by a slower clock. The flow builds six ``sg13g2_dlygate4sd3_1`` a bit, and the ECO resizes each chain on the extracted routes, one corner a session, for 0.35 ns of hold at the fast corner (0.05 ns above the target, for the difference between the flow's extraction and sign-off's).
-
 Forwarded clock at mid-bit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This section applies to release 1.2, whose constraints are the copy that ``make bus-phase-source`` patches with ``eco/bus_phase.patch``. There ``out_clk`` is generated from ``clk`` with ``-invert``, so it rises half a period after the bus registers launch, and the host captures each word at that edge with 4.0 ns of setup and 1.0 ns of hold at its pins.
+The output registers launch on the rising edge of ``clk``. ``out_clk`` is generated on its port from ``clk`` with ``-invert``, so it rises half a period after the launch, and the host captures each word at that edge with 4.0 ns of setup and 1.0 ns of hold at its pins. Data and clock leave from the bus registers' own subtree (Kolyma-EFC design plan, Forwarded clock). The data side runs from each register through an ``sg13g2_buf_8`` to its pad, and the clock side from the leaf ``bus_clock_out_clk`` through the RTL's ``sg13g2_inv_8`` and a branch of delay cells to the ``out_clk`` pad.
 
-A bus word is launched by the rising edge of ``clk`` and captured by the ``out_clk`` edge that the falling edge of ``clk`` makes. Let ``d`` be the delay from the ``clk`` pin to a data pin for a rising edge, and ``c`` the delay from the ``clk`` pin to the ``out_clk`` pin for a falling edge. At 50% duty the host needs:
+Let ``d`` be the delay from the ``clk`` pin to a data pin for a rising edge, and ``c`` the delay from the ``clk`` pin to the ``out_clk`` pin for a falling edge. At 50% duty the host needs:
 
 .. list-table::
    :header-rows: 1
@@ -181,13 +163,22 @@ A bus word is launched by the rising edge of ``clk`` and captured by the ``out_c
    * - hold
      - at least 1.0 + 0.55 - 5.0 = -3.45 ns
 
-Both must hold at every corner, with ``d`` late and ``c`` early for setup and the other way round for hold. The path from the ``clk`` pin to ``bus_clock_root`` is common to both, and sign-off credits the reconvergence pessimism of its cells (0.33 ns at the slow corner, 0.14 ns at the fast one), but it carries opposite edges and does not cancel. The input pad passes a falling edge about 0.66 ns later than a rising one at the slow corner and 0.28 ns later at the fast corner, and the whole path to the root 0.69 ns and 0.29 ns later (run r9).
+Both must hold at every corner, with ``d`` late and ``c`` early for setup and the other way round for hold. The path from the ``clk`` pin to ``bus_clock_root`` is common to both, and sign-off credits the reconvergence pessimism of its cells, but it carries opposite edges and does not cancel. In release 1.2 the credit was 0.33 ns at the slow corner and 0.14 ns at the fast one, and the input pad passed a falling edge about 0.66 ns later than a rising one at the slow corner and 0.28 ns later at the fast corner, the whole path to the root 0.69 ns and 0.29 ns later (run r9).
 
-Without the data chains, ``d`` is the register's clock-to-output, the ``sg13g2_buf_8`` pad driver and the data pad, and the delay that centres the window goes on the clock side, between the leaf ``bus_clock_out_clk`` and the ``out_clk`` pad. Its slow-corner value, derated early by 0.95, adds to setup, and its fast-corner value, derated late by 1.05, comes out of hold. At the slow corner about 10 ns of clock and pad delay carry the 5% derates, so setup and hold there share only about 2.25 ns, and hold at the slow corner binds as well as hold at the fast corner.
+The capture edge is the falling edge of ``clk`` at its pin, and a high time of 45% to 55% of the period moves it by up to 0.5 ns either way. ``common.sdc`` therefore sets the uncertainty from ``clk`` to ``out_clk`` to 0.8 ns for setup and 0.55 ns for hold, which is 0.5 ns above that of every clock for each check. The requirements above, the sign-off slacks and the sizing of the branch all include it.
 
-The branch is an ``sg13g2_inv_8`` and a chain of ``sg13g2_dlygate4sd3_1``, sized by the ECO on its own extracted routes for equal setup at the slow corner and hold at the fast corner:
+Branch sizing
+^^^^^^^^^^^^^
 
-.. list-table:: Worst bus bit in ``func`` (ns)
+``d`` is the register's clock-to-output, the ``sg13g2_buf_8`` and the data pad, so the delay that centres the window goes on the clock side, in the branch between ``bus_clock_out_clk`` and the ``out_clk`` pad. Its delay at the slow corner, derated early by 0.95, adds to setup there, and its delay at the fast corner, derated late by 1.05, comes out of hold there. Let S be the worst setup slack at the slow corner, H the worst hold slack at the fast corner, and r the ratio of the branch's slow and fast delays. A branch that grows by x at the fast corner grows by r x at the slow one, so setup at the slow corner becomes S + 0.95 r x and hold at the fast corner H - 1.05 x. The two are equal at
+
+    x = (H - S) / (0.95 r + 1.05)
+
+The clock stage builds the branch from the cells of ``FLOW_OUT_CLOCK_BRANCH``, and the ECO stage reads S, H and r on the routed and extracted layout, one corner a session, and rebuilds the branch for that x from delay cells (Physical design flow, ECO). A change under 0.045 ns, half the smallest delay cell, is left.
+
+At the slow corner about 10 ns of clock and pad delay carry the 5% derates, so setup and hold there share only about 2.25 ns (release 1.2, run r9), and hold at the slow corner binds as well as hold at the fast corner. The table gives the two rounds of release 1.2's ECO on its own extraction, which made the branch of an ``sg13g2_inv_8`` and ``sg13g2_dlygate4sd3_1`` cells on release 1.1's layout:
+
+.. list-table:: Worst bus bit in ``func``, release 1.2 (ns)
    :header-rows: 1
 
    * - Branch after ``bus_clock_out_clk``
@@ -202,14 +193,18 @@ The branch is an ``sg13g2_inv_8`` and a chain of ``sg13g2_dlygate4sd3_1``, sized
      - 1.66
      - -0.19
      - 1.15
-   * - inverter and three delay cells (release 1.2)
+   * - inverter and three delay cells (release 1.2, run r9)
      - 2.05, 0.89
      - 1.81
      - 1.93
      - 0.44
      - 0.90
 
-The capture edge is now the falling edge of ``clk`` at its pin, which release 1.1's bus did not depend on. A high time of 45% to 55% of the period moves that edge by up to 0.5 ns either way. The patched ``common.sdc`` therefore sets the uncertainty from ``clk`` to ``out_clk`` to 0.8 ns for setup and 0.55 ns for hold, which is 0.5 ns above that of every clock for each check, and the figures above include it. The targets are at least 1.5 ns of setup at the slow corner and 1.5 ns of hold at the fast corner on every bus bit, with the allowance in.
+Release 1.2 aimed at 1.5 ns of setup at the slow corner and 1.5 ns of hold at the fast corner on every bus bit, with the allowance in, and its worst bits kept 1.806 ns and 1.928 ns at sign-off (run r9). ``FLOW_OUT_CLOCK_BRANCH`` holds those three delay cells. In release 1.3 the tree builder's buffers above ``bus_clock_root`` are smaller (Physical design flow, Clock tree), and the spread between the edges on that path changes with them, so its branch is the one that its own ECO stage chooses by the rule above.
+
+The flow's own constraints leave the bus to the ECO stage and to sign-off (Exceptions).
+
+Release 1.1 forwarded ``clk`` in phase, and its host captured a word at the rising edge after the one that launched it. Each bus bit then passed a chain of six or seven ``sg13g2_dlygate4sd3_1`` ahead of its pad driver, sized for 0.3 ns of hold at the fast corner. The chain took about 2.65 times as long at the slow corner as at the fast one, so setup and hold shared about 0.9 ns, and 1.0 ns of setup could not be had with that hold (run record Output bus). The worst bits of r8 kept 0.543 ns of setup at the slow corner and 0.327 ns of hold at the fast corner.
 
 SPI
 ~~~
@@ -278,7 +273,7 @@ Each crossing between two clocks is bounded by ``set_max_delay 10.0 -ignore_cloc
      - reset synchronizers, and the SPI slave directly in ``func``
      - reset, and other for the SPI slave
 
-No exception is written inside one clock, and no multicycle path is used, so no proof or assertion is needed for one.
+The crossings need no exception inside one clock and no multicycle path, so no proof or assertion is needed for one.
 
 Exceptions
 ----------
@@ -307,6 +302,9 @@ Exceptions
    * - ``set_false_path`` from ``sen_clk`` or ``spi_sck`` through the sensor and SPI input pads to ``clk``, the reverse pairs, and the two pairs through the ``spi_miso`` pad
      - ``kolyma_efc.sdc``
      - flow only
+   * - ``set_false_path`` to ``out_valid`` and ``out_data``
+     - ``kolyma_efc.sdc``
+     - flow only: with ideal clocks ``out_clk`` has no latency, and with both corners loaded it takes a mix of the two, so the flow's repair would act on a false picture of the bus. The ECO stage times the bus in ``func`` one corner at a time and sizes the ``out_clk`` branch from those slacks (Forwarded clock at mid-bit), and sign-off times it in every mode from the mode files, which carry no such path.
    * - ``set_multicycle_path 4 -setup`` and ``3 -hold`` to ``scan_out``
      - ``scan.sdc``
      - flow only: the chain's last flop reaches ``scan_out`` only while shifting at 40 ns, four periods of the flow's 10 ns ``clk``; the scan shift simulation on the final netlist (``checks/scan_shift``) shifts the whole chain at 40 ns and passes
@@ -314,4 +312,4 @@ Exceptions
      - ``mbist.sdc``
      - ``scan_out`` is the chain's last flop gated by ``test_mode``, which is high in ``mbist``, but the tester strobes it only in ``scan_shift``; the BIST result leaves on ``bist_pass``
 
-The flow leaves ``test_mode`` and ``scan_en`` free, so that it also repairs the shift paths and the test-mode paths of the sensor and SPI pins. Each of those pins then reaches its registers under both its own clock and ``clk``, and only the matching pairs are real. The false paths of the flow cut the mixed pairs at the pads. Between registers, the crossing bounds already cover the pairs that meet behind a clock multiplexer, where the two clocks never run at once. ``test_mode`` itself is static and has no delay in the flow.
+The flow leaves ``test_mode`` and ``scan_en`` free, so that it also repairs the shift paths and the test-mode paths of the sensor and SPI pins. Each of those pins then reaches its registers under both its own clock and ``clk``, and only the matching pairs are real. The false paths of the flow cut the mixed pairs at the pads. Its false path to the output bus has another reason, given in the table. Between registers, the crossing bounds already cover the pairs that meet behind a clock multiplexer, where the two clocks never run at once. ``test_mode`` itself is static and has no delay in the flow.
