@@ -28,8 +28,9 @@ CLOCK_KINDS = [
     ("far-load buffers (clock_far_*)", lambda name, master: name.startswith("clock_far_")),
     ("port register delays (*_clock_delay*)", lambda name, master: "_clock_delay" in name),
     ("SPI test-clock delays (*_test_delay*)", lambda name, master: "_test_delay" in name),
+    ("out_clk branch (inverter, bus_clock_delay*, bus_phase_*)",
+     lambda name, master: name.startswith(("bus_clock_delay", "bus_phase_")) or name == "u_core.u_out_clock.u_cell"),
     ("bus subtree (bus_clock_*)", lambda name, master: name.startswith("bus_clock_")),
-    ("out_clk branch (bus_phase_*)", lambda name, master: name.startswith("bus_phase_")),
     ("clock gates", lambda name, master: "lgcp" in master),
     ("clock multiplexers", lambda name, master: master.startswith("sg13g2_mux")),
     ("inverters", lambda name, master: master.startswith("sg13g2_inv")),
@@ -46,7 +47,7 @@ def stage_databases(args):
     results = Path(args.results)
     stages = [(f"{name}", results / "base" / f"{name}.odb") for name in ("4_1_cts", "5_1_grt", "5_2_route")]
     if args.eco:
-        stages += [(f"eco {name}", Path(args.eco) / "base" / f"{name}.odb") for name in ("5_route_prepared", "5_route_chains")]
+        stages += [(f"eco {name}", Path(args.eco) / "base" / f"{name}.odb") for name in args.eco_rounds.split()]
     stages.append(("5_route", results / "base" / "5_route.odb"))
     if args.variant != "base":
         stages.append((f"{args.variant} ECO", results / args.variant / "6_final.odb"))
@@ -461,6 +462,8 @@ def main():
     parser.add_argument("--signoff", required=True, help="the folder of a whole sign-off run")
     parser.add_argument("--results", required=True, help="the flow's results folder of the design")
     parser.add_argument("--eco", help="the flow's eco folder, where the ECO rounds ran")
+    parser.add_argument("--eco-rounds", default="5_route_prepared 5_route_branch",
+                        help="the ECO rounds' databases in order (release 1.2.1: 5_route_prepared 5_route_chains)")
     parser.add_argument("--variant", default="base", help="the variant whose 6_final.odb the run judged")
     parser.add_argument("--sdc-dir", required=True, help="the folder of the modes' SDC")
     parser.add_argument("--out", required=True)

@@ -9,7 +9,8 @@ Release 1.2.1
 The tables were written by ``flow/power_tables.py`` on r10's sign-off folder and the flow's stage databases of that run::
 
     python3 flow/power_tables.py --signoff <r10>/signoff/kolyma_efc_bus_phase \
-        --results <r10>/flow/results/ihp-sg13g2/kolyma_efc --eco <r10>/flow/eco --variant bus_phase \
+        --results <r10>/flow/results/ihp-sg13g2/kolyma_efc --eco <r10>/flow/eco --eco-rounds '5_route_prepared 5_route_chains' \
+        --variant bus_phase \
         --sdc-dir build/bus_phase/source/constraints --out build/power_r10
 
 Power by class is the grid report's split of the power check's per-instance figures, and it sums to the run's ``power_mw``. Each clock tree cell is placed in a kind by its name or master, and its stage is the number of tree cells between the clock's pad and it. Switching power is shared between wire and pins in proportion to the net's wire and pin capacitance at the slow corner. Loads are the input pins on the cell's output net, and sinks are those of registers, macros and pads. Clock pin slews were read in a session with only the typical Liberty and r10's typical SPEF, in mode func. Hold slack was read at the fast corner with r10's fast SPEF, in a session for each mode, over every endpoint that a cell reaches. Each session reproduced sign-off's worst setup and hold slack of its mode and corner within 2 ps, and the worst clock pin slew matches sign-off's own timing table.

@@ -24,7 +24,8 @@ edit(views / "kolyma_efc.lef", out / "bad_view_renamed.lef", r"^(\s*(?:PIN|END))
 edit(views / "kolyma_efc_typ.lib", out / "bad_view_direction_typ.lib",
      r'(pin\("bist_pass"\) \{\s*direction :) output;', r"\1 input;", 1)
 
-# liberty with a wrong out_clk arc, the rise after clk's rise 12 ps late
+# liberty with a wrong out_clk arc, the transition after clk's rise 12 ps
+# late. out_clk is clk inverted, so that transition is a fall.
 library = (views / "kolyma_efc_typ.lib").read_text()
 clock_pin = re.search(r'^    pin\("out_clk"\) \{\n.*?^    \}\n', library, flags=re.M | re.S)
 if not clock_pin:
@@ -36,17 +37,17 @@ def later(match):
     return f'{match.group(1)}values("{values}")'
 
 
-rise_tables = r'(timing_type : rising_edge;\s*cell_rise\([^)]*\) \{\s*index_1\("[^"]*"\);\s*)values\("([^"]*)"\)'
-block, found = re.subn(rise_tables, later, clock_pin.group(0))
+after_rise = r'(timing_type : rising_edge;\s*cell_(?:rise|fall)\([^)]*\) \{\s*index_1\("[^"]*"\);\s*)values\("([^"]*)"\)'
+block, found = re.subn(after_rise, later, clock_pin.group(0))
 if found != 1:
-    sys.exit(f"out_clk: {found} rise tables after clk's rise, expected 1")
+    sys.exit(f"out_clk: {found} tables after clk's rise, expected 1")
 (out / "bad_view_arc_typ.lib").write_text(library.replace(clock_pin.group(0), block))
 
-# liberty with a rise of out_clk after clk's fall, which no path gives
-tables = re.search(r'timing_type : rising_edge;\n(\s*cell_rise\([^)]*\) \{[^{}]*\}\n\s*rise_transition\([^)]*\) \{[^{}]*\}\n)',
+# liberty with the same transition of out_clk after clk's fall, which no path gives
+tables = re.search(r'timing_type : rising_edge;\n(\s*cell_(rise|fall)\([^)]*\) \{[^{}]*\}\n\s*\2_transition\([^)]*\) \{[^{}]*\}\n)',
                    clock_pin.group(0))
 if not tables:
-    sys.exit("out_clk: no rise tables after clk's rise")
+    sys.exit("out_clk: no tables after clk's rise")
 block, found = re.subn(r"(timing_type : falling_edge;\n)", lambda match: match.group(1) + tables.group(1), clock_pin.group(0))
 if found != 1:
     sys.exit(f"out_clk: {found} falling-edge arcs, expected 1")
