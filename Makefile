@@ -374,16 +374,18 @@ check-views:
 	$(PYTHON) checks/view_ports
 
 # each bad view is made from the present views and must fail for its own fault
+VIEW_CHECK = $(PYTHON) checks/view_ports --views $(VIEWS) --database $(RESULTS)/6_final.odb
+
 check-views-bad:
 	$(PYTHON) tests/cases/make_view_cases.py $(VIEWS) $(VIEW_CASES)
-	$(call expect_fail,view_gds,$(PYTHON) checks/view_ports --only gds --gds $(VIEW_CASES)/bad_view_labels.gds --out $(CHECKS_BAD)/view_gds,gds: sen_x has bits 7)
-	$(call expect_fail,view_lef,$(PYTHON) checks/view_ports --only lef --lef $(VIEW_CASES)/bad_view_renamed.lef --out $(CHECKS_BAD)/view_lef,lef: spi_miso missing)
-	$(call expect_fail,view_liberty,$(PYTHON) checks/view_ports --only liberty --liberty $(VIEW_CASES)/bad_view_direction_typ.lib --out $(CHECKS_BAD)/view_liberty,bist_pass is in)
-	$(call expect_fail,view_arc,$(PYTHON) checks/view_ports --only arcs --liberty $(VIEW_CASES)/bad_view_arc_typ.lib --out $(CHECKS_BAD)/view_arc,out_clk fall after clk rise .* 12 ps apart)
-	$(call expect_fail,view_edge,$(PYTHON) checks/view_ports --only arcs --liberty $(VIEW_CASES)/bad_view_edge_typ.lib --out $(CHECKS_BAD)/view_edge,out_clk fall after clk fall at .* no path)
-	$(call expect_fail,view_netlist,$(PYTHON) checks/view_ports --only netlist --netlist $(VIEW_CASES)/bad_view_missing.v --out $(CHECKS_BAD)/view_netlist,netlist: irq missing)
-	$(call expect_fail,view_spef,$(PYTHON) checks/view_ports --only spef --spef $(VIEW_CASES)/bad_view_narrow.spef --out $(CHECKS_BAD)/view_spef,spef: out_data has .14:0.)
-	$(call expect_fail,view_sdc,$(PYTHON) checks/view_ports --only sdc --sdc-dir $(VIEW_CASES)/bad_view_sdc --out $(CHECKS_BAD)/view_sdc,sdc func: .*port 'scan_enable' not found)
+	$(call expect_fail,view_gds,$(VIEW_CHECK) --only gds --gds $(VIEW_CASES)/bad_view_labels.gds --out $(CHECKS_BAD)/view_gds,gds: sen_x has bits 7)
+	$(call expect_fail,view_lef,$(VIEW_CHECK) --only lef --lef $(VIEW_CASES)/bad_view_renamed.lef --out $(CHECKS_BAD)/view_lef,lef: spi_miso missing)
+	$(call expect_fail,view_liberty,$(VIEW_CHECK) --only liberty --liberty $(VIEW_CASES)/bad_view_direction_typ.lib --out $(CHECKS_BAD)/view_liberty,bist_pass is in)
+	$(call expect_fail,view_arc,$(VIEW_CHECK) --only arcs --liberty $(VIEW_CASES)/bad_view_arc_typ.lib --out $(CHECKS_BAD)/view_arc,out_clk fall after clk rise .* 12 ps apart)
+	$(call expect_fail,view_edge,$(VIEW_CHECK) --only arcs --liberty $(VIEW_CASES)/bad_view_edge_typ.lib --out $(CHECKS_BAD)/view_edge,out_clk fall after clk fall at .* no path)
+	$(call expect_fail,view_netlist,$(VIEW_CHECK) --only netlist --netlist $(VIEW_CASES)/bad_view_missing.v --out $(CHECKS_BAD)/view_netlist,netlist: irq missing)
+	$(call expect_fail,view_spef,$(VIEW_CHECK) --only spef --spef $(VIEW_CASES)/bad_view_narrow.spef --out $(CHECKS_BAD)/view_spef,spef: out_data has .14:0.)
+	$(call expect_fail,view_sdc,$(VIEW_CHECK) --only sdc --sdc-dir $(VIEW_CASES)/bad_view_sdc --out $(CHECKS_BAD)/view_sdc,sdc func: .*port 'scan_enable' not found)
 	@echo "every bad view failed as it must"
 
 # grid reports of a whole sign-off run, on the routed database that it judged

@@ -350,3 +350,46 @@ Power grid
 Standard-cell rails are on Metal1. TopMetal1 straps run north to south and carry the current from the short edges, TopMetal2 straps run east to west, and both join a core ring fed by the ten core supply pads. Over the macro strips Metal5 straps cross the macros' Metal4 supply pins, and TopMetal1 joins them to the top grid. Metal5 is also the only signal layer over the strips, so its straps there take at most a quarter of its tracks.
 
 Peak power is the workload at 100 Mevent/s with 10 us windows. Each event costs one port-A read and one port-B write, and a scan reads and clears four words a cycle for 726 of every 1000 cycles, so the bitmap makes about 2 + 8 x 0.726 = 7.8 port accesses a cycle. At about 60 pJ an access (typical corner) that is 47 mW, and with the output FIFO and about 40 mW of logic the estimate is about 0.1 W. Static drop is linear in current, so the limit of 2% at 1.25 times peak power is 1.6% at peak, for each rail. The south-west macros are farthest from any pad and set the strap pitch.
+
+Power recovery
+--------------
+
+Release 1.2.1 drew 49.46 mW at the workload and the slow corner (run r10). Its clock tree took 16.97 mW, of which 15.24 mW was the tree builder's ``sg13g2_buf_16`` buffers, the flops 12.10 mW, the macros 12.61 mW and the pads 6.22 mW (run record Power). Release 1.3 is a new layout from synthesis on the same outline, pads, bands, macro placement and grid, with the changes below.
+
+The clock tree has a floor. The kit's Liberty gives every cell a fanout limit of 8, so the 4,869 registers need at least 609 leaf drivers and about 700 buffers in all. Their 4,789 scan flop clock pins of 2.75 fF switch 13.2 pF, which is 13.2 pF x (1.08 V)^2 x 100 MHz = 1.5 mW at the slow corner, so most of the tree's power is buffers and wire. The tree builder takes the strongest buffer of its list for the root and the leaves, and the platform's list made every stage an ``sg13g2_buf_16``. With the list ``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8`` it takes ``sg13g2_buf_8``, which halves each buffer's internal power. On release 1.2.1's RTL and placement the tree stage's estimate (``make power-estimate`` with r10's activity) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree
+     - Clock (mW)
+     - Total (mW)
+     - Hold cells after the tree stage
+   * - c0
+     - ``sg13g2_buf_16`` throughout
+     - 16.74
+     - 49.07
+     - 421
+   * - c1
+     - ``sg13g2_buf_8`` throughout
+     - 10.84
+     - 43.11
+     - 412
+   * - c2
+     - ``sg13g2_buf_8`` root, ``sg13g2_buf_4`` tree, ``sg13g2_buf_2`` leaves
+     - 7.28
+     - 39.29
+     - 674
+
+The smaller leaves of c2 spread the arrivals of neighbouring leaves, and hold repair then needed 60% more cells, so the leaves stay ``sg13g2_buf_8``. They hold every clock pin far below sign-off's 150 ps at the typical corner, and the far-load buffers (``sg13g2_buf_8`` beside loads over 250 um from their leaf) stay for that limit.
+
+The RTL has 52 clock gates, 45 of them new (RTL freeze record, Release 1.3). Each covers a register group of 8 bits or more that loads in fewer than half of the workload's cycles, and takes ``test_mode & scan_en`` as its test enable, so shifting reaches every flop. A gate over flops with an asynchronous reset is also open while that reset is asserted, because a simulator applies such a reset only at a reset or clock edge, and a gate held closed from time zero would leave those flops random in gate simulation from a random start. At the workload 2,050 flops are clocked on average, against 3,477 in release 1.2.1 (run record Power activity).
+
+The scanner writes zero behind a word only where the word held a set bit. With about 1,000 events in a window most words are zero, and the bitmap macros' writes fall by 21,718 in the workload, at about 46 pJ each at the slow corner. The clear pass after ``rst_n``, after the core datapath reset and after BIST still writes every word, since the contents are unknown then.
+
+The scan chain is stitched in groups by clock gate, or by the pad or multiplexer ahead of a flop, so that it crosses between gated branches only at the ends of the groups. Stitched by location alone, it crossed at every few flops, and each crossing needed hold cells (426 of release 1.2.1's 778 at the tree stage were on scan paths).
+
+Hold is repaired with each mode's case analysis in turn (``func``, ``scan_shift``, ``mbist``) at the tree stage, at global route and in the ECO's first round, not with ``test_mode`` and ``scan_en`` free. The sensor inputs still need six or seven delay cells each, because sign-off judges hold at every corner. In the test modes the sensor registers take ``clk`` through their multiplexer, about 4.7 ns after the ``clk`` pin at the slow corner and 2.0 ns at the fast one (trial e2 at global route), and the tester's minimum input delay is 1.0 ns, so the slow corner is about 3.3 ns short without them and the fast corner about 0.9 ns. The -3.1 ns that release 1.2.1's tree stage read there was this slow corner miss, not a mix of the two corners.
+
+In the test modes the SPI registers take ``clk`` through their clock multiplexer, below which the tree builder builds an ``spi_sck`` tree eight buffers deep. The multiplexer's ``clk`` input is tapped from the register tree where the register that drives ``spi_miso`` comes out 0.3 ns before the mean arrival of ``clk``, as the other port registers do. With the tree builder's own tap it came out 1.2 ns after the mean, and ``spi_miso`` missed its output budget in ``mbist`` by 1.4 ns at global route.
