@@ -17,6 +17,9 @@ if {[info exists ::env(BUS_SPEF)]} {
   read_spef $spef_dir/$::env(BUS_CORNER).spef
 }
 
+# the report builds the timing graph, which the arrivals below need
+report_checks -path_delay min_max -to [get_ports {out_valid out_data[*]}] -format end -digits 3
+
 # out_clk rises when the leaf's output falls
 set leaf [get_property [get_pins bus_clock_out_clk/X] arrival_max_fall]
 set pad [get_property [get_pins u_pad_out_clk/c2p] arrival_max_rise]
@@ -30,4 +33,3 @@ foreach port [get_ports {out_valid out_data[*]}] {
   puts $out "[get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]"
 }
 close $out
-report_checks -path_delay min_max -to [get_ports {out_valid out_data[*]}] -format end -digits 3
