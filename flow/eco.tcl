@@ -44,15 +44,23 @@ if {$old eq $::env(ECO_BRANCH)} {
 set before [snapshot]
 start_incremental
 set location [[lindex $branch 0] getLocation]
+
+# dont_touch comes off the whole branch first, since destroying a cell
+# disconnects its neighbours' pins
+set outputs {}
 foreach cell $branch {
   $cell setDoNotTouch 0
-  set output [[$cell findITerm X] getNet]
+  lappend outputs [[$cell findITerm X] getNet]
+}
+foreach net [list $invert_net {*}$outputs] {
+  $net setDoNotTouch 0
+}
+foreach cell $branch output $outputs {
   odb::dbInst_destroy $cell
   if {$output ne $pad_net} {
     odb::dbNet_destroy $output
   }
 }
-$pad_net setDoNotTouch 0
 $pad_pin disconnect
 if {$pad_net ne $invert_net && [llength [$pad_net getITerms]] == 0} {
   odb::dbNet_destroy $pad_net
