@@ -345,6 +345,12 @@ checks-bad:
 	$(PYTHON) checks/keepout_gds --gds $(CHECKS_BAD)/keepout/keepout_outside.gds --def $(CHECKS_BAD)/keepout/keepout.def --out $(CHECKS_BAD)/keepout_outside
 	@echo "every bad case failed as it must, and the 5 um TopMetal2 case and the square at the keep-out's edge passed"
 
+# enable duty of each register group and accesses of each macro port in the
+# workload, on the flattened RTL
+.PHONY: activity
+activity:
+	$(PYTHON) sim/enable_duty.py --out build/activity/$(or $(ACTIVITY_RUN),workload)
+
 # protocol models, outside CI
 .PHONY: model
 model:
