@@ -63,15 +63,16 @@ route:
 	$(call stamp_stages,route)
 	$(ORFS) route
 
-# the output bus judged one corner at a time on the routes, and the delay
-# cells of the out_clk branch sized again on the routed database
+# the output bus judged one corner at a time on the routes, the delay cells
+# of the out_clk branch sized again on the routed database, and setup in
+# func repaired with the slow corner alone
 ECO_DIR = $(WORK_HOME)/eco/$(FLOW_VARIANT)
 
 ECO_ENV = FLOW_DIR=$(CURDIR)/flow ECO_REPORTS=$(ECO_DIR) FLOW_SDC=$(CURDIR)/constraints/kolyma_efc.sdc \
 	MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
 	FILL_CELLS="$(call setting,FILL_CELLS)" FLOW_KEEPOUT=$(call setting,FLOW_KEEPOUT) \
 	FLOW_SPI_TEST_CLOCK_DELAY=$(call setting,FLOW_SPI_TEST_CLOCK_DELAY) \
-	FLOW_ECO_HOLD_MARGIN=$(call setting,FLOW_ECO_HOLD_MARGIN)
+	FLOW_ECO_HOLD_MARGIN=$(call setting,FLOW_ECO_HOLD_MARGIN) FLOW_ECO_SETUP_MARGIN=$(call setting,FLOW_ECO_SETUP_MARGIN)
 
 define eco_extract
 	EXTRACT_DB=$(1) EXTRACT_DIR=$(ECO_DIR)/$(2) FLOW_DIR=$(CURDIR)/flow \
@@ -99,7 +100,11 @@ eco:
 		openroad -exit -no_init flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	grep "^eco:" $(ECO_DIR)/eco.log
 	$(call eco_extract,$(ECO_DIR)/5_route_branch.odb,spef_branch)
-	ECO_DB=$(ECO_DIR)/5_route_branch.odb ECO_SPEF=$(ECO_DIR)/spef_branch ECO_OUT=$(RESULTS)/5_route.odb $(ECO_ENV) \
+	ECO_DB=$(ECO_DIR)/5_route_branch.odb ECO_SPEF=$(ECO_DIR)/spef_branch ECO_OUT=$(ECO_DIR)/5_route_setup.odb $(ECO_ENV) \
+		openroad -exit -no_init flow/eco_setup.tcl > $(ECO_DIR)/setup.log 2>&1 || { tail -20 $(ECO_DIR)/setup.log; exit 1; }
+	grep "^worst slack max" $(ECO_DIR)/setup.log
+	$(call eco_extract,$(ECO_DIR)/5_route_setup.odb,spef_setup)
+	ECO_DB=$(ECO_DIR)/5_route_setup.odb ECO_SPEF=$(ECO_DIR)/spef_setup ECO_OUT=$(RESULTS)/5_route.odb $(ECO_ENV) \
 		openroad -exit -no_init flow/eco_loads.tcl > $(ECO_DIR)/loads.log 2>&1 || { tail -20 $(ECO_DIR)/loads.log; exit 1; }
 	grep "^eco:" $(ECO_DIR)/loads.log
 	$(call eco_extract,$(RESULTS)/5_route.odb,spef_final)

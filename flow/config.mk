@@ -113,6 +113,8 @@ export FLOW_SPI_TEST_CLOCK_DELAY = 0.0
 # ECO: hold margin over the fast corner, which fill on the capture clock took
 # up to 0.068 ns of on r7
 export FLOW_ECO_HOLD_MARGIN = 0.15
+# ECO: setup margin in func at the slow corner, for 0.30 ns at sign-off
+export FLOW_ECO_SETUP_MARGIN = 0.35
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

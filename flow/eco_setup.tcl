@@ -1,0 +1,31 @@
+# openroad -exit -no_init flow/eco_setup.tcl, with ECO_DB, ECO_SPEF (the folder
+# of its extracted slow.spef), ECO_OUT, ECO_REPORTS, FLOW_ECO_SETUP_MARGIN and
+# the routing settings in the environment.
+#
+# Setup in func at the slow corner, with only that corner loaded as sign-off
+# loads it. The first round's session, with both corners and test_mode free,
+# read a macro input path of release 1.3 (read data through a 32-input OR to
+# B_ADDR) well inside its margin, while one corner alone read it 0.107 ns short
+# (trial e1), so the last misses are repaired here.
+
+source $::env(FLOW_DIR)/parasitics.tcl
+read_corner_liberty slow
+read_db $::env(ECO_DB)
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/eco_steps.tcl
+set_thread_count 8
+set ::clock_tree_built 1
+read_sdc [file join [file dirname $::env(FLOW_DIR)] constraints func.sdc]
+source $::env(FLOW_DIR)/layer_rc.tcl
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+read_spef $::env(ECO_SPEF)/slow.spef
+report_worst_slack -max -digits 3
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+
+set before [snapshot]
+start_incremental
+repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+report_worst_slack -max -digits 3
+route_changes $before $::env(ECO_REPORTS)/setup_route_drc.rpt
+repair_antenna_rounds $::env(ECO_REPORTS)/setup_route_drc.rpt
+finish_eco $::env(ECO_OUT)
