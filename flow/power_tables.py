@@ -450,10 +450,16 @@ def run(args):
 
     facts = {"classes": classes, "clock": clock_tree(args, out, tree, power), "slew": clock_pins(args, out),
              "hold": hold_tables(out, cells, stages, final)}
-    if abs(sum(row["total"] for _, row in facts["clock"][0] if row) - classes[1]["clock tree"][1]) > 1e-6:
-        raise GridError("the clock tree kinds do not sum to the clock tree class")
+    kinds_mw = sum(row["total"] for _, row in facts["clock"][0] if row)
+    unmatched = sorted(name for name, group in groups.items() if "clock" in group and name not in final)
     for line in write_tables(out, signoff.resolve().name, facts):
         print(line)
+
+    # the tables are written first, so that a gap can be read, and the run fails on it
+    if abs(kinds_mw - classes[1]["clock tree"][1]) > 1e-6:
+        raise GridError(f"the clock tree kinds sum to {kinds_mw:.3f} mW and the clock tree class to "
+                        f"{classes[1]['clock tree'][1]:.3f} mW; {len(unmatched)} cells of the power check's clock "
+                        f"group were not matched in the database, such as {unmatched[0] if unmatched else 'none'}")
     return 0
 
 

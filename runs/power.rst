@@ -1,7 +1,7 @@
 Power
 =====
 
-Kolyma-EFC draws 49.457 mW at the slow corner on the workload of release 1.2.1's sign-off (run r10, layout ``bus_phase/6_final.odb``). This record splits that figure by cell class and takes the clock tree and the hold cells apart, as the starting point of release 1.3. Register enables and macro accesses are measured from simulation and are not covered here.
+Kolyma-EFC draws 49.457 mW at the slow corner on the workload of release 1.2.1's sign-off (run r10, layout ``bus_phase/6_final.odb``). This record splits that figure by cell class and takes the clock tree and the hold cells apart, as the starting point of release 1.3. Register enables and macro accesses are measured from simulation, in the run record Power activity, which holds the register groups with their enable duty and the accesses of each macro port for both releases.
 
 Release 1.2.1
 -------------
@@ -111,3 +111,126 @@ Almost all of the clock tree's 16.97 mW is in the tree builder's own buffers, wh
 The final database holds 1,353 hold and delay cells: the 1,350 ``hold*`` buffers of the repair passes and the three ``bus_phase_delay*`` cells of the out_clk branch. The clock stage left 779 ``hold*`` cells, of which 778 remain, after reading -3.134 ns of hold with both corners loaded (``worst slack min -3.134`` in its log), so the plan's two figures are reproduced in count. The plan places those 780 on the sensor inputs, which the tables do not bear out. Only 57 of them sit on paths from the ``sen_*`` ports, 426 sit on scan paths and 277 on other register inputs. All 91 cells on the sensor inputs keep more than 0.5 ns of hold slack at every endpoint in every mode (0.554 ns at worst, 0.910 ns in func), and 19 cells reach only the first stages of the ``efc_sync`` synchronizers, whose hold checks are false paths in every mode. These 110 cells are the ones that the final timing may not need. The scan, SRAM and other classes sit within 0.05 ns of the 0.1 ns hold margin and must stay.
 
 Not checked: the -0.60 ns that the plan quotes for the clock stage at the fast corner alone was not re-timed, and the removal of any cell was not tried.
+
+Correction to the sensor inputs above: the 91 cells keep their margin only at the fast corner. Sign-off judges hold at every corner, and in the test modes the sensor registers take ``clk`` through their multiplexer about 4.7 ns after the ``clk`` pin at the slow corner, against the tester's minimum input delay of 1.0 ns. Without the cells the slow corner is about 3.3 ns short there (trial e2 at global route, one corner a session), so they stay. The -3.134 ns of the clock stage's log was this slow-corner miss.
+
+Release 1.3
+-----------
+
+Run r12 (release 1.3, commit ``06f7fda``) draws 29.00 mW at the workload and the slow corner, 41% less than r10. The tables below were written by ``make power-tables`` on r12's sign-off folder and stage databases::
+
+    python3 flow/power_tables.py --signoff <r12>/signoff/kolyma_efc --results <r12>/flow/results/ihp-sg13g2/kolyma_efc \
+        --eco <r12>/flow/eco --variant base --sdc-dir constraints --out build/power_r12
+
+The script wrote every table and then failed::
+
+    FAIL power-tables: the clock tree kinds sum to 6.786 mW and the clock tree class to 7.230 mW; 304 cells of the power check's clock group were not matched in the database, such as clkbuf_0_u_core.u_bank0.g_macro[0].read_clk
+
+The tree builder names the buffers below a gate made in a generate loop after its net, with the loop's brackets, and the database keeps a backslash before them that the power check drops. Those 304 cells (0.444 mW) are missing from the table of clock tree kinds, so the tree builder's stages are not given for r12. The power by class comes from ``make grid``'s reading of the same figures, which matches the power check.
+
+.. table:: Power by class, kolyma_efc, 29.000 mW
+
+   =====================  ======  =====  ====
+   class                  cells   mW     %
+   =====================  ======  =====  ====
+   sequential             4869    7.973  27.5
+   combinational          23494   1.483  5.1
+   clock tree             1761    7.230  24.9
+   SRAM macros            9       6.087  21.0
+   pads                   449     6.228  21.5
+   fill, tap and antenna  608107  0.000  0.0
+   =====================  ======  =====  ====
+
+
+.. table:: Clock tree class by kind, kolyma_efc (mW at the slow corner on the workload)
+
+   ========================================================  =====  ======  ===================================================================================================  ========  =====  =====  =====  =====  =====
+   kind                                                      cells  stages  masters                                                                                              internal  wire   pins   total  loads  sinks
+   ========================================================  =====  ======  ===================================================================================================  ========  =====  =====  =====  =====  =====
+   tree builder dummy loads                                  326    1-20    155 sg13g2_inv_1, 85 sg13g2_inv_4, 46 sg13g2_buf_8, 30 sg13g2_inv_2, 9 sg13g2_buf_2, 1 sg13g2_inv_8  0.246     0.000  0.000  0.246  0      0
+   tree builder delay buffers                                0      -       -                                                                                                    0         0      0      0      0      0
+   splits (clock_split_*)                                    2      13      2 sg13g2_buf_16                                                                                      0.009     0.004  0.006  0.019  16     0
+   far-load buffers (clock_far_*)                            86     1-20    86 sg13g2_buf_8                                                                                      0.399     0.032  0.062  0.494  112    50
+   port register delays (*_clock_delay*)                     4      15-18   3 sg13g2_dlygate4sd3_1, 1 sg13g2_dlygate4sd1_1                                                       0.012     0.002  0.005  0.019  4      1
+   SPI test-clock delays (*_test_delay*)                     0      -       -                                                                                                    0         0      0      0      0      0
+   out_clk branch (inverter, bus_clock_delay*, bus_phase_*)  0      -       -                                                                                                    0         0      0      0      0      0
+   bus subtree (bus_clock_*)                                 9      11-13   6 sg13g2_buf_8, 3 sg13g2_buf_16                                                                      0.069     0.073  0.018  0.160  26     17
+   clock gates                                               21     6-12    21 sg13g2_slgcp_1                                                                                    0.030     0.001  0.003  0.033  21     1
+   clock multiplexers                                        2      2       2 sg13g2_mux2_2                                                                                      0.002     0.004  0.002  0.008  3      0
+   inverters                                                 1      14      1 sg13g2_inv_8                                                                                       0.002     0.000  0.000  0.002  1      0
+   other sg13g2_buf_16                                       2      2-19    2 sg13g2_buf_16                                                                                      0.024     0.038  0.008  0.069  8      0
+   all                                                       1457                                                                                                                3.721     1.715  1.345  6.786
+   ========================================================  =====  ======  ===================================================================================================  ========  =====  =====  =====  =====  =====
+
+
+.. table:: Hold and delay cells by endpoint class, kolyma_efc (worst hold slack in ns, fast corner)
+
+   ==============  =====  ============================================================================================  =====  ==========  =====  =============  ===========
+   class           cells  masters                                                                                       func   scan_shift  mbist  no hold check  over 0.5 ns
+   ==============  =====  ============================================================================================  =====  ==========  =====  =============  ===========
+   SRAM inputs     63     53 sg13g2_dlygate4sd3_1, 5 sg13g2_dlygate4sd2_1, 3 sg13g2_buf_1, 2 sg13g2_dlygate4sd1_1       0.120  0.120       0.120  0              0
+   sensor inputs   128    107 sg13g2_dlygate4sd3_1, 17 sg13g2_buf_1, 4 sg13g2_dlygate4sd1_1                             0.768  0.675       0.675  0              128
+   port registers  18     8 sg13g2_dlygate4sd3_1, 6 sg13g2_buf_1, 3 sg13g2_dlygate4sd2_1, 1 sg13g2_dlygate4sd1_1        0.159  0.153       0.153  0              7
+   scan paths      63     53 sg13g2_dlygate4sd3_1, 8 sg13g2_dlygate4sd1_1, 1 sg13g2_buf_1, 1 sg13g2_dlygate4sd2_1       0.158  0.158       0.158  0              0
+   other           549    338 sg13g2_dlygate4sd3_1, 138 sg13g2_buf_1, 47 sg13g2_dlygate4sd1_1, 26 sg13g2_dlygate4sd2_1  0.120  0.120       0.120  0              2
+   ==============  =====  ============================================================================================  =====  ==========  =====  =============  ===========
+
+.. table:: Hold and delay cells by the stage that added them, kolyma_efc
+
+   ====================  =====  ===========  =============  ==============  ==========  =====
+   stage                 cells  SRAM inputs  sensor inputs  port registers  scan paths  other
+   ====================  =====  ===========  =============  ==============  ==========  =====
+   4_1_cts               539    10           128            16              15          370
+   5_1_grt               12     3            0              0               3           6
+   5_2_route             0      0            0              0               0           0
+   eco 5_route_prepared  269    50           0              1               45          173
+   eco 5_route_branch    1      0            0              1               0           0
+   5_route               0      0            0              0               0           0
+   final only            0      0            0              0               0           0
+   ====================  =====  ===========  =============  ==============  ==========  =====
+
+The session lines of the same run::
+
+    clock pins at typ_1p20V_25C, func: worst slew 178.7 ps at u_core.u_bank1.g_macro[3].u_ram.u_macro/A_CLK, 5 of 4887 pins (18 on macros) over 150 ps
+    clock tree power: 3.721 mW internal, 1.715 mW switching wire, 1.345 mW switching pins, 0.0045 mW leakage; the 706 cells that drive register, macro or pad clock pins switch 0.738 mW of wire and 0.787 mW of pins
+    hold cells: 821 in the final database, 817 named hold*; hold* names by stage 4_1_cts 536, 5_1_grt 548, 5_2_route 548, eco 5_route_prepared 817, eco 5_route_branch 817, 5_route 817
+
+The clock tree class fell from 16.97 mW to 7.23 mW. The tree builder's buffers are ``sg13g2_buf_8`` and no longer ``sg13g2_buf_16``, and the tree stage's estimate on release 1.2.1's RTL put that change alone at 16.74 to 10.84 mW (trials c0 and c1, ``make power-estimate`` with r10's activity). The rest is the gating: the leaves behind the 45 new gates toggle only while their gates are open. The class now holds 3.72 mW of internal power and 3.06 mW of switching, against 11.07 and 5.89 mW.
+
+The sequential class fell from 12.10 mW to 7.97 mW, because 2,050 flops take a clock edge on average against 3,477 (run record Power activity). The macros fell from 12.61 mW to 6.09 mW. The bitmap macros' clear writes of words that read zero are gone (21,718 in the workload), and the read-data registers that follow the macros are clocked only after a read. Pads (6.23 mW) and combinational logic (1.48 mW) are as before.
+
+.. list-table:: Release 1.2.1 against release 1.3 (sign-off power at the slow corner, mW)
+   :header-rows: 1
+
+   * - Class
+     - r10
+     - r12
+     - Change
+   * - clock tree
+     - 16.970
+     - 7.230
+     - -9.740
+   * - sequential
+     - 12.102
+     - 7.973
+     - -4.129
+   * - SRAM macros
+     - 12.610
+     - 6.087
+     - -6.523
+   * - pads
+     - 6.221
+     - 6.228
+     - +0.007
+   * - combinational
+     - 1.553
+     - 1.483
+     - -0.070
+   * - total
+     - 49.457
+     - 29.000
+     - -20.457
+
+The final database holds 821 hold and delay cells against 1,353, and the target of 700 is missed. The tree stage left 539 (r10: 778). Its scan-path cells fell from 426 to 15 once the chain was stitched by clock gate, and its repair read each mode's case analysis. The ECO's first round added 269 more at its 0.15 ns margin on the extracted routes (r10: 364), 173 of them on other register inputs and 50 on SRAM inputs. The 128 cells on the sensor inputs are needed at the slow corner in the test modes (see the correction above). The 370 cells of the tree stage in the class "other" were not traced on r12. In trial d1, on the same RTL, the largest groups of the tree stage's cells were on the Huffman table's length registers (100) and the cell counter (82), on paths between gated branches whose arrivals the tree builder balances coarsely.
+
+Not checked: the clock tree's stages on r12 (the gap above), and whether any hold cell could be removed.

@@ -47,3 +47,24 @@ r10,bus_phase,sign-off (clean checkout),0.374,0.000,0.145,global route 0,0,59861
 grid_r10,bus_phase,make grid on r10's ECO sign-off,,,,global route 0,,,PASS grid: drop VDD 0.260% and VSS 0.238% at 49.46 mW (0.325% and 0.297% at 1.25 times); drop maps in doc/images redrawn from this run
 density_r10,bus_phase,make density-windows on r10's filled GDS files,,,,,,,PASS on both: ECO lowest Metal3 25.13% and release 1.1 25.16% in the window (800 1600) to (1600 2400); Activ 25.90%; every layer of both within its rule
 release_1_2_1,bus_phase,sign-off --release of the ECO on r10's layout,0.374,0.000,0.145,global route 0,0,598614,SIGNOFF FAIL: 30 passed; failed only the tool: routing row; mutants 26 of 30 and 19 of 20 by the design's own bench (the patched testbench); record 17 of 17 against r9's figures; 50 min 30 s
+power_r10,bus_phase,make power-tables on r10's sign-off,,,,,,,"power 49.457 mW by class (clock tree 16.970, of which tree builder sg13g2_buf_16 15.24; sequential 12.102; macros 12.610; pads 6.221); 1,353 delay cells in the final database (778 from the tree stage, 426 of them on scan paths; 91 on sensor inputs); worst clock pin slew at typ 99.9 ps"
+pa121,base,sim/enable_duty.py on the workload (release 1.2.1 RTL),,,,,,,"1,248 enabled flops without a gate, 1,111 idle on average; 3,477 flops clocked on average; 87% to 94% of the scanner's clear writes write zero over zero"
+pa13,base,sim/enable_duty.py on the workload (release 1.3 RTL),,,,,,,"204 enabled flops without a gate; 2,050 flops clocked on average; no zero-over-zero clear writes, bitmap writes less 21,718"
+rtl13,base,"sign-off --only lock,design,bench,gatesim,coverage,mutants on make synth (release 1.3 RTL)",,,,,,,"bench 16/16, coverage 99.5% lines and 98.7% branches, mutants 27 of 30 and 19 of 20, gatesim 11 of 12 (the final netlist item needs a layout); 20,047 cells, 52 clock gates"
+c0,c0,tree stage (release 1.2.1 RTL),,,,,,,"flow of b382592 with the platform's buf_16 tree; hold by mode and scan chain per gate: 421 hold cells at the tree stage (r10: 778); make power-estimate with r10's activity 49.07 mW, clock 16.74; 36 more hold cells at global route"
+c1,c1,global route (release 1.2.1 RTL),,,,,,,"CTS_BUF_LIST buf_2/4/8, the tree builder takes buf_8: 412 hold cells at the tree stage; estimate 43.11 mW, clock 10.84 at the tree stage, 44.09 and 11.65 at global route; func at slow -0.198 ns at global route (bist_pass)"
+c2,c2,tree stage (release 1.2.1 RTL),,,,,,,"buf_8 root, buf_4 tree, buf_2 leaves: estimate 39.29 mW, clock 7.28, but 674 hold cells at the tree stage; not taken"
+d1,base,global route (release 1.3 RTL),,,,,,,"52 gates, buf_8 tree: 522 hold cells at the tree stage, 7 at global route; mean clk arrival 3.888 ns; global route estimate func +0.416 ns (bist_pass), mbist -1.443 ns at spi_miso (the tree builder's tap of the SPI clock mux, its register 1.2 ns after the mean)"
+e1,e1,"sign-off --only parasitics,slack,clocks,electrical,power on the dev layout",-0.497,,0.111,,,,"SPI mux tapped for the SPI registers' mean; power 28.995 mW (clock 7.224, sequential 7.979, macros 6.087, pads 6.227); setup func -0.107 ns (read_word to B_ADDR of bank0 macro 3, not seen by the ECO's two-corner session), mbist -0.497 ns at spi_miso; hold +0.111 ns (func, fast)"
+e2,e2,global route (release 1.3 RTL),,,,,,,"SPI mux tapped where the spi_miso register meets 0.3 ns before the mean, taps up to 2 mm: mbist spi_miso +0.123 ns and func bist_pass +0.270 ns at global route"
+eco_setup_e1,e1,flow/eco_setup.tcl on e1's routed database,0.523,,0.111,,,,"func at the slow corner alone: 8 endpoints repaired by 2 resizes and 1 pin swap, 10 nets rerouted; re-extracted: setup +0.523 ns (slow), hold +0.111 ns (fast)"
+r11a,base,route (clean checkout of b382592),,,,,,,"stopped during detailed route by a process kill meant for a trial; no result"
+r11b,base,ECO stage (clean checkout of ac1bad9),,,,,,,"flow/bus_timing.tcl crashed (signal 11) reading an arrival before the timing graph was built; fixed in a93a02e"
+r11c,base,ECO stage (clean checkout of a93a02e),,,,,,,"the checkout moved to b31df51 (flow/eco.tcl dont_touch fix) during detailed route; stopped in the ECO stage once e1's sign-off showed the setup miss that the ECO's session did not see"
+r12,base,sign-off (clean checkout),0.375,0.000,0.120,global route 0,0,552928,"make signoff SIGNOFF_FLAGS=--record from a fresh clone of 06f7fda in 2 h 16 min (release 1.3): SIGNOFF FAIL, 27 passed, failed clocks (port registers of the test modes 1.150 ns in mbist, SPI registers before the mean; sen_clk 0.508 ns in func), open routing (tool); power 29.000 mW (clock 7.230, sequential 7.973, macros 6.087, pads 6.228); 821 hold and delay cells; mutants 27 of 30 and 19 of 20; DRC and LVS clean; own checks pass"
+grid_r12,base,make grid on r12's sign-off,,,,,,,"PASS grid: drop VDD 0.147% and VSS 0.132% at 29.0 mW (0.184% and 0.165% at 1.25 times); drop maps in doc/images redrawn from this run"
+density_r12,base,make density-windows on r12's filled GDS,,,,,,,"PASS: lowest Metal3 25.14% in the window (800 1600) to (1600 2400), Activ 25.77%, every layer within its rule"
+bus_window_r12,base,make bus-window on r12's sign-off,,,,,,,"worst bit +1.915 ns setup at slow, +1.899 ns hold at fast; hold at slow +0.389 ns, setup at fast +0.960 ns"
+power_r12,base,make power-tables on r12's sign-off,,,,,,,"tables written, run FAIL: 304 clock tree cells below generate-loop gates not matched (escaped names), kinds 6.786 mW against the class's 7.230 mW; 821 delay cells (539 tree stage, 12 global route, 269 ECO first round, 1 branch); 128 on sensor inputs"
+ci_06f7fda,base,.ci/run from a fresh clone with an empty HOME,,,,,,,"pass in 11 min 15 s (beside r12)"
+release_1_3a,base,sign-off --release on r12's layout,,,,,,,"killed by the kernel for memory after 23 min beside the recording run and the extra DRC rules; lines up to then as r12's (routing failed, clocks failed, others passed); rerun alone"

@@ -4,56 +4,55 @@ Kolyma-EFC is an event-vision filter and compressor chip in IHP SG13G2. It sits 
 
 ![routed layout](doc/images/layout.png)
 
-The head is on its way to release 1.3, a power-recovery respin of release 1.2.1 from synthesis. Release 1.2's ECO is now in the source: `rtl/efc_clock_invert.sv` drives `out_clk`, the constraints generate `out_clk` inverted from `clk` with the duty allowance, and `tb/kolyma_efc_tb.sv` is release 1.2.1's testbench with the ECO's additions. The flow at this commit still builds release 1.1's output-bus chains, so `make signoff` is not yet meaningful here; the layouts below are rebuilt from their own commits.
+This is release 1.3, a respin of release 1.2.1 from synthesis that takes the workload power from 49.46 mW to 29.00 mW at the slow corner, on the same outline, pads, floorplan bands, macro placement and grid. Release 1.2's ECO is now in the source: `rtl/efc_clock_invert.sv` drives `out_clk`, the constraints generate `out_clk` inverted from `clk` with the duty allowance, the clock stage hangs the inverter and a delay branch on the bus subtree, and the ECO stage sizes the branch. The RTL gates the clock of every register group of 8 bits or more that idles in most of the workload (45 new gates, 52 in all), and the scanner writes zero only behind a word that held a set bit (`runs/rtl_freeze.rst`, Release 1.3). The tree builder now takes `sg13g2_buf_8` where it took `sg13g2_buf_16`, hold is repaired with each mode's case analysis in turn, the scan chain is stitched by clock gate, the SPI test clock is tapped for the `spi_miso` register, and a last ECO step repairs setup in `func` with the slow corner alone loaded (Kolyma-EFC design plan, Power recovery; `runs/power.rst`; `runs/release_1_3.rst`). One `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit `06f7fda` (run r12) built the layout and ran sign-off and the project's own scripts on it.
 
-This is release 1.2.1. Its layout is release 1.2's, which forwards `clk` inverted on `out_clk` so that the host captures each bus word half a period after it is launched, made as the ECO `bus_phase` on release 1.1's routed database (`runs/bus_phase.rst`). Release 1.2.1 changes only the ECO's testbench: the ECO's configuration runs the project's testbench with the ECO's additions (`eco/bus_phase_bench.patch`), which hold `out_data` and `out_valid` to the host's window at every rising `out_clk` edge, so the bench that counts at a release sees the phase of `out_clk` (`runs/release_1_2_1.rst`). One `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit `ea88c89` (run r10) rebuilt release 1.1 and then the ECO, both byte-equal to run r9, and ran both sign-off configurations and the project's own scripts on both layouts. The picture is the ECO's layout.
+The design is **not signed off**. Run r12 printed `SIGNOFF FAIL kolyma_efc (not signed off): 27 passed; failed: clocks; open: routing; not applicable: frozen, rebuilt, levels, faults, record`, and its release bars (`signoff run signoff/kolyma_efc.toml --release`, in the r12 checkout) must fail on the same two checks. The first release run was killed by the kernel for memory after 23 minutes, with its lines up to then as r12's (routing failed, every other check so far passed), while it ran beside the recording run and the extra DRC rules; a second release run was started alone at 08:53 and had not ended at this commit. The routing top layer is a fault of the tool that counts the 50 bond pads on TopMetal2 as signal routing (`signoff/pending`). Release 1.3 meets its power targets (29.00 mW against 42.0 mW, clock tree 7.23 mW against 11.0 mW) and every timing, test and supply margin of release 1.2.1 but two. The port registers of the test modes miss their 0.5 ns band, because the SPI clock multiplexer was tapped for the `spi_miso` register and took the other SPI registers 1.15 ns early (`runs/release_1_3.rst`, Sign-off), and the final database holds 821 hold cells against the 700 asked (`runs/power.rst`). Both are in the Open list.
 
-The design is **not signed off**. Both sign-off runs of r10 printed SIGNOFF OPEN with only the routing top layer open, a fault of the tool that counts the 50 bond pads on TopMetal2 as signal routing (`signoff/pending`): `SIGNOFF OPEN kolyma_efc_bus_phase (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record`. The release bars (`signoff run signoff/kolyma_efc_bus_phase.toml --release` in the r10 checkout, 50 min) printed `SIGNOFF FAIL kolyma_efc_bus_phase (not signed off): 30 passed; failed: routing`, so they now fail on the tool's row alone, with mutants at 26 of 30 and 19 of 20 by the design's own bench and the record check equal to r9's figures (17 of 17). Every bus bit keeps at least 1.5 ns of setup at the slow corner and of hold at the fast corner with the allowance for a `clk` high time of 45% to 55%, where release 1.1 kept 0.543 ns and 0.327 ns. The rest is as release 1.1: the ECO changes no register, and its `[frozen]` check holds ports, pins, outline, placement, clock tree and logic to release 1.1 but for the 133 removed chain cells and the inverted `out_clk`.
+The layouts of the earlier releases are rebuilt by their commits. The lock now holds release 1.2.1's patched testbench, so `make signoff` at those commits fails its lock check (`signoff lock` at `ce11594`: `LOCK FAIL`, `tb/kolyma_efc_tb.sv` changed), and their verdicts are the ones recorded then. Their layouts were shown byte-equal on rebuild by the final database's sha256 and `strmcmp` of the filled GDS: release 1.1 by r9 and r10 against r8, release 1.2 by r10 against r9. Release 1.0 was not rebuilt after r7.
 
-The layouts of the releases are rebuilt by these commits, each with `make signoff` from a fresh clone. At this commit `make signoff` builds release 1.1 and the ECO of release 1.2.1.
-
-| Release | Commit | Run | Record |
-|---|---|---|---|
-| 1.0 | `4b4a8ab` | r7 | `runs/release.rst` |
-| 1.1 | `9938a25` | r8 | `runs/release_1_1.rst` |
-| 1.2 | `77b5b1e` | r9 | `runs/release_1_2.rst` |
-| 1.2.1 | `ea88c89` | r10 | `runs/release_1_2_1.rst` |
-
-The RTL is frozen (`runs/rtl_freeze.rst`). Release 1.2's RTL change is the patch `eco/bus_phase.patch` and release 1.2.1's bench change is `eco/bus_phase_bench.patch`, which make applies to copies under `build/`. The project's `tb/` is unchanged.
+| Release | Commit | Run | Recorded verdict | Rebuilt byte-equal | Record |
+|---|---|---|---|---|---|
+| 1.0 | `4b4a8ab` | r7 | SIGNOFF OPEN, 28 passed, only the routing row | not rebuilt | `runs/release.rst` |
+| 1.1 | `9938a25` | r8 | SIGNOFF OPEN, 28 passed, only the routing row | r9, r10 | `runs/release_1_1.rst` |
+| 1.2 | `77b5b1e` | r9 | SIGNOFF OPEN, 29 passed, only the routing row | r10 | `runs/release_1_2.rst` |
+| 1.2.1 | `ea88c89` | r10 | SIGNOFF OPEN, 29 passed, only the routing row | same layout as 1.2 | `runs/release_1_2_1.rst` |
+| 1.3 | `06f7fda` | r12 | SIGNOFF FAIL, 27 passed, failed clocks (port registers), open routing | | `runs/release_1_3.rst` |
 
 ## Targets and results
 
-Figures are release 1.2.1's from run r10 (commit `ea88c89`, figures in `runs/signoff.csv` under `kolyma_efc_bus_phase`, equal to r9's) unless the source says otherwise.
+Figures are release 1.3's from run r12 (commit `06f7fda`, recorded in `runs/signoff.csv`), beside release 1.2.1's from run r10, unless the source says otherwise.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| core clock, `func` | 100 MHz at 1.08 V, 125 C, 0.3 ns setup uncertainty, 5% OCV | setup +0.374 ns at the slow corner, hold +0.145 ns at the fast corner | sign-off slack |
-| `mbist` | 100 MHz | setup +0.374 ns, hold +0.145 ns | sign-off slack |
-| `scan_shift` | 25 MHz | setup +5.278 ns, hold +0.145 ns | sign-off slack |
-| release margins | setup at least +0.30 ns (slow) in `func` and `mbist`, hold at least +0.10 ns (fast) in every mode | met (the two rows above) | sign-off slack |
-| output bus | 4.0 ns setup and 1.0 ns hold at the host, `clk` 45% to 55% high; release 1.2 asks 1.5 ns of setup (slow) and of hold (fast) a bit with 0.5 ns of duty allowance | worst bit +1.806 ns setup (`out_data[7]`, slow), +1.928 ns hold (`out_data[14]`, fast); hold at the slow corner +0.439 ns, setup at the fast corner +0.903 ns | sign-off slack, `make bus-phase-window` |
-| bus at the pins | stable window around each rising `out_clk` edge | slow 6.61 ns before and 1.99 ns after, fast 5.70 ns and 3.48 ns, at 50% duty | `make bus-phase-window`, Kolyma-EFC interface (Pin timing) |
-| ECO | `[frozen]` against release 1.1 (ports, pins, pin order, outline, placement, clock tree, logic) and equivalence with the patched RTL | both pass; 4 cells added, 133 removed, none moved or resized, 156 nets rerouted | sign-off frozen, equiv |
-| fill | with the drawn fill, setup at least +0.10 ns, hold at least +0.05 ns, one-sided hold at least 0 | setup +0.371 ns, hold +0.145 ns, one-sided hold +0.098 ns; bound +0.114 ns setup and +0.128 ns hold, no path with a negative bound (50 endpoints a mode) | `make bus-phase-reports` |
-| port registers | within 0.5 ns of the mean clock arrival | 0.453 ns at worst (SPI registers in the test modes) | sign-off clocks |
-| slew, load, fanout | Liberty limits | no miss at any corner in any mode | sign-off electrical |
-| size | about 31,000 cells, synthesis up to 1.5 times that | 20,010 logic cells (21,714 synthesized from the patched RTL); 33,383 placed | sign-off size |
-| swap to set clear | under 760 cycles | 726 cycles (`FIGURE scan_cycles`) | bench `+test=workload` |
-| lost events at 100 Mevent/s | 0 | 0 (`FIGURE lost_events`) | bench `+test=workload` |
-| outline | 1.7:1, 52% starting utilization, die at most 9,510,000 um2 | die 2365 x 4021 um (9,509,665 um2), core 1625 x 3277 um | sign-off goals, `checks/floorplan.tcl` |
-| keep-out | 350 um, no cell, nothing below TopMetal1 | empty in the database and in the filled GDS | `checks/floorplan.tcl`, `checks/keepout_gds` |
-| static drop | 2% at 1.25 times peak (1.6% at peak) per rail | VDD 0.260% (2.80 mV), VSS 0.238% (2.57 mV) at the peak of 49.46 mW; 0.325% and 0.297% at 1.25 times it | sign-off ir and power, `make grid` on r10 |
-| current density | 70% of the EM limits at 1.25 times peak | pass, worst 40.7% of the 70% share (a Metal1 rail), 13.6% on vias (a TopVia2 cut of a south VSS join) | `checks/current_density` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | pass | `checks/tm2_spacing` |
-| scan | one chain, 25 MHz | 4,789 flops, as many as the scan flops with scan enable live; shift passes on the ECO's netlist | `checks/scan_shift` |
-| BIST | all nine macros, final netlist | pass in 6,163 cycles | `checks/bist_netlist` |
-| reset | no control output unknown | pass on the ECO's netlist | `checks/reset_x` |
-| coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20, by the design's own bench alone | sign-off mutants |
-| DRC | no marker | none in the main and density decks; the kit's extra rules (`make drc-extra FLOW_VARIANT=bus_phase`, 4 h 12 min) found none either, on e1's GDS, which `strmcmp` finds equal to r9's and r10's | sign-off drc, `make drc-extra` |
-| density windows | every 800 um window: Activ 25% to 65%, Metal1 to Metal5 25% to 75% | all within; lowest Metal3 25.13% (release 1.1: 25.16%), Activ 25.90%, Metal4 26.97%, Metal2 27.08% | `make density-windows` on r10's GDS |
-| LVS | clean | 25 of 25 | sign-off lvs |
-| views | each view's ports match the pin table, `out_clk` arcs (now negative unate) within 10 ps of STA | pass | `checks/view_ports` in `make checks-bus-phase` |
+| Target | Specification | Release 1.3 (r12) | Release 1.2.1 (r10) | Source |
+|---|---|---|---|---|
+| workload power | at most 42.0 mW at the slow corner | **29.00 mW** | 49.46 mW | sign-off power |
+| clock tree class | at most 11.0 mW | **7.23 mW** (1,761 cells) | 16.97 mW (1,686 cells) | `make grid` |
+| other classes | | sequential 7.97, macros 6.09, pads 6.23, combinational 1.48 mW | 12.10, 12.61, 6.22, 1.55 mW | `make grid` |
+| hold cells in the final database | at most 700 | **821, missed** (817 `hold*` and the four branch cells) | 1,353 | `make power-tables` |
+| core clock, `func` and `mbist` | setup at least +0.30 ns (slow), hold at least +0.10 ns (fast) | setup +0.375 ns, hold +0.120 ns | +0.374 ns, +0.145 ns | sign-off slack |
+| `scan_shift` | 25 MHz, hold at least +0.10 ns | setup +4.835 ns, hold +0.120 ns | +5.278 ns, +0.145 ns | sign-off slack |
+| output bus | 1.5 ns of setup (slow) and of hold (fast) a bit with the duty allowance | worst bit +1.915 ns setup (slow), +1.899 ns hold (fast); hold at the slow corner +0.389 ns, setup at the fast corner +0.960 ns | +1.806, +1.928, +0.439, +0.903 ns | sign-off slack, `make bus-window` |
+| bus at the pins | stable window around each rising `out_clk` edge, 50% duty | slow 6.72 ns before and 1.94 ns after, fast 5.76 ns and 3.45 ns | slow 6.61 and 1.99, fast 5.70 and 3.48 ns | `make bus-window` |
+| port registers | within 0.5 ns of the mean clock arrival | **missed**: 1.150 ns in `mbist` at the slow corner (SPI registers), 0.508 ns in `func` on `sen_clk` | 0.453 ns | sign-off clocks |
+| clock pins | slew, load and fanout within their limits | pass in sign-off; the power tables' own session reads 178.7 ps at typ on five macro clock pins | pass | sign-off clocks, `make power-tables` |
+| slew, load, fanout | Liberty limits | no miss | no miss | sign-off electrical |
+| swap to set clear | under 760 cycles, no lost event | 726 cycles, 0 lost | 726, 0 | bench `+test=workload` |
+| outline | die at most 9,510,000 um2, same outline | 2365 x 4021 um (9,509,665 um2) | the same | sign-off goals |
+| keep-out | 350 um, nothing below TopMetal1 | empty in the database and the filled GDS | empty | `checks/floorplan.tcl`, `checks/keepout_gds` |
+| static drop | under 2% per rail at 1.25 times peak | VDD 0.184%, VSS 0.165% at 1.25 times 29.0 mW | 0.325%, 0.297% | `make grid` |
+| current density | under 70% of the limits at 1.25 times peak | pass | pass | `checks/current_density` |
+| TopMetal2 spacing | 5 um beside wide lines | pass | pass | `checks/tm2_spacing` |
+| density windows | every 800 um window in its range | all within; lowest Metal3 25.14% from (800, 1600) to (1600, 2400), Activ 25.77% | Metal3 25.13% | `make density-windows` |
+| fill | with the drawn fill, setup at least +0.10 ns, hold at least +0.05 ns, one-sided hold at least 0 | setup +0.372 ns, hold +0.095 ns, one-sided hold +0.031 ns; bound -0.146 ns setup (B_ADDR of bank0 macro 3, fill beside every segment) and +0.091 ns hold | +0.371, +0.145, +0.098 ns | `make fill-coupling` |
+| DRC | no marker, no waiver | none in the main and density decks; the kit's extra rules were started on r12's GDS and had not finished at this commit | none, extra rules clean on release 1.2's GDS | sign-off drc, `make drc-extra` |
+| LVS | clean, no waiver | 25 of 25 | 25 of 25 | sign-off lvs |
+| scan | one chain, 25 MHz | 4,799 flops, shift passes on the final netlist | 4,789 | `checks/scan_shift` |
+| BIST | all nine macros on the final netlist | pass in 6,163 cycles | 6,163 | `checks/bist_netlist` |
+| reset | no control output unknown | pass | pass | `checks/reset_x` |
+| gate simulation | three random starts and all ones, synthesized and final netlist | 22 of 22 | 22 of 22 | sign-off gatesim |
+| coverage | at least 90% | 99.5% lines, 98.7% branches | 99.5%, 99.0% | sign-off coverage |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20, by the design's own bench | 26 of 30, 19 of 20 | sign-off mutants |
+| views | ports as the pin table, `out_clk` arcs within 10 ps of STA | pass; every bad view fails | pass | `make check-views`, `make check-views-bad` |
+| CI | under 20 minutes from a fresh clone with an empty HOME | 11 min 15 s at `06f7fda` | 8 min 4 s | `.ci/run` |
 
 ## Use
 
@@ -89,12 +88,15 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 
 ## Open
 
-- The routing top layer stays open as a fault of the tool (`tool:` rows of both configurations in `signoff/pending`). The check counts the 50 signal ports, which are the kit's bond pads on TopMetal2, as routing above Metal5. `checks/floorplan.tcl` (routing group) holds every routed signal wire to Metal1 to Metal5 on both final databases in `make signoff`, and fails on its bad case. This row is why a clean run ends in SIGNOFF OPEN and not SIGNOFF PASS, and why the release run fails.
-- Release 1.1, which `make signoff` still builds, keeps its output bus miss: 0.543 ns of setup at the slow corner against 1.0 ns (row `bus-setup`, narrowed to release 1.1). Release 1.2 replaces that bus timing.
-- Release 1.2's smallest bus slack is hold at the slow corner, 0.439 ns. The clock path above the bus subtree carries the rising edge of `clk` to the data and the falling edge to `out_clk`, and the `clk` input pad passes the falling edge about 0.66 ns later at the slow corner, which the plan had not counted (`runs/bus_phase.rst`).
-- Release 1.2 itself (commit `77b5b1e`) keeps its release-bar mutant miss (25 of 30), because the bench that counted then could not tell the phase of `out_clk`. Release 1.2.1 has the same layout and mends it with the ECO's bench patch.
-- The lowest Metal3 density window of the ECO's filled GDS holds 25.13% against the 25% minimum, from (800, 1600) to (1600, 2400) (`make density-windows` on r10). A change to the fill keep-out must be judged there first.
-- The metal fill is in no sign-off slack, since sign-off times the database. `make fill-coupling` estimates it on the 50 worst paths of each mode: setup at the slow corner keeps 0.371 ns of its 0.374 ns with the fill that the GDS draws (0.114 ns with fill beside every segment, at `bist_pass`), and hold at the fast corner keeps 0.145 ns (0.098 ns with fill on the capture clock alone); no path has a negative bound (`runs/fill_coupling.rst`).
-- Five mutants survive, and none of them can change an output within the specification (`runs/function.rst`). A trial twelfth bench run with every `FILTER_MIN` value in back-to-back windows did not reach them and was not added (`runs/release_1_2_1.rst`).
-- The tree stage's hold repair, with both corners loaded, still chases the sensor inputs at -3.1 ns where the fast corner alone reads -0.6 ns, and adds about 780 hold buffers. The ECO of release 1.1 takes back what the extracted layout does not need (`runs/hold_buffers.rst`). The ECO of release 1.2 leaves them as they are.
-- `eco/bus_phase.tcl` traces the bus chains with a copy of the loop in `flow/eco.tcl`, so that release 1.1's flow stays as it was.
+- The port registers of the test modes miss their 0.5 ns band (sign-off clocks, r12): 1.150 ns in `mbist` at the slow corner and 0.713 ns at the typical one, 66 of 84 port registers over, worst the SPI register `request_data[10]` 1.15 ns before the mean; and 0.508 ns in `func` on `sen_clk`, 4 of 18 sensor port registers over, worst `input_y[1]`. The clock stage taps the SPI clock multiplexer so that the `spi_miso` register, which sits beside its pad behind a far-load buffer about 0.6 ns after the other SPI registers, comes out 0.3 ns before the mean, and that took the others out of the band. With the tap at the SPI registers' mean (trial e1), `spi_miso` missed its `mbist` output budget by 0.497 ns instead. The fix is a multiplexer of its own for the `spi_miso` register, tapped apart from the shared one. It was not built, because a new layout would not have finished within this session. This is why r12 ends in SIGNOFF FAIL and not SIGNOFF OPEN.
+- Hold cells: 821 in the final database against at most 700 (r10: 1,353). Three changes, each from a report, took the tree stage's cells from 778 to 539: hold repair by mode, the scan chain stitched by clock gate (426 scan-path cells at r10's tree stage, 15 at r12's) and the tree builder's `sg13g2_buf_8`, taken because the smaller leaves of trial c2 needed 60% more cells. What limits the rest: 128 cells on the sensor inputs, which sign-off needs at the slow corner in the test modes (the sensor registers take `clk` about 4.7 ns after its pin, the tester's minimum input delay is 1.0 ns); 370 cells of the tree stage and 173 of the ECO's first round on other register inputs, mostly between the new gated branches and the free tree; and 50 on SRAM inputs (`runs/power.rst`, Release 1.3).
+- The routing top layer stays open as a fault of the tool (`tool:` row in `signoff/pending`). The check counts the 50 signal ports, which are the kit's bond pads on TopMetal2, as routing above Metal5. `checks/floorplan.tcl` (routing group) holds every routed signal wire to Metal1 to Metal5 on the final database in `make signoff`, and fails on its bad case. It was run again on r10's layout at the start of this work and still counts them.
+- The kit's extra DRC rules (`make drc-extra`, over four hours) were started on r12's GDS and had not finished at this commit. They passed on release 1.2's GDS.
+- `make power-tables` on r12 wrote its tables but fails: 304 cells of the power check's clock group, below the clock gates made in generate loops, carry bracket escapes in the database's names that the script does not match, so the clock tree kinds sum to 6.786 mW against the class's 7.230 mW. The power by class comes from `make grid`, which matches.
+- The power tables' own session reads 178.7 ps of slew at the typical corner on five macro clock pins (worst `u_core.u_bank1.g_macro[3].u_ram.u_macro/A_CLK`), over the 150 ps that the plan sizes the leaves for, while sign-off's clocks check passes its slew items. Not traced further.
+- With fill beside every segment, the fill coupling's bound on three `B_ADDR` paths of bank0 macro 3 is -0.146 ns at the slow corner (`make fill-coupling` on r12), where r10 had no negative bound. The fill that the GDS draws leaves them +0.372 ns at worst.
+- Release 1.3's smallest bus slack is hold at the slow corner, +0.389 ns, for the reason given for release 1.2 (`runs/bus_phase.rst`).
+- The lowest Metal3 density window holds 25.14% against the 25% minimum, from (800, 1600) to (1600, 2400) (`make density-windows` on r12). A change to the fill keep-out must be judged there first.
+- Three mutants survive at the release bars (27 of 30), of the kinds listed for release 1.2.1 (`runs/function.rst`, `runs/rtl_freeze.rst`). The mutant that makes the scanner's clear write unconditional was not drawn; it would change only macro pins and no output.
+- `bus_phase_tb` counts only in whole sign-off runs; its duty sweep is outside the release bars.
+- `duplicates` flags the argument parsing of `flow/density_windows.py` and `flow/grid_report.py` as the same shape, and 15 same-shape `efc_clock_gate` instantiations in the RTL. They were left as they are.
