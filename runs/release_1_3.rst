@@ -49,7 +49,17 @@ Run r12 printed::
     PASS  lvs          25 of 25 items passed, 3010 s
     SIGNOFF FAIL kolyma_efc (not signed off): 27 passed; failed: clocks; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-The release bars were started in the same checkout at 07:35, beside the recording run and the kit's extra DRC rules. After 23 minutes the kernel killed that run for memory (``Out of memory: Killed process 10530 (python3) ... anon-rss:11620184kB``). Up to then it had printed the lines of r12, with the routing row failing as a release run fails it. A second release run was started alone at 08:53 (``--out build/signoff/release2``) and had not ended when this record was written.
+The release bars were started in the same checkout at 07:35, beside the recording run and the kit's extra DRC rules. After 23 minutes the kernel killed that run for memory (``Out of memory: Killed process 10530 (python3) ... anon-rss:11620184kB``). Up to then it had printed the lines of r12, with the routing row failing as a release run fails it. A second release run was started alone at 08:53 (``--out build/signoff/release2``) and took 52 min 46 s::
+
+    FAIL  clocks       18 of 21 items passed, 566 s
+    FAIL  routing      5 of 6 items passed, 605 s
+    PASS  mutants      2 of 2 items passed, 1030 s
+    PASS  drc          3 of 3 items passed, 2498 s
+    PASS  lvs          25 of 25 items passed, 3157 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL kolyma_efc (not signed off): 28 passed; failed: routing, clocks; not applicable: frozen, rebuilt, levels, faults
+
+The release bars fail on the tool's routing row and on the port registers, and on nothing else. Mutants stand at 27 of 30 and 19 of 20 by the design's own bench.
 
 The port registers of the test modes are the cause of the ``clocks`` failure. The tap of the SPI clock multiplexer was chosen for the ``spi_miso`` register alone, which sits beside its pad behind a far-load buffer and takes its clock about 0.6 ns after the other SPI registers. Bringing it to 0.3 ns before the mean took the other SPI registers about 1.15 ns before the mean at the slow corner. With the tap at the SPI registers' mean (trial e1), ``spi_miso`` missed its ``mbist`` output budget by 0.497 ns instead. Both hold only if the ``spi_miso`` register takes ``clk`` through a multiplexer of its own, tapped apart from the one of the other SPI registers, which was not built. The sensor registers in ``func`` miss the band by 8 ps at ``input_y[1]``.
 

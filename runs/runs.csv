@@ -68,3 +68,4 @@ bus_window_r12,base,make bus-window on r12's sign-off,,,,,,,"worst bit +1.915 ns
 power_r12,base,make power-tables on r12's sign-off,,,,,,,"tables written, run FAIL: 304 clock tree cells below generate-loop gates not matched (escaped names), kinds 6.786 mW against the class's 7.230 mW; 821 delay cells (539 tree stage, 12 global route, 269 ECO first round, 1 branch); 128 on sensor inputs"
 ci_06f7fda,base,.ci/run from a fresh clone with an empty HOME,,,,,,,"pass in 11 min 15 s (beside r12)"
 release_1_3a,base,sign-off --release on r12's layout,,,,,,,"killed by the kernel for memory after 23 min beside the recording run and the extra DRC rules; lines up to then as r12's (routing failed, clocks failed, others passed); rerun alone"
+release_1_3,base,sign-off --release on r12's layout (alone),0.375,0.000,0.120,global route 0,0,552928,"SIGNOFF FAIL: 28 passed; failed routing (tool row) and clocks (port registers of the test modes); mutants 27 of 30 and 19 of 20 by the design's own bench; record 17 of 17; DRC and LVS clean; 52 min 46 s"

@@ -6,7 +6,7 @@ Kolyma-EFC is an event-vision filter and compressor chip in IHP SG13G2. It sits 
 
 This is release 1.3, a respin of release 1.2.1 from synthesis that takes the workload power from 49.46 mW to 29.00 mW at the slow corner, on the same outline, pads, floorplan bands, macro placement and grid. Release 1.2's ECO is now in the source: `rtl/efc_clock_invert.sv` drives `out_clk`, the constraints generate `out_clk` inverted from `clk` with the duty allowance, the clock stage hangs the inverter and a delay branch on the bus subtree, and the ECO stage sizes the branch. The RTL gates the clock of every register group of 8 bits or more that idles in most of the workload (45 new gates, 52 in all), and the scanner writes zero only behind a word that held a set bit (`runs/rtl_freeze.rst`, Release 1.3). The tree builder now takes `sg13g2_buf_8` where it took `sg13g2_buf_16`, hold is repaired with each mode's case analysis in turn, the scan chain is stitched by clock gate, the SPI test clock is tapped for the `spi_miso` register, and a last ECO step repairs setup in `func` with the slow corner alone loaded (Kolyma-EFC design plan, Power recovery; `runs/power.rst`; `runs/release_1_3.rst`). One `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit `06f7fda` (run r12) built the layout and ran sign-off and the project's own scripts on it.
 
-The design is **not signed off**. Run r12 printed `SIGNOFF FAIL kolyma_efc (not signed off): 27 passed; failed: clocks; open: routing; not applicable: frozen, rebuilt, levels, faults, record`, and its release bars (`signoff run signoff/kolyma_efc.toml --release`, in the r12 checkout) must fail on the same two checks. The first release run was killed by the kernel for memory after 23 minutes, with its lines up to then as r12's (routing failed, every other check so far passed), while it ran beside the recording run and the extra DRC rules; a second release run was started alone at 08:53 and had not ended at this commit. The routing top layer is a fault of the tool that counts the 50 bond pads on TopMetal2 as signal routing (`signoff/pending`). Release 1.3 meets its power targets (29.00 mW against 42.0 mW, clock tree 7.23 mW against 11.0 mW) and every timing, test and supply margin of release 1.2.1 but two. The port registers of the test modes miss their 0.5 ns band, because the SPI clock multiplexer was tapped for the `spi_miso` register and took the other SPI registers 1.15 ns early (`runs/release_1_3.rst`, Sign-off), and the final database holds 821 hold cells against the 700 asked (`runs/power.rst`). Both are in the Open list.
+The design is **not signed off**. Run r12 printed `SIGNOFF FAIL kolyma_efc (not signed off): 27 passed; failed: clocks; open: routing; not applicable: frozen, rebuilt, levels, faults, record`, and its release bars (`signoff run signoff/kolyma_efc.toml --release`, run alone in the r12 checkout, 52 min 46 s) printed `SIGNOFF FAIL kolyma_efc (not signed off): 28 passed; failed: routing, clocks; not applicable: frozen, rebuilt, levels, faults`, with mutants at 27 of 30 and 19 of 20 by the design's own bench and the record check 17 of 17 against r12's figures. A first release run beside the recording run and the extra DRC rules had been killed by the kernel for memory. The routing top layer is a fault of the tool that counts the 50 bond pads on TopMetal2 as signal routing (`signoff/pending`). Release 1.3 meets its power targets (29.00 mW against 42.0 mW, clock tree 7.23 mW against 11.0 mW) and every timing, test and supply margin of release 1.2.1 but two. The port registers of the test modes miss their 0.5 ns band, because the SPI clock multiplexer was tapped for the `spi_miso` register and took the other SPI registers 1.15 ns early (`runs/release_1_3.rst`, Sign-off), and the final database holds 821 hold cells against the 700 asked (`runs/power.rst`). Both are in the Open list.
 
 The layouts of the earlier releases are rebuilt by their commits. The lock now holds release 1.2.1's patched testbench, so `make signoff` at those commits fails its lock check (`signoff lock` at `ce11594`: `LOCK FAIL`, `tb/kolyma_efc_tb.sv` changed), and their verdicts are the ones recorded then. Their layouts were shown byte-equal on rebuild by the final database's sha256 and `strmcmp` of the filled GDS: release 1.1 by r9 and r10 against r8, release 1.2 by r10 against r9. Release 1.0 was not rebuilt after r7.
 
