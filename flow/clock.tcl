@@ -22,6 +22,135 @@ proc buffer_clock_loads {net iterms master name} {
   }
 }
 
+# a net's clock path back to the clk pad through buffers alone
+proc buffered_from_pad {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return 0
+    }
+    if {[$driver getName] eq "u_pad_clk"} {
+      return 1
+    }
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc clock_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# buffers left without a load once a tap moved
+proc remove_unloaded {net} {
+  while {[clock_loads $net] == 0} {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {$driver eq {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set upstream [[$driver findITerm A] getNet]
+    puts "clock: [$driver getName] drove nothing once its load moved and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+# the register tree's net within reach (um) of a point whose arrival is
+# nearest wanted, or, with earlier set, nearest at or before it
+proc nearest_tap {wanted x0 y0 reach skip {earlier 0}} {
+  set best {}
+  foreach net [$::chip_block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [clock_loads $net] >= 8 || ![buffered_from_pad $net]} {
+      continue
+    }
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {[$driver getName] eq "u_pad_clk" || [lsearch -exact $skip $driver] >= 0} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    if {abs($x - $x0) + abs($y - $y0) > [um $reach]} {
+      continue
+    }
+    set arrival [get_property [sta::find_pin [$driver getName]/X] arrival_max_rise]
+    if {$earlier && $arrival > $wanted} {
+      continue
+    }
+    set error [expr {abs($arrival - $wanted)}]
+    if {$best eq {} || $error < [lindex $best 0]} {
+      set best [list $error $net]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# clock pins below a net, through buffers
+proc tree_sinks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend pins {*}[tree_sinks [[$inst findITerm X] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins "[$inst getName]/CLK"
+    }
+  }
+  return $pins
+}
+
+# Port registers: those that an input port reaches through logic, and those
+# that reach an output port, under the case analysis in force when called.
+# Sign-off holds each within 0.5 ns of its clock's mean arrival.
+proc port_registers {} {
+  set inputs [lmap port [get_ports -quiet {sen_valid sen_pol sen_x[*] sen_y[*] spi_cs_n spi_mosi win_sync}] {set port}]
+  set outputs [lmap port [get_ports -quiet {spi_miso irq bist_pass}] {set port}]
+  set names {}
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    dict set names [get_full_name [get_cells -of_objects [get_property $end endpoint]]] 1
+  }
+  foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $end startpoint]
+    if {![catch {get_cells -of_objects $start} cell] && $cell ne {}} {
+      dict set names [get_full_name $cell] 1
+    }
+  }
+  return $names
+}
+
+proc pin_cell_name {pin} {
+  return [get_full_name [get_cells -of_objects [sta::find_pin $pin]]]
+}
+
+proc mean_arrival {pins} {
+  set arrivals [lmap pin $pins {get_property [sta::find_pin $pin] arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
 # The tree builder holds leaves to CTS_CLUSTER_SIZE, but the root of a gated
 # branch can drive more than the Liberty fanout of 8. Such loads are split by
 # x into groups of eight or fewer, each behind a buffer of its own.
@@ -151,6 +280,59 @@ foreach pad [chip_pads] {
   incr delayed
 }
 
+# The sensor's input registers sit beside their pads, on far-load buffers at
+# the ends of the sen_clk tree, and the clock reached some over 0.5 ns after
+# its mean. The buffer that drives such a register is tapped one level
+# further up the tree, while it is a buffer that drives port registers alone,
+# until the register is within 0.3 ns of the mean. Their far-load wires are
+# long, so the tap may climb most of the tree.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+set func_ports [port_registers]
+set sen_pins [lmap pin [get_pins -of_objects [all_registers -clock sen_clk] -filter "is_clock == 1"] {get_full_name $pin}]
+set sen_mean [mean_arrival $sen_pins]
+puts "clock: mean sen_clk arrival [format %.3f $sen_mean] ns at [llength $sen_pins] registers"
+foreach pin $sen_pins {
+  if {![dict exists $func_ports [pin_cell_name $pin]]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+  set steps 0
+  while 1 {
+    estimate_parasitics -placement
+    set late [expr {[get_property [sta::find_pin $pin] arrival_max_rise] - $sen_mean}]
+    if {$late < 0.3 || $steps >= 8} {
+      break
+    }
+    set buffer [net_driver [$iterm getNet]]
+    if {$buffer eq {} || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      break
+    }
+    set others [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "sg13g2_antennanp" && ![dict exists $func_ports [get_full_name [get_cells -of_objects [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]]]] ? $load : [continue]}}]
+    if {$others ne {}} {
+      break
+    }
+    set old [[$buffer findITerm A] getNet]
+    set parent [net_driver $old]
+    if {$parent eq {} || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} {
+      break
+    }
+    set up [[$parent findITerm A] getNet]
+    if {[clock_loads $up] >= 8} {
+      break
+    }
+    [$buffer findITerm A] connect $up
+    remove_unloaded $old
+    incr steps
+  }
+  if {$steps > 0} {
+    puts [format "clock: %s %.3f ns after the mean of sen_clk, its buffer tapped %d levels up" $pin $late $steps]
+  }
+}
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+
 # The bus registers and the out_clk pad hang on a subtree of their own, two
 # buffers deep below a root in the middle of the east side, so that data and
 # out_clk share their clock path down to the last two buffers and scale
@@ -254,94 +436,6 @@ foreach master $::env(FLOW_OUT_CLOCK_BRANCH) {
 $pad_pin connect $net
 lappend bus_tree $leaf $invert
 
-# a net's clock path back to the clk pad through buffers alone
-proc buffered_from_pad {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq {}} {
-      return 0
-    }
-    if {[$driver getName] eq "u_pad_clk"} {
-      return 1
-    }
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
-proc clock_loads {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-      incr count
-    }
-  }
-  return $count
-}
-
-# buffers left without a load once a tap moved
-proc remove_unloaded {net} {
-  while {[clock_loads $net] == 0} {
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    if {$driver eq {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      break
-    }
-    set upstream [[$driver findITerm A] getNet]
-    puts "clock: [$driver getName] drove nothing once its load moved and is removed"
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $upstream
-  }
-}
-# the register tree's net within reach (um) of a point whose arrival is
-# nearest wanted
-proc nearest_tap {wanted x0 y0 reach skip} {
-  set best {}
-  foreach net [$::chip_block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [clock_loads $net] >= 8 || ![buffered_from_pad $net]} {
-      continue
-    }
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    if {[$driver getName] eq "u_pad_clk" || [lsearch -exact $skip $driver] >= 0} {
-      continue
-    }
-    lassign [$driver getLocation] x y
-    if {abs($x - $x0) + abs($y - $y0) > [um $reach]} {
-      continue
-    }
-    set error [expr {abs([get_property [sta::find_pin [$driver getName]/X] arrival_max_rise] - $wanted)}]
-    if {$best eq {} || $error < [lindex $best 0]} {
-      set best [list $error $net]
-    }
-  }
-  return [lindex $best 1]
-}
-
-# clock pins below a net, through buffers
-proc tree_sinks {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend pins {*}[tree_sinks [[$inst findITerm X] getNet]]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-      lappend pins "[$inst getName]/CLK"
-    }
-  }
-  return $pins
-}
-
 # the tap: first where out_clk left the tree, then the register tree's net
 # whose arrival is nearest the mean less the subtree's own delay
 set root_pin [$root findITerm A]
@@ -366,49 +460,131 @@ for {set round 0} {$round < 3} {incr round} {
 
 remove_unloaded $source
 
-# In the test modes the SPI registers take clk through their clock mux, below
-# which the tree builder made a tree of its own for spi_sck. The register
-# that drives spi_miso sits beside its pad at the end of that tree, and in the
-# test modes it is timed to the tester on clk. The mux's clk input is tapped
-# from the register tree where that register meets 0.3 ns before the mean,
-# as the other port registers do. The tree below the mux is deep, so the tap
-# may lie anywhere up to the root.
+# sg13g2_buf_2 cells ahead of a clock mux's clk input, until the mean
+# arrival at the pins below it is no earlier than wanted
+proc test_clock_delay {mux pin pins wanted} {
+  set base [regsub -all {[^A-Za-z0-9_]} [$mux getName] _]
+  set arrival [mean_arrival $pins]
+  for {set index 0} {$index < 12 && $arrival < $wanted} {incr index} {
+    set buffer [odb::dbInst_create $::chip_block [[ord::get_db] findMaster sg13g2_buf_2] ${base}_tap_delay$index]
+    $buffer setLocation {*}[$mux getLocation]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $::chip_block ${base}_tap_delay${index}_out]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect [$pin getNet]
+    [$buffer findITerm X] connect $branch
+    $pin connect $branch
+    estimate_parasitics -placement
+    set arrival [mean_arrival $pins]
+  }
+  puts [format "clock: %s, %d delay buffers on its clk input, the pins below at %.3f ns" [$mux getName] $index $arrival]
+}
+
+# In the test modes clk replaces sen_clk and spi_sck at their clock muxes,
+# below which the tree builder made trees of their own, and the sensor and
+# SPI pins are timed to the tester on clk. Each mux's clk input is tapped
+# from the register tree where the port registers below it meet the mean
+# arrival of clk: the tap is the nearest net at or before the arrival wanted,
+# since the wire to it adds delay that its own arrival does not show, and
+# delay buffers then take them to no more than 0.15 ns before the mean. The
+# register that drives spi_miso sits beside its pad, at the end of a far-load
+# buffer 0.6 ns behind the other SPI registers, so it takes clk through a mux
+# of its own beside it, tapped in the same way for 0.3 ns before the mean, as
+# the other output registers are placed.
+# Both muxes take their select from a buffer beside the SPI mux, in the SPI
+# mux's place on the select net.
 set miso_register [lindex [pad_driver_path [$::chip_block findInst u_pad_spi_miso]] end]
 if {$miso_register eq {}} {
   error "clock: no register drives the spi_miso pad"
 }
 set miso_pin "[$miso_register getName]/CLK"
 set_case_analysis 1 [get_ports test_mode]
-foreach mux [$::chip_block getInsts] {
-  if {![string match *u_mux_spi_sck.u_cell [$mux getName]]} {
-    continue
-  }
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+set test_ports [port_registers]
+set muxes [lmap inst [$::chip_block getInsts] {expr {[string match *u_mux_s*.u_cell [$inst getName]] ? $inst : [continue]}}]
+if {[llength $muxes] < 2} {
+  error "clock: the clock muxes of sen_clk and spi_sck are not found"
+}
+set miso_mux {}
+foreach mux $muxes {
   set mux_pin [$mux findITerm A1]
   set start [$mux_pin getNet]
   lassign [$mux getLocation] mux_x mux_y
-  if {[lsearch -exact [tree_sinks [[$mux findITerm X] getNet]] $miso_pin] < 0} {
-    continue
+  set sinks [tree_sinks [[$mux findITerm X] getNet]]
+  if {[lsearch -exact $sinks $miso_pin] >= 0} {
+    set miso_mux $mux
   }
-  for {set round 0} {$round < 3} {incr round} {
+  set ports [lmap pin $sinks {expr {$pin ne $miso_pin && [dict exists $test_ports [pin_cell_name $pin]] ? $pin : [continue]}}]
+  if {$ports eq {}} {
+    error "clock: no port register below [$mux getName]"
+  }
+  for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
-    set arrival [get_property [sta::find_pin $miso_pin] arrival_max_rise]
+    set port_mean [mean_arrival $ports]
     set tap_arrival [get_property [sta::find_pin [$mux getName]/A1] arrival_max_rise]
-    puts [format "clock: %s at %.3f ns in the test modes, %.3f before the mean, tap %s at %.3f" \
-      $miso_pin $arrival [expr {$mean - $arrival}] [[$mux_pin getNet] getName] $tap_arrival]
-    if {abs($mean - 0.3 - $arrival) < 0.1} {
+    puts [format "clock: %d port registers below %s at %.3f ns in the test modes, mean of clk %.3f, tap %s at %.3f" \
+      [llength $ports] [$mux getName] $port_mean $mean [[$mux_pin getNet] getName] $tap_arrival]
+    if {$port_mean < $mean + 0.1} {
       break
     }
-    set tap [nearest_tap [expr {$tap_arrival + $mean - 0.3 - $arrival}] $mux_x $mux_y 2000 $bus_tree]
-    if {$tap eq {}} {
-      error "clock: no net of the register tree near [$mux getName] for its clk input"
+    set tap [nearest_tap [expr {$tap_arrival + $mean - $port_mean}] $mux_x $mux_y 2000 $bus_tree 1]
+    if {$tap eq {} || $tap eq [$mux_pin getNet]} {
+      puts "clock: no earlier tap for [$mux getName]"
+      break
     }
     $mux_pin connect $tap
   }
+  test_clock_delay $mux $mux_pin $ports [expr {$mean - 0.15}]
   if {[$mux_pin getNet] ne $start} {
     remove_unloaded $start
   }
 }
+if {$miso_mux eq {}} {
+  error "clock: the spi_miso register is below no clock mux"
+}
+
+set select_pin [$miso_mux findITerm S]
+set select [odb::dbInst_create $::chip_block [[ord::get_db] findMaster sg13g2_buf_2] spi_clock_select]
+$select setLocation {*}[$miso_mux getLocation]
+$select setPlacementStatus PLACED
+[$select findITerm A] connect [$select_pin getNet]
+set select_net [odb::dbNet_create $::chip_block spi_clock_select_out]
+[$select findITerm X] connect $select_net
+$select_pin connect $select_net
+
+set miso_clock [$miso_register findITerm CLK]
+set clone [odb::dbInst_create $::chip_block [$miso_mux getMaster] spi_miso_clock_mux]
+$clone setLocation {*}[$miso_register getLocation]
+$clone setPlacementStatus PLACED
+[$clone findITerm A0] connect [$miso_clock getNet]
+[$clone findITerm S] connect $select_net
+[$clone findITerm A1] connect [[$miso_mux findITerm A1] getNet]
+set clone_net [odb::dbNet_create $::chip_block spi_miso_clock_mux_out]
+$clone_net setSigType CLOCK
+[$clone findITerm X] connect $clone_net
+$miso_clock connect $clone_net
+set clone_pin [$clone findITerm A1]
+lassign [$clone getLocation] clone_x clone_y
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set arrival [get_property [sta::find_pin $miso_pin] arrival_max_rise]
+  set tap_arrival [get_property [sta::find_pin spi_miso_clock_mux/A1] arrival_max_rise]
+  puts [format "clock: %s at %.3f ns in the test modes, %.3f before the mean, tap %s at %.3f" \
+    $miso_pin $arrival [expr {$mean - $arrival}] [[$clone_pin getNet] getName] $tap_arrival]
+  if {$arrival < $mean - 0.2} {
+    break
+  }
+  set tap [nearest_tap [expr {$tap_arrival + $mean - 0.3 - $arrival}] $clone_x $clone_y 2000 $bus_tree 1]
+  if {$tap eq {} || $tap eq [$clone_pin getNet]} {
+    puts "clock: no earlier tap for spi_miso_clock_mux"
+    break
+  }
+  $clone_pin connect $tap
+}
+test_clock_delay $clone $clone_pin [list $miso_pin] [expr {$mean - 0.35}]
 unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
 
 # Each bus register drives its pad through a strong buffer beside it, and its
 # scan successor takes Q through a buffer of its own, which keeps the long scan

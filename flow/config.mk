@@ -107,9 +107,6 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 # delay cells between the out_clk inverter and its pad, as release 1.2.1's
 # ECO sized them (run r10); the ECO stage sizes them again on the routes
 export FLOW_OUT_CLOCK_BRANCH = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
-# ECO: delay added on the SPI registers' test clock. The clock stage taps
-# that clock where the registers meet the mean arrival, so none is added.
-export FLOW_SPI_TEST_CLOCK_DELAY = 0.0
 # ECO: hold margin over the fast corner, which fill on the capture clock took
 # up to 0.068 ns of on r7
 export FLOW_ECO_HOLD_MARGIN = 0.15

@@ -27,7 +27,7 @@ CLOCK_KINDS = [
     ("splits (clock_split_*)", lambda name, master: name.startswith("clock_split_")),
     ("far-load buffers (clock_far_*)", lambda name, master: name.startswith("clock_far_")),
     ("port register delays (*_clock_delay*)", lambda name, master: "_clock_delay" in name),
-    ("SPI test-clock delays (*_test_delay*)", lambda name, master: "_test_delay" in name),
+    ("clock multiplexer tap delays (*_tap_delay*)", lambda name, master: "_tap_delay" in name),
     ("out_clk branch (inverter, bus_clock_delay*, bus_phase_*)",
      lambda name, master: name.startswith(("bus_clock_delay", "bus_phase_")) or name == "u_core.u_out_clock.u_cell"),
     ("bus subtree (bus_clock_*)", lambda name, master: name.startswith("bus_clock_")),
@@ -87,7 +87,9 @@ def read_names(path):
         fields = line.split("\t")
         if len(fields) != 2:
             raise GridError(f"{path.name}:{number} cannot be read")
-        names[fields[0]] = fields[1]
+        # the database escapes the brackets of generate-loop names, which
+        # the power check's groups and the timing sessions write plain
+        names[re.sub(r"\\(.)", r"\1", fields[0])] = fields[1]
     if not names:
         raise GridError(f"{path.name} names no instance")
     return names
