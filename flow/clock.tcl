@@ -464,6 +464,7 @@ remove_unloaded $source
 # arrival at the pins below it is no earlier than wanted
 proc test_clock_delay {mux pin pins wanted} {
   set base [regsub -all {[^A-Za-z0-9_]} [$mux getName] _]
+  estimate_parasitics -placement
   set arrival [mean_arrival $pins]
   for {set index 0} {$index < 12 && $arrival < $wanted} {incr index} {
     set buffer [odb::dbInst_create $::chip_block [[ord::get_db] findMaster sg13g2_buf_2] ${base}_tap_delay$index]
@@ -519,22 +520,31 @@ foreach mux $muxes {
   if {$ports eq {}} {
     error "clock: no port register below [$mux getName]"
   }
-  for {set round 0} {$round < 4} {incr round} {
+  set best {}
+  set tried [list [$mux_pin getNet]]
+  for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement
     set port_mean [mean_arrival $ports]
     set tap_arrival [get_property [sta::find_pin [$mux getName]/A1] arrival_max_rise]
     puts [format "clock: %d port registers below %s at %.3f ns in the test modes, mean of clk %.3f, tap %s at %.3f" \
       [llength $ports] [$mux getName] $port_mean $mean [[$mux_pin getNet] getName] $tap_arrival]
+    # an early tap can be delayed below, a late one cannot
+    set error [expr {abs($port_mean - $mean) + ($port_mean > $mean + 0.1 ? 10 : 0)}]
+    if {$best eq {} || $error < [lindex $best 0]} {
+      set best [list $error [$mux_pin getNet]]
+    }
     if {$port_mean < $mean + 0.1} {
       break
     }
     set tap [nearest_tap [expr {$tap_arrival + $mean - $port_mean}] $mux_x $mux_y 2000 $bus_tree 1]
-    if {$tap eq {} || $tap eq [$mux_pin getNet]} {
+    if {$tap eq {} || [lsearch -exact $tried $tap] >= 0} {
       puts "clock: no earlier tap for [$mux getName]"
       break
     }
+    lappend tried $tap
     $mux_pin connect $tap
   }
+  $mux_pin connect [lindex $best 1]
   test_clock_delay $mux $mux_pin $ports [expr {$mean - 0.15}]
   if {[$mux_pin getNet] ne $start} {
     remove_unloaded $start
@@ -566,22 +576,30 @@ $clone_net setSigType CLOCK
 $miso_clock connect $clone_net
 set clone_pin [$clone findITerm A1]
 lassign [$clone getLocation] clone_x clone_y
-for {set round 0} {$round < 4} {incr round} {
+set best {}
+set tried [list [$clone_pin getNet]]
+for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set arrival [get_property [sta::find_pin $miso_pin] arrival_max_rise]
   set tap_arrival [get_property [sta::find_pin spi_miso_clock_mux/A1] arrival_max_rise]
   puts [format "clock: %s at %.3f ns in the test modes, %.3f before the mean, tap %s at %.3f" \
     $miso_pin $arrival [expr {$mean - $arrival}] [[$clone_pin getNet] getName] $tap_arrival]
+  set error [expr {abs($mean - 0.3 - $arrival) + ($arrival > $mean - 0.2 ? 10 : 0)}]
+  if {$best eq {} || $error < [lindex $best 0]} {
+    set best [list $error [$clone_pin getNet]]
+  }
   if {$arrival < $mean - 0.2} {
     break
   }
   set tap [nearest_tap [expr {$tap_arrival + $mean - 0.3 - $arrival}] $clone_x $clone_y 2000 $bus_tree 1]
-  if {$tap eq {} || $tap eq [$clone_pin getNet]} {
+  if {$tap eq {} || [lsearch -exact $tried $tap] >= 0} {
     puts "clock: no earlier tap for spi_miso_clock_mux"
     break
   }
+  lappend tried $tap
   $clone_pin connect $tap
 }
+$clone_pin connect [lindex $best 1]
 test_clock_delay $clone $clone_pin [list $miso_pin] [expr {$mean - 0.35}]
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
