@@ -460,6 +460,17 @@ for {set round 0} {$round < 3} {incr round} {
 
 remove_unloaded $source
 
+# the delay of the wire from a clock pin's driver to the pin, which a tap's
+# own arrival does not show
+proc tap_wire {pin} {
+  set driver [net_driver [$pin getNet]]
+  set arrival [get_property [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
+  if {$driver eq {} || [catch {get_property [sta::find_pin [$driver getName]/X] arrival_max_rise} source]} {
+    return 0.0
+  }
+  return [expr {max(0.0, $arrival - $source)}]
+}
+
 # sg13g2_buf_2 cells ahead of a clock mux's clk input, until the mean
 # arrival at the pins below it is no earlier than wanted
 proc test_clock_delay {mux pin pins wanted} {
@@ -486,8 +497,9 @@ proc test_clock_delay {mux pin pins wanted} {
 # SPI pins are timed to the tester on clk. Each mux's clk input is tapped
 # from the register tree where the port registers below it meet the mean
 # arrival of clk: the tap is the nearest net at or before the arrival wanted,
-# since the wire to it adds delay that its own arrival does not show, and
-# delay buffers then take them to no more than 0.15 ns before the mean. The
+# less the delay of the wire to the present tap, since a tap's own arrival
+# does not show its wire, and delay buffers then take them to no more than
+# 0.15 ns before the mean. The
 # register that drives spi_miso sits beside its pad, at the end of a far-load
 # buffer 0.6 ns behind the other SPI registers, so it takes clk through a mux
 # of its own beside it, tapped in the same way for 0.3 ns before the mean, as
@@ -536,7 +548,7 @@ foreach mux $muxes {
     if {$port_mean < $mean + 0.1} {
       break
     }
-    set tap [nearest_tap [expr {$tap_arrival + $mean - $port_mean}] $mux_x $mux_y 2000 $bus_tree 1]
+    set tap [nearest_tap [expr {$tap_arrival + $mean - $port_mean - [tap_wire $mux_pin]}] $mux_x $mux_y 2000 $bus_tree 1]
     if {$tap eq {} || [lsearch -exact $tried $tap] >= 0} {
       puts "clock: no earlier tap for [$mux getName]"
       break
@@ -591,7 +603,7 @@ for {set round 0} {$round < 6} {incr round} {
   if {$arrival < $mean - 0.2} {
     break
   }
-  set tap [nearest_tap [expr {$tap_arrival + $mean - 0.3 - $arrival}] $clone_x $clone_y 2000 $bus_tree 1]
+  set tap [nearest_tap [expr {$tap_arrival + $mean - 0.3 - $arrival - [tap_wire $clone_pin]}] $clone_x $clone_y 2000 $bus_tree 1]
   if {$tap eq {} || [lsearch -exact $tried $tap] >= 0} {
     puts "clock: no earlier tap for spi_miso_clock_mux"
     break

@@ -122,11 +122,11 @@ Run r12 (release 1.3, commit ``06f7fda``) draws 29.00 mW at the workload and the
     python3 flow/power_tables.py --signoff <r12>/signoff/kolyma_efc --results <r12>/flow/results/ihp-sg13g2/kolyma_efc \
         --eco <r12>/flow/eco --variant base --sdc-dir constraints --out build/power_r12
 
-The script wrote every table and then failed::
+The script's first run on r12 (commit ``06f7fda``) wrote every table and then failed::
 
     FAIL power-tables: the clock tree kinds sum to 6.786 mW and the clock tree class to 7.230 mW; 304 cells of the power check's clock group were not matched in the database, such as clkbuf_0_u_core.u_bank0.g_macro[0].read_clk
 
-The tree builder names the buffers below a gate made in a generate loop after its net, with the loop's brackets, and the database keeps a backslash before them that the power check drops. Those 304 cells (0.444 mW) are missing from the table of clock tree kinds, so the tree builder's stages are not given for r12. The power by class comes from ``make grid``'s reading of the same figures, which matches the power check.
+The tree builder names the buffers below a gate made in a generate loop after its net, with the loop's brackets, and the database keeps a backslash before them that the power check drops. The script now takes the backslashes out of the database's names (commit ``0ed3a1d``), and its second run on the same folders, with ``--out build/power_r12b``, ended with exit status 0 and wrote the tables below. The tree builder's buffers are counted by stage in that run; in the first run's table they were missing.
 
 .. table:: Power by class, kolyma_efc, 29.000 mW
 
@@ -141,27 +141,43 @@ The tree builder names the buffers below a gate made in a generate loop after it
    fill, tap and antenna  608107  0.000  0.0
    =====================  ======  =====  ====
 
-
 .. table:: Clock tree class by kind, kolyma_efc (mW at the slow corner on the workload)
 
    ========================================================  =====  ======  ===================================================================================================  ========  =====  =====  =====  =====  =====
    kind                                                      cells  stages  masters                                                                                              internal  wire   pins   total  loads  sinks
    ========================================================  =====  ======  ===================================================================================================  ========  =====  =====  =====  =====  =====
-   tree builder dummy loads                                  326    1-20    155 sg13g2_inv_1, 85 sg13g2_inv_4, 46 sg13g2_buf_8, 30 sg13g2_inv_2, 9 sg13g2_buf_2, 1 sg13g2_inv_8  0.246     0.000  0.000  0.246  0      0
+   tree builder buffers, stage  3                            3      3       3 sg13g2_buf_8                                                                                       0.011     0.000  0.003  0.015  5      0
+   tree builder buffers, stage  4                            7      4       7 sg13g2_buf_8                                                                                       0.029     0.005  0.010  0.045  13     0
+   tree builder buffers, stage  5                            11     5       11 sg13g2_buf_8                                                                                      0.053     0.023  0.014  0.090  24     0
+   tree builder buffers, stage  6                            9      6       9 sg13g2_buf_8                                                                                       0.036     0.023  0.006  0.064  14     0
+   tree builder buffers, stage  7                            30     7       30 sg13g2_buf_8                                                                                      0.041     0.027  0.009  0.076  102    17
+   tree builder buffers, stage  8                            82     8       82 sg13g2_buf_8                                                                                      0.053     0.149  0.022  0.224  358    287
+   tree builder buffers, stage  9                            14     9       14 sg13g2_buf_8                                                                                      0.037     0.016  0.010  0.062  26     0
+   tree builder buffers, stage 10                            40     10      40 sg13g2_buf_8                                                                                      0.147     0.250  0.049  0.447  124    50
+   tree builder buffers, stage 11                            12     11      12 sg13g2_buf_8                                                                                      0.070     0.035  0.019  0.124  20     0
+   tree builder buffers, stage 12                            47     12      47 sg13g2_buf_8                                                                                      0.143     0.105  0.046  0.294  166    53
+   tree builder buffers, stage 13                            108    13      108 sg13g2_buf_8                                                                                     0.116     0.053  0.042  0.212  386    183
+   tree builder buffers, stage 14                            212    14      212 sg13g2_buf_8                                                                                     0.264     0.128  0.072  0.464  1013   801
+   tree builder buffers, stage 15                            177    15      177 sg13g2_buf_8                                                                                     0.176     0.064  0.058  0.298  935    813
+   tree builder buffers, stage 16                            86     16      86 sg13g2_buf_8                                                                                      0.252     0.193  0.126  0.571  347    193
+   tree builder buffers, stage 17                            133    17      133 sg13g2_buf_8                                                                                     0.587     0.290  0.332  1.210  784    448
+   tree builder buffers, stage 18                            295    18      295 sg13g2_buf_8                                                                                     1.082     0.283  0.474  1.840  2048   1921
+   tree builder buffers, stage 19                            8      19      8 sg13g2_buf_8                                                                                       0.047     0.014  0.021  0.082  60     55
+   tree builder buffers, stage 21                            2      21      2 sg13g2_buf_8                                                                                       0.011     0.000  0.000  0.011  0      0
+   tree builder dummy loads                                  326    5-20    155 sg13g2_inv_1, 85 sg13g2_inv_4, 46 sg13g2_buf_8, 30 sg13g2_inv_2, 9 sg13g2_buf_2, 1 sg13g2_inv_8  0.246     0.000  0.000  0.246  0      0
    tree builder delay buffers                                0      -       -                                                                                                    0         0      0      0      0      0
    splits (clock_split_*)                                    2      13      2 sg13g2_buf_16                                                                                      0.009     0.004  0.006  0.019  16     0
-   far-load buffers (clock_far_*)                            86     1-20    86 sg13g2_buf_8                                                                                      0.399     0.032  0.062  0.494  112    50
+   far-load buffers (clock_far_*)                            86     1-20    86 sg13g2_buf_8                                                                                      0.399     0.032  0.062  0.494  112    48
    port register delays (*_clock_delay*)                     4      15-18   3 sg13g2_dlygate4sd3_1, 1 sg13g2_dlygate4sd1_1                                                       0.012     0.002  0.005  0.019  4      1
    SPI test-clock delays (*_test_delay*)                     0      -       -                                                                                                    0         0      0      0      0      0
    out_clk branch (inverter, bus_clock_delay*, bus_phase_*)  0      -       -                                                                                                    0         0      0      0      0      0
    bus subtree (bus_clock_*)                                 9      11-13   6 sg13g2_buf_8, 3 sg13g2_buf_16                                                                      0.069     0.073  0.018  0.160  26     17
-   clock gates                                               21     6-12    21 sg13g2_slgcp_1                                                                                    0.030     0.001  0.003  0.033  21     1
+   clock gates                                               53     5-12    53 sg13g2_slgcp_1                                                                                    0.077     0.001  0.007  0.085  53     1
    clock multiplexers                                        2      2       2 sg13g2_mux2_2                                                                                      0.002     0.004  0.002  0.008  3      0
    inverters                                                 1      14      1 sg13g2_inv_8                                                                                       0.002     0.000  0.000  0.002  1      0
    other sg13g2_buf_16                                       2      2-19    2 sg13g2_buf_16                                                                                      0.024     0.038  0.008  0.069  8      0
-   all                                                       1457                                                                                                                3.721     1.715  1.345  6.786
+   all                                                       1761                                                                                                                3.991     1.813  1.420  7.230
    ========================================================  =====  ======  ===================================================================================================  ========  =====  =====  =====  =====  =====
-
 
 .. table:: Hold and delay cells by endpoint class, kolyma_efc (worst hold slack in ns, fast corner)
 
@@ -189,13 +205,19 @@ The tree builder names the buffers below a gate made in a generate loop after it
    final only            0      0            0              0               0           0
    ====================  =====  ===========  =============  ==============  ==========  =====
 
-The session lines of the same run::
+clock pins at typ_1p20V_25C, func: worst slew 178.7 ps at u_core.u_bank1.g_macro[3].u_ram.u_macro/A_CLK, 5 of 4887 pins (18 on macros) over 150 ps
+clock tree power: 3.991 mW internal, 1.813 mW switching wire, 1.420 mW switching pins, 0.0057 mW leakage; the 889 cells that drive register, macro or pad clock pins switch 0.794 mW of wire and 0.808 mW of pins
+hold cells: 821 in the final database, 817 named hold*; hold* names by stage 4_1_cts 536, 5_1_grt 548, 5_2_route 548, eco 5_route_prepared 817, eco 5_route_branch 817, 5_route 817
+
+The session lines of the second run::
 
     clock pins at typ_1p20V_25C, func: worst slew 178.7 ps at u_core.u_bank1.g_macro[3].u_ram.u_macro/A_CLK, 5 of 4887 pins (18 on macros) over 150 ps
-    clock tree power: 3.721 mW internal, 1.715 mW switching wire, 1.345 mW switching pins, 0.0045 mW leakage; the 706 cells that drive register, macro or pad clock pins switch 0.738 mW of wire and 0.787 mW of pins
+    clock tree power: 3.991 mW internal, 1.813 mW switching wire, 1.420 mW switching pins, 0.0057 mW leakage; the 889 cells that drive register, macro or pad clock pins switch 0.794 mW of wire and 0.808 mW of pins
     hold cells: 821 in the final database, 817 named hold*; hold* names by stage 4_1_cts 536, 5_1_grt 548, 5_2_route 548, eco 5_route_prepared 817, eco 5_route_branch 817, 5_route 817
 
-The clock tree class fell from 16.97 mW to 7.23 mW. The tree builder's buffers are ``sg13g2_buf_8`` and no longer ``sg13g2_buf_16``, and the tree stage's estimate on release 1.2.1's RTL put that change alone at 16.74 to 10.84 mW (trials c0 and c1, ``make power-estimate`` with r10's activity). The rest is the gating: the leaves behind the 45 new gates toggle only while their gates are open. The class now holds 3.72 mW of internal power and 3.06 mW of switching, against 11.07 and 5.89 mW.
+In both runs the out_clk branch's four delay cells and its inverter are not in the kind of their own: the power check does not put the delay cells in its clock group, and the inverter is counted with the inverters. The kind "SPI test-clock delays" of this run's table is the one that later became "clock multiplexer tap delays".
+
+The clock tree class fell from 16.97 mW to 7.23 mW. The tree builder's buffers are ``sg13g2_buf_8`` and no longer ``sg13g2_buf_16``, and the tree stage's estimate on release 1.2.1's RTL put that change alone at 16.74 to 10.84 mW (trials c0 and c1, ``make power-estimate`` with r10's activity). The rest is the gating: the leaves behind the 45 new gates toggle only while their gates are open. The class now holds 3.99 mW of internal power and 3.23 mW of switching, against 11.07 and 5.89 mW. The tree builder's 1,276 ``sg13g2_buf_8`` buffers draw 6.129 mW, and the 295 at stage 18, most of them leaves, draw the most, 1.840 mW.
 
 The sequential class fell from 12.10 mW to 7.97 mW, because 2,050 flops take a clock edge on average against 3,477 (run record Power activity). The macros fell from 12.61 mW to 6.09 mW. The bitmap macros' clear writes of words that read zero are gone (21,718 in the workload), and the read-data registers that follow the macros are clocked only after a read. Pads (6.23 mW) and combinational logic (1.48 mW) are as before.
 
@@ -233,4 +255,4 @@ The sequential class fell from 12.10 mW to 7.97 mW, because 2,050 flops take a c
 
 The final database holds 821 hold and delay cells against 1,353, and the target of 700 is missed. The tree stage left 539 (r10: 778). Its scan-path cells fell from 426 to 15 once the chain was stitched by clock gate, and its repair read each mode's case analysis. The ECO's first round added 269 more at its 0.15 ns margin on the extracted routes (r10: 364), 173 of them on other register inputs and 50 on SRAM inputs. The 128 cells on the sensor inputs are needed at the slow corner in the test modes (see the correction above). The 370 cells of the tree stage in the class "other" were not traced on r12. In trial d1, on the same RTL, the largest groups of the tree stage's cells were on the Huffman table's length registers (100) and the cell counter (82), on paths between gated branches whose arrivals the tree builder balances coarsely.
 
-Not checked: the clock tree's stages on r12 (the gap above), and whether any hold cell could be removed.
+Not checked: whether any hold cell could be removed.
