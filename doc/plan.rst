@@ -392,4 +392,4 @@ The scan chain is stitched in groups by clock gate, or by the pad or multiplexer
 
 Hold is repaired with each mode's case analysis in turn (``func``, ``scan_shift``, ``mbist``) at the tree stage, at global route and in the ECO's first round, not with ``test_mode`` and ``scan_en`` free. The sensor inputs still need six or seven delay cells each, because sign-off judges hold at every corner. In the test modes the sensor registers take ``clk`` through their multiplexer, about 4.7 ns after the ``clk`` pin at the slow corner and 2.0 ns at the fast one (trial e2 at global route), and the tester's minimum input delay is 1.0 ns, so the slow corner is about 3.3 ns short without them and the fast corner about 0.9 ns. The -3.1 ns that release 1.2.1's tree stage read there was this slow corner miss, not a mix of the two corners.
 
-In the test modes the sensor and SPI registers take ``clk`` through their clock multiplexers, below which the tree builder builds ``sen_clk`` and ``spi_sck`` trees eight buffers deep, and the pins are timed to the tester on ``clk``. Each multiplexer's ``clk`` input is tapped from the register tree, and delayed by buffers where the nearest tap is early, so that the mean of the port registers below it comes out at the mean arrival of ``clk``. In run r12 the SPI multiplexer was tapped for the register that drives ``spi_miso`` alone, which took the other SPI registers 1.15 ns before the mean, and the sensor multiplexer kept the tree builder's tap, about 1 ns after it; the clocks check of sign-off failed on that band in ``mbist``. The ``spi_miso`` register sits beside its pad behind a far-load buffer, about 0.6 ns after the other SPI registers, and with the shared tap at their mean it missed its output budget in ``mbist`` by 0.497 ns (trial e1). It therefore takes its clock through a multiplexer of its own beside it, a copy of the SPI multiplexer whose ``spi_sck`` input is its old clock net, tapped and delayed so that it comes out 0.3 ns before the mean, as the other output registers do. In ``func`` the sensor's input registers sit beside their pads on far-load buffers of the ``sen_clk`` tree, and ``input_y[1]`` came 0.508 ns after the mean of ``sen_clk`` in r12; the buffer ahead of each such register is tapped further up the tree until it is within 0.3 ns (Physical design flow, Pin-timed outputs).
+In the test modes the sensor and SPI registers take ``clk`` through their clock multiplexers, below which the tree builder builds ``sen_clk`` and ``spi_sck`` trees eight buffers deep, and the pins are timed to the tester on ``clk``. Each multiplexer's ``clk`` input is tapped from the register tree, and delayed by buffers where the nearest tap is early, so that the mean of the port registers below it comes out at the mean arrival of ``clk``. In run r12 the SPI multiplexer was tapped for the register that drives ``spi_miso`` alone, which took the other SPI registers 1.15 ns before the mean, and the sensor multiplexer kept the tree builder's tap, about 1 ns after it; the clocks check of sign-off failed on that band in ``mbist``. The ``spi_miso`` register sits beside its pad behind a far-load buffer, about 0.6 ns after the other SPI registers, and with the shared tap at their mean it missed its output budget in ``mbist`` by 0.497 ns (trial e1). It therefore takes its clock through a multiplexer of its own beside it, a copy of the SPI multiplexer whose ``spi_sck`` input is its old clock net, tapped and delayed so that it comes out 0.3 ns before the mean, as the other output registers do. In ``func`` the sensor's input registers sit beside their pads along the west side, and the tree builder's far-load buffers reached them spread over 0.8 ns (``input_y[1]`` 0.508 ns after the mean of ``sen_clk`` in r12, ``input_y[6]`` 0.552 ns after it in r13). They hang on a subtree of their own, built as the output bus's is, whose root is tapped below the ``sen_clk`` multiplexer where their mean meets the mean of ``sen_clk``; the same group then meets the mean of ``clk`` in the test modes through the multiplexer's tap (Physical design flow, Pin-timed outputs).

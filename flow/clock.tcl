@@ -151,6 +151,70 @@ proc net_driver {net} {
   return {}
 }
 
+# the delay of the wire from a clock pin's driver to the pin, which a tap's
+# own arrival does not show
+proc tap_wire {pin} {
+  set driver [net_driver [$pin getNet]]
+  set arrival [get_property [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
+  if {$driver eq {} || [catch {get_property [sta::find_pin [$driver getName]/X] arrival_max_rise} source]} {
+    return 0.0
+  }
+  return [expr {max(0.0, $arrival - $source)}]
+}
+
+proc bus_buffer {master name x y} {
+  set buffer [odb::dbInst_create $::chip_block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $::chip_block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  return $buffer
+}
+
+proc centre {insts} {
+  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# A subtree of its own for registers along one die edge: leaves of four
+# registers at most, in two halves by height, each half under an
+# sg13g2_buf_16, and an sg13g2_buf_16 root between the halves, whose input is
+# left open. Returns the root, the halves' buffers and every buffer.
+proc port_subtree {prefix registers} {
+  set registers [lsort -integer -index 0 [lmap register $registers {list [lindex [$register getLocation] 1] $register}]]
+  set half [expr {([llength $registers] + 1) / 2}]
+  set halves [list [lrange $registers 0 [expr {$half - 1}]] [lrange $registers $half end]]
+  set tree {}
+  set mids {}
+  foreach group_registers $halves side {south north} {
+    set groups [expr {([llength $group_registers] + 3) / 4}]
+    set size [expr {([llength $group_registers] + $groups - 1) / $groups}]
+    set leaves {}
+    for {set first 0} {$first < [llength $group_registers]} {incr first $size} {
+      set group [lmap item [lrange $group_registers $first [expr {$first + $size - 1}]] {lindex $item 1}]
+      set leaf [bus_buffer sg13g2_buf_8 ${prefix}_${side}_[llength $leaves] {*}[centre $group]]
+      foreach register $group {
+        [$register findITerm CLK] connect [[$leaf findITerm X] getNet]
+      }
+      lappend leaves $leaf
+    }
+    set mid [bus_buffer sg13g2_buf_16 ${prefix}_$side {*}[centre $leaves]]
+    foreach leaf $leaves {
+      [$leaf findITerm A] connect [[$mid findITerm X] getNet]
+    }
+    lappend mids $mid
+    lappend tree $mid {*}$leaves
+  }
+  set root [bus_buffer sg13g2_buf_16 ${prefix}_root {*}[centre $mids]]
+  foreach mid $mids {
+    [$mid findITerm A] connect [[$root findITerm X] getNet]
+  }
+  lappend tree $root
+  return [list $root $mids $tree]
+}
+
 # The tree builder holds leaves to CTS_CLUSTER_SIZE, but the root of a gated
 # branch can drive more than the Liberty fanout of 8. Such loads are split by
 # x into groups of eight or fewer, each behind a buffer of its own.
@@ -280,56 +344,91 @@ foreach pad [chip_pads] {
   incr delayed
 }
 
-# The sensor's input registers sit beside their pads, on far-load buffers at
-# the ends of the sen_clk tree, and the clock reached some over 0.5 ns after
-# its mean. The buffer that drives such a register is tapped one level
-# further up the tree, while it is a buffer that drives port registers alone,
-# until the register is within 0.3 ns of the mean. Their far-load wires are
-# long, so the tap may climb most of the tree.
+# nets below a clock net through buffers alone, the net itself included
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend nets {*}[tree_nets [[[$iterm getInst] findITerm X] getNet]]
+    }
+  }
+  return $nets
+}
+
+# The sensor's input registers sit beside their pads along the west side. The
+# tree builder reached them through far-load buffers from leaves up to 1 mm
+# away, and sen_clk came to them spread over 0.8 ns (run r13, 0.552 ns after
+# the mean at worst), which the estimate at placement did not show for long
+# wires. They hang on a subtree of their own, as the output bus does, tapped
+# from the sen_clk tree where their mean meets the mean of sen_clk. The tap is
+# a net below the sen_clk mux reached through buffers alone, of fewer than 8
+# loads, sought at the arrival wanted less the wire to the present tap.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 set func_ports [port_registers]
-set sen_pins [lmap pin [get_pins -of_objects [all_registers -clock sen_clk] -filter "is_clock == 1"] {get_full_name $pin}]
-set sen_mean [mean_arrival $sen_pins]
-puts "clock: mean sen_clk arrival [format %.3f $sen_mean] ns at [llength $sen_pins] registers"
-foreach pin $sen_pins {
-  if {![dict exists $func_ports [pin_cell_name $pin]]} {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
-  set steps 0
-  while 1 {
-    estimate_parasitics -placement
-    set late [expr {[get_property [sta::find_pin $pin] arrival_max_rise] - $sen_mean}]
-    if {$late < 0.3 || $steps >= 8} {
-      break
-    }
-    set buffer [net_driver [$iterm getNet]]
-    if {$buffer eq {} || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-      break
-    }
-    set others [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "sg13g2_antennanp" && ![dict exists $func_ports [get_full_name [get_cells -of_objects [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]]]] ? $load : [continue]}}]
-    if {$others ne {}} {
-      break
-    }
-    set old [[$buffer findITerm A] getNet]
-    set parent [net_driver $old]
-    if {$parent eq {} || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} {
-      break
-    }
-    set up [[$parent findITerm A] getNet]
-    if {[clock_loads $up] >= 8} {
-      break
-    }
-    [$buffer findITerm A] connect $up
-    remove_unloaded $old
-    incr steps
-  }
-  if {$steps > 0} {
-    puts [format "clock: %s %.3f ns after the mean of sen_clk, its buffer tapped %d levels up" $pin $late $steps]
+set sen_mux [lindex [lmap inst [$::chip_block getInsts] {expr {[string match *u_mux_sen_clk.u_cell [$inst getName]] ? $inst : [continue]}}] 0]
+if {$sen_mux eq {}} {
+  error "clock: the clock mux of sen_clk is not found"
+}
+set sen_root [[$sen_mux findITerm X] getNet]
+set sensor_pins [lmap pin [tree_sinks $sen_root] {expr {[dict exists $func_ports [pin_cell_name $pin]] ? $pin : [continue]}}]
+if {[llength $sensor_pins] < 2} {
+  error "clock: [llength $sensor_pins] port registers below the sen_clk mux"
+}
+set sensor_registers [lmap pin $sensor_pins {[sta::sta_to_db_pin [sta::find_pin $pin]] getInst}]
+set old_nets [lsort -unique [lmap register $sensor_registers {[[$register findITerm CLK] getNet] getName}]]
+lassign [port_subtree sensor_clock $sensor_registers] sensor_root sensor_mids sensor_tree
+foreach name $old_nets {
+  set net [$::chip_block findNet $name]
+  if {$net ne "NULL"} {
+    remove_unloaded $net
   }
 }
+set sensor_pin [$sensor_root findITerm A]
+$sensor_pin connect $sen_root
+set sen_pins [lmap pin [get_pins -of_objects [all_registers -clock sen_clk] -filter "is_clock == 1"] {get_full_name $pin}]
+set best {}
+set tried [list $sen_root]
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set sen_mean [mean_arrival $sen_pins]
+  set group_mean [mean_arrival $sensor_pins]
+  set tap_arrival [get_property [sta::find_pin sensor_clock_root/A] arrival_max_rise]
+  puts [format "clock: %d sensor port registers at %.3f ns, mean of sen_clk %.3f, tap %s at %.3f" \
+    [llength $sensor_pins] $group_mean $sen_mean [[$sensor_pin getNet] getName] $tap_arrival]
+  set error [expr {abs($group_mean - $sen_mean)}]
+  if {$best eq {} || $error < [lindex $best 0]} {
+    set best [list $error [$sensor_pin getNet]]
+  }
+  if {$error < 0.1} {
+    break
+  }
+  set wanted [expr {$tap_arrival + $sen_mean - $group_mean - [tap_wire $sensor_pin]}]
+  set found {}
+  foreach net [tree_nets $sen_root] {
+    set driver [net_driver $net]
+    if {[clock_loads $net] >= 8 || [lsearch -exact $tried $net] >= 0 || [lsearch -exact $sensor_tree $driver] >= 0} {
+      continue
+    }
+    set arrival [get_property [sta::find_pin "[$driver getName]/X"] arrival_max_rise]
+    if {$found eq {} || abs($arrival - $wanted) < [lindex $found 0]} {
+      set found [list [expr {abs($arrival - $wanted)}] $net]
+    }
+  }
+  if {$found eq {}} {
+    puts "clock: no other tap for the sensor subtree"
+    break
+  }
+  lappend tried [lindex $found 1]
+  $sensor_pin connect [lindex $found 1]
+}
+$sensor_pin connect [lindex $best 1]
+estimate_parasitics -placement
+puts [format "clock: sensor port registers at %.3f to %.3f ns, mean %.3f, mean of sen_clk %.3f, tap %s" \
+  [tcl::mathfunc::min {*}[lmap pin $sensor_pins {get_property [sta::find_pin $pin] arrival_max_rise}]] \
+  [tcl::mathfunc::max {*}[lmap pin $sensor_pins {get_property [sta::find_pin $pin] arrival_max_rise}]] \
+  [mean_arrival $sensor_pins] [mean_arrival $sen_pins] [[$sensor_pin getNet] getName]]
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
@@ -353,51 +452,7 @@ foreach pad [chip_pads] {
 }
 set bus_registers [lsort -integer -index 0 $bus_registers]
 
-proc bus_buffer {master name x y} {
-  set buffer [odb::dbInst_create $::chip_block [[ord::get_db] findMaster $master] $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $::chip_block ${name}_out]
-  $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
-  return $buffer
-}
-
-proc centre {insts} {
-  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
-  set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
-  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
-
-# leaves of four registers at most, in two halves by height
-set half [expr {([llength $bus_registers] + 1) / 2}]
-set halves [list [lrange $bus_registers 0 [expr {$half - 1}]] [lrange $bus_registers $half end]]
-set bus_tree {}
-set mids {}
-foreach registers $halves side {south north} {
-  set groups [expr {([llength $registers] + 3) / 4}]
-  set size [expr {([llength $registers] + $groups - 1) / $groups}]
-  set leaves {}
-  for {set first 0} {$first < [llength $registers]} {incr first $size} {
-    set group [lmap item [lrange $registers $first [expr {$first + $size - 1}]] {lindex $item 1}]
-    set leaf [bus_buffer sg13g2_buf_8 bus_clock_${side}_[llength $leaves] {*}[centre $group]]
-    foreach register $group {
-      [$register findITerm CLK] connect [[$leaf findITerm X] getNet]
-    }
-    lappend leaves $leaf
-  }
-  set mid [bus_buffer sg13g2_buf_16 bus_clock_$side {*}[centre $leaves]]
-  foreach leaf $leaves {
-    [$leaf findITerm A] connect [[$mid findITerm X] getNet]
-  }
-  lappend mids $mid
-  lappend bus_tree $mid {*}$leaves
-}
-set root [bus_buffer sg13g2_buf_16 bus_clock_root {*}[centre $mids]]
-foreach mid $mids {
-  [$mid findITerm A] connect [[$root findITerm X] getNet]
-}
-lappend bus_tree $root
+lassign [port_subtree bus_clock [lmap item $bus_registers {lindex $item 1}]] root mids bus_tree
 
 # out_clk takes a leaf of its own beside its pad, on the nearer half. The
 # RTL's inverter follows the leaf, and delay cells follow the inverter, so
@@ -459,17 +514,6 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 remove_unloaded $source
-
-# the delay of the wire from a clock pin's driver to the pin, which a tap's
-# own arrival does not show
-proc tap_wire {pin} {
-  set driver [net_driver [$pin getNet]]
-  set arrival [get_property [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
-  if {$driver eq {} || [catch {get_property [sta::find_pin [$driver getName]/X] arrival_max_rise} source]} {
-    return 0.0
-  }
-  return [expr {max(0.0, $arrival - $source)}]
-}
 
 # sg13g2_buf_2 cells ahead of a clock mux's clk input, until the mean
 # arrival at the pins below it is no earlier than wanted

@@ -12,8 +12,13 @@ eco_session $::env(ECO_SPEF)
 set ::small_masters [small_load_masters]
 
 set real [lmap found [violators {-max_slew -max_capacitance}] {lindex $found 0}]
-set real [lsearch -all -inline -not -glob $real u_pad_*]
-set pins [lsearch -all -inline -not -glob [violating_pins] u_pad_*]
+# the board side of the pads is the board's load; an input pad's core side
+# (p2c) is judged with the rest
+proc core_side {names} {
+  return [lmap name $names {expr {[string match u_pad_* $name] && ![string match */p2c $name] ? [continue] : $name}}]
+}
+set real [core_side $real]
+set pins [core_side [violating_pins]]
 foreach name $pins {
   puts "eco: [expr {$name in $real ? {over its limit} : {within the margin}}] $name"
 }

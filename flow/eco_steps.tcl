@@ -44,6 +44,7 @@ proc start_incremental {} {
 # larger share of what they may drive. They are held to 270 fF.
 set ::small_load_limit 0.3
 set ::small_load_margin 0.27
+set ::pad_slew_margin 1.08
 
 proc small_load_masters {} {
   lassign [dict get $::corner_views slow] cells
@@ -90,6 +91,13 @@ proc violating_pins {} {
   }
   # a loose design limit, so that each pin's own limit applies again
   set_max_capacitance 100 [current_design]
+  # An input pad's core side within 10% of the constraints' 1.2 ns: sign-off
+  # read test_mode's p2c at 1.223 ns on r13, where these sessions read less.
+  foreach pin [get_pins -quiet u_pad_*/p2c] {
+    if {[get_property $pin slew_max] > $::pad_slew_margin} {
+      lappend pins [get_full_name $pin]
+    }
+  }
   return [lsort -unique $pins]
 }
 
@@ -171,12 +179,23 @@ proc size_for_loads {prefix} {
       continue
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[string match PAD* [[$inst getMaster] getType]] || [$inst isDoNotTouch]} {
+    set iterm [$inst findITerm [lindex [split $name /] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$inst isDoNotTouch]} {
       continue
     }
-    set iterm [$inst findITerm [lindex [split $name /] end]]
     set net [$iterm getNet]
-    if {$iterm eq "NULL" || $net eq "NULL"} {
+    if {[string match PAD* [[$inst getMaster] getType]]} {
+      # An input pad's core side (p2c) that drives a long net takes a buffer
+      # at its pin, which legalizing moves into the core (r13: test_mode's
+      # p2c at 1.223 ns, which repair_design left). The board side of an
+      # output pad is the board's load and stays.
+      if {[[$iterm getMTerm] getName] ne "p2c"} {
+        continue
+      }
+      incr buffered
+      set loads [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+      lassign [$iterm getAvgXY] found x y
+      buffer_beside $net $loads [list $x $y] [[ord::get_db] findMaster sg13g2_buf_8] ${prefix}_pad_buffer$buffered
       continue
     }
     incr buffered

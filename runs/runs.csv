@@ -69,3 +69,7 @@ power_r12,base,make power-tables on r12's sign-off,,,,,,,"tables written, run FA
 ci_06f7fda,base,.ci/run from a fresh clone with an empty HOME,,,,,,,"pass in 11 min 15 s (beside r12)"
 release_1_3a,base,sign-off --release on r12's layout,,,,,,,"killed by the kernel for memory after 23 min beside the recording run and the extra DRC rules; lines up to then as r12's (routing failed, clocks failed, others passed); rerun alone"
 release_1_3,base,sign-off --release on r12's layout (alone),0.375,0.000,0.120,global route 0,0,552928,"SIGNOFF FAIL: 28 passed; failed routing (tool row) and clocks (port registers of the test modes); mutants 27 of 30 and 19 of 20 by the design's own bench; record 17 of 17; DRC and LVS clean; 52 min 46 s"
+power_r12b,base,make power-tables on r12's sign-off (escaped names matched),,,,,,,"PASS: clock tree kinds sum to the class's 7.230 mW; tree builder 1276 sg13g2_buf_8 6.129 mW, 295 at stage 18 1.840 mW; 821 delay cells as power_r12"
+f1,f1,4_cts from r12's placement (commit 8fbefe9 clock stage),,,,,,,"clock stage at placement parasitics, slow: sen_clk input registers within 0.3 ns of the sen_clk mean 2.098 (up to 7 levels up); test modes with mean of clk 3.888: sen_clk mux port registers 3.847, spi_sck mux 3.906, spi_miso register 3.553 after 4 delay buffers; earlier tries of the step: the uncommitted first ended the spi_sck mux 0.517 ns after the mean, 0ed3a1d left the sen_clk mux on a tap it had not measured, 3826c17 ended the sen_clk mux 0.184 ns after the mean"
+r13a,base,clean checkout of 0ed3a1d,,,,,,,"stopped during synthesis by hand: the same step's trial on r12's placement showed a tap left unmeasured, fixed in 3826c17"
+r13b,base,clean checkout of 3826c17,,,,,,,"stopped during placement by hand: the trial showed the sen_clk mux's port registers 0.184 ns after the mean for want of an earlier tap, fixed in 8fbefe9"
