@@ -256,3 +256,61 @@ The sequential class fell from 12.10 mW to 7.97 mW, because 2,050 flops take a c
 The final database holds 821 hold and delay cells against 1,353, and the target of 700 is missed. The tree stage left 539 (r10: 778). Its scan-path cells fell from 426 to 15 once the chain was stitched by clock gate, and its repair read each mode's case analysis. The ECO's first round added 269 more at its 0.15 ns margin on the extracted routes (r10: 364), 173 of them on other register inputs and 50 on SRAM inputs. The 128 cells on the sensor inputs are needed at the slow corner in the test modes (see the correction above). The 370 cells of the tree stage in the class "other" were not traced on r12. In trial d1, on the same RTL, the largest groups of the tree stage's cells were on the Huffman table's length registers (100) and the cell counter (82), on paths between gated branches whose arrivals the tree builder balances coarsely.
 
 Not checked: whether any hold cell could be removed.
+
+Release 1.3.1
+-------------
+
+Run r14 (release 1.3.1, commit ``4d9d3b3``) is release 1.3's RTL with a new clock stage for the port registers (run record Release 1.3.1). It draws 29.02 mW at the workload and the slow corner, and its clock tree class 7.28 mW, against r12's 29.00 and 7.23 mW. The tables below were written by ``make power-tables`` on r14's sign-off folder and stage databases (``--out build/power_r14``), which ended with exit status 0.
+
+.. table:: Power by class, kolyma_efc, 29.019 mW
+
+   =====================  ======  =====  ====
+   class                  cells   mW     %
+   =====================  ======  =====  ====
+   sequential             4869    7.972  27.5
+   combinational          23421   1.450  5.0
+   clock tree             1762    7.281  25.1
+   SRAM macros            9       6.087  21.0
+   pads                   449     6.228  21.5
+   fill, tap and antenna  608574  0.000  0.0
+   =====================  ======  =====  ====
+
+.. table:: Hold and delay cells by endpoint class, kolyma_efc (worst hold slack in ns, fast corner)
+
+   ==============  =====  ============================================================================================  =====  ==========  =====  =============  ===========
+   class           cells  masters                                                                                       func   scan_shift  mbist  no hold check  over 0.5 ns
+   ==============  =====  ============================================================================================  =====  ==========  =====  =============  ===========
+   SRAM inputs     49     40 sg13g2_dlygate4sd3_1, 4 sg13g2_dlygate4sd2_1, 3 sg13g2_buf_1, 2 sg13g2_dlygate4sd1_1       0.153  0.153       0.153  0              0
+   sensor inputs   88     54 sg13g2_dlygate4sd3_1, 20 sg13g2_buf_1, 14 sg13g2_dlygate4sd1_1                             0.598  0.598       0.598  0              88
+   port registers  14     7 sg13g2_dlygate4sd3_1, 4 sg13g2_buf_1, 3 sg13g2_dlygate4sd1_1                                0.141  0.149       0.149  0              7
+   scan paths      60     50 sg13g2_dlygate4sd3_1, 7 sg13g2_dlygate4sd1_1, 2 sg13g2_dlygate4sd2_1, 1 sg13g2_buf_1       0.147  0.147       0.147  0              0
+   other           516    250 sg13g2_dlygate4sd3_1, 171 sg13g2_buf_1, 84 sg13g2_dlygate4sd1_1, 11 sg13g2_dlygate4sd2_1  0.127  0.127       0.127  0              1
+   ==============  =====  ============================================================================================  =====  ==========  =====  =============  ===========
+
+.. table:: Hold and delay cells by the stage that added them, kolyma_efc
+
+   ====================  =====  ===========  =============  ==============  ==========  =====
+   stage                 cells  SRAM inputs  sensor inputs  port registers  scan paths  other
+   ====================  =====  ===========  =============  ==============  ==========  =====
+   4_1_cts               456    11           88             12              15          330
+   5_1_grt               10     3            0              0               2           5
+   5_2_route             0      0            0              0               0           0
+   eco 5_route_prepared  260    35           0              1               43          181
+   eco 5_route_branch    1      0            0              1               0           0
+   5_route               0      0            0              0               0           0
+   final only            0      0            0              0               0           0
+   ====================  =====  ===========  =============  ==============  ==========  =====
+
+clock pins at typ_1p20V_25C, func: worst slew 189.0 ps at u_core.u_bank1.g_macro[2].u_ram.u_macro/A_CLK, 4 of 4887 pins (18 on macros) over 150 ps
+clock tree power: 3.979 mW internal, 1.878 mW switching wire, 1.419 mW switching pins, 0.0057 mW leakage; the 883 cells that drive register, macro or pad clock pins switch 0.785 mW of wire and 0.803 mW of pins
+hold cells: 727 in the final database, 723 named hold*; hold* names by stage 4_1_cts 453, 5_1_grt 463, 5_2_route 463, eco 5_route_prepared 723, eco 5_route_branch 723, 5_route 723
+
+The session lines of the same run::
+
+    clock pins at typ_1p20V_25C, func: worst slew 189.0 ps at u_core.u_bank1.g_macro[2].u_ram.u_macro/A_CLK, 4 of 4887 pins (18 on macros) over 150 ps
+    clock tree power: 3.979 mW internal, 1.878 mW switching wire, 1.419 mW switching pins, 0.0057 mW leakage; the 883 cells that drive register, macro or pad clock pins switch 0.785 mW of wire and 0.803 mW of pins
+    hold cells: 727 in the final database, 723 named hold*; hold* names by stage 4_1_cts 453, 5_1_grt 463, 5_2_route 463, eco 5_route_prepared 723, eco 5_route_branch 723, 5_route 723
+
+The final database holds 723 ``hold*`` cells and the out_clk branch's four delay cells, against r12's 817 and four, and the target of 700 is missed by 23. The sensor inputs take 88 cells against 128: in the test modes their registers now meet the mean of ``clk`` (3.30 ns at the slow corner) where r12 clocked them about 1 ns after it, so the tester's data needs less delay. The class "other" holds 516, 330 of them from the tree stage and 181 from the ECO's first round. Run r13, whose clock stage differed only in how it reached the sensor registers, ended with 699 ``hold*`` cells, so the count moves by some tens between layouts of the same RTL.
+
+The four clock pins over 150 ps at the typical corner are macro clock pins, which sign-off's slew item leaves out (it counts 4,869 of the 4,887 clock pins); their Liberty limit is 0.476 ns.

@@ -259,3 +259,5 @@ Not done
 - The kit's extra DRC rules (``make drc-extra``) were started on r12's GDS at 07:35 in the r12 checkout and had not finished when this record was written.
 - ``make power-tables`` fails on r12's clock tree kinds, as given above.
 - The power tables' own session reads 178.7 ps at the typical corner on five macro clock pins, where sign-off's clocks check passes its slew items. The two were not reconciled.
+
+Release 1.3.1 (run r14, run record Release 1.3.1) is a new layout of the same RTL whose clock stage brings the port registers into their band, and which signs off open on the tool's routing row alone. ``make power-tables`` matches the escaped names since commit ``0ed3a1d`` and passes on r12 (run record Power, Release 1.3). The run of the kit's extra DRC rules on r12's GDS was started again and stopped unfinished, without a verdict (``runs.csv``, drc_extra_r12). The macro clock pins' slew is explained in the README's Open list: sign-off's slew item leaves the 18 macro clock pins out.

@@ -73,3 +73,15 @@ power_r12b,base,make power-tables on r12's sign-off (escaped names matched),,,,,
 f1,f1,4_cts from r12's placement (commit 8fbefe9 clock stage),,,,,,,"clock stage at placement parasitics, slow: sen_clk input registers within 0.3 ns of the sen_clk mean 2.098 (up to 7 levels up); test modes with mean of clk 3.888: sen_clk mux port registers 3.847, spi_sck mux 3.906, spi_miso register 3.553 after 4 delay buffers; earlier tries of the step: the uncommitted first ended the spi_sck mux 0.517 ns after the mean, 0ed3a1d left the sen_clk mux on a tap it had not measured, 3826c17 ended the sen_clk mux 0.184 ns after the mean"
 r13a,base,clean checkout of 0ed3a1d,,,,,,,"stopped during synthesis by hand: the same step's trial on r12's placement showed a tap left unmeasured, fixed in 3826c17"
 r13b,base,clean checkout of 3826c17,,,,,,,"stopped during placement by hand: the trial showed the sen_clk mux's port registers 0.184 ns after the mean for want of an earlier tap, fixed in 8fbefe9"
+r13,base,make signoff SIGNOFF_FLAGS=--record from a fresh clone of 8fbefe9 (10:57 to 13:05),0.158,0.000,0.117,global route 0,0,551329,"SIGNOFF FAIL: 26 passed; failed clocks (sen_clk in func 0.552 ns, input_y[6]; mbist slow 0.704 ns, input_y[2] early) and electrical (test_mode p2c slew 1.223 ns against 1.2), routing open (tool row); power 29.031 mW, clock tree 7.273 mW; setup 0.158 ns in mbist at spi_miso (func 0.390); 699 hold* cells and 4 branch cells; equiv, gatesim, DRC and LVS pass; the release run was not started"
+r14,base,make signoff SIGNOFF_FLAGS=--record from a fresh clone of 4d9d3b3 (12:42 to 14:44),0.158,0.000,0.127,global route 0,0,551554,"SIGNOFF OPEN: 28 passed, only routing open (tool row); clocks 21 of 21 (port registers 0.477 ns at bist_pass, sen_clk 0.235 ns), electrical 28 of 28; power 29.019 mW, clock tree 7.281 mW; setup func +0.584 ns, mbist +0.158 ns at spi_miso; hold +0.127 ns; 723 hold* cells and 4 branch cells; DRC and LVS clean"
+release_1_3_1,base,sign-off --release on r14's layout (beside the recording run),0.158,0.000,0.127,global route 0,0,551554,"SIGNOFF FAIL: 29 passed; failed routing (tool row) alone; mutants 27 of 30 and 19 of 20 by the design's own bench; record 17 of 17; 46 min 49 s"
+ci_4d9d3b3,base,.ci/run from a fresh clone with an empty HOME,,,,,,,"exit status 0 in 8 min 51 s (a first run the same hour took 8 min 28 s, its exit status not captured)"
+grid_r14,base,make grid on r14's sign-off,,,,,,,"PASS: drop VDD 0.152% and VSS 0.129% at peak, 0.189% and 0.161% at 1.25 times 29.0 mW; current density within 70%"
+density_r14,base,make density-windows on r14's filled GDS,,,,,,,"PASS: lowest Metal3 25.20% in the window (800 1600) to (1600 2400), Activ 25.76%"
+bus_window_r14,base,make bus-window on r14's sign-off,,,,,,,"worst bit +1.930 ns setup at slow, +1.901 ns hold at fast; hold at slow +0.365 ns, setup at fast +0.961 ns"
+power_r14,base,make power-tables on r14's sign-off,,,,,,,"PASS: 29.019 mW, clock tree 7.281 mW in 1762 cells; 723 hold* (453 tree stage, 10 global route, 260 ECO first round), 88 on sensor inputs; macro clock pins up to 189.0 ps at typ"
+endpoints_r14,base,make endpoints on r14's sign-off,,,,,,,"every session equal to sign-off's worst slack"
+fill_r14,base,make fill-coupling on r14,,,,,,,"drawn fill: setup +0.157 ns (mbist), hold +0.131 ns, one-sided hold +0.065 ns; bound -0.123 ns at spi_miso in mbist"
+views_bad_r14,base,make check-views-bad on r14's views,,,,,,,"every bad view failed as it must"
+drc_extra_r12,base,make drc-extra on r12's GDS (second start 10:06),,,,,,,"stopped by hand at 14:30, unfinished and without a verdict, to give its memory to r14's two sign-off runs"

@@ -4,9 +4,9 @@ Kolyma-EFC is an event-vision filter and compressor chip in IHP SG13G2. It sits 
 
 ![routed layout](doc/images/layout.png)
 
-This is release 1.3, a respin of release 1.2.1 from synthesis that takes the workload power from 49.46 mW to 29.00 mW at the slow corner, on the same outline, pads, floorplan bands, macro placement and grid. Release 1.2's ECO is now in the source: `rtl/efc_clock_invert.sv` drives `out_clk`, the constraints generate `out_clk` inverted from `clk` with the duty allowance, the clock stage hangs the inverter and a delay branch on the bus subtree, and the ECO stage sizes the branch. The RTL gates the clock of every register group of 8 bits or more that idles in most of the workload (45 new gates, 52 in all), and the scanner writes zero only behind a word that held a set bit (`runs/rtl_freeze.rst`, Release 1.3). The tree builder now takes `sg13g2_buf_8` where it took `sg13g2_buf_16`, hold is repaired with each mode's case analysis in turn, the scan chain is stitched by clock gate, the SPI test clock is tapped for the `spi_miso` register, and a last ECO step repairs setup in `func` with the slow corner alone loaded (Kolyma-EFC design plan, Power recovery; `runs/power.rst`; `runs/release_1_3.rst`). One `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit `06f7fda` (run r12) built the layout and ran sign-off and the project's own scripts on it.
+This is release 1.3.1. Release 1.3 is a respin of release 1.2.1 from synthesis that takes the workload power from 49.46 mW to 29.00 mW at the slow corner, on the same outline, pads, floorplan bands, macro placement and grid. Release 1.2's ECO is now in the source: `rtl/efc_clock_invert.sv` drives `out_clk`, the constraints generate `out_clk` inverted from `clk` with the duty allowance, the clock stage hangs the inverter and a delay branch on the bus subtree, and the ECO stage sizes the branch. The RTL gates the clock of every register group of 8 bits or more that idles in most of the workload (45 new gates, 52 in all), and the scanner writes zero only behind a word that held a set bit (`runs/rtl_freeze.rst`, Release 1.3). The tree builder now takes `sg13g2_buf_8` where it took `sg13g2_buf_16`, hold is repaired with each mode's case analysis in turn, the scan chain is stitched by clock gate, and a last ECO step repairs setup in `func` with the slow corner alone loaded (Kolyma-EFC design plan, Power recovery; `runs/power.rst`; `runs/release_1_3.rst`). Release 1.3's layout (run r12) failed sign-off's clocks check on the port registers. Release 1.3.1 is a new layout of the same RTL whose clock stage hangs the sensor's input registers on a subtree of their own, taps each test-mode clock multiplexer where its port registers meet the mean of `clk`, and gives the `spi_miso` register a multiplexer of its own, and whose ECO buffers a pad's core side over its slew margin (`runs/release_1_3_1.rst`). One `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit `4d9d3b3` (run r14) built the layout and ran sign-off and the project's own scripts on it.
 
-The design is **not signed off**. Run r12 printed `SIGNOFF FAIL kolyma_efc (not signed off): 27 passed; failed: clocks; open: routing; not applicable: frozen, rebuilt, levels, faults, record`, and its release bars (`signoff run signoff/kolyma_efc.toml --release`, run alone in the r12 checkout, 52 min 46 s) printed `SIGNOFF FAIL kolyma_efc (not signed off): 28 passed; failed: routing, clocks; not applicable: frozen, rebuilt, levels, faults`, with mutants at 27 of 30 and 19 of 20 by the design's own bench and the record check 17 of 17 against r12's figures. A first release run beside the recording run and the extra DRC rules had been killed by the kernel for memory. The routing top layer is a fault of the tool that counts the 50 bond pads on TopMetal2 as signal routing (`signoff/pending`). Release 1.3 meets its power targets (29.00 mW against 42.0 mW, clock tree 7.23 mW against 11.0 mW) and every timing, test and supply margin of release 1.2.1 but two. The port registers of the test modes miss their 0.5 ns band, because the SPI clock multiplexer was tapped for the `spi_miso` register and took the other SPI registers 1.15 ns early (`runs/release_1_3.rst`, Sign-off), and the final database holds 821 hold cells against the 700 asked (`runs/power.rst`). Both are in the Open list.
+The design is **not signed off**. Run r14 printed `SIGNOFF OPEN kolyma_efc (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults`, and its release bars (`signoff run signoff/kolyma_efc.toml --release`, run in the r14 checkout beside the recording run, 46 min 49 s) printed `SIGNOFF FAIL kolyma_efc (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults`, with mutants at 27 of 30 and 19 of 20 by the design's own bench and the record check 17 of 17 against r14's figures. The routing top layer is a fault of the tool that counts the 50 bond pads on TopMetal2 as signal routing (`signoff/pending`); it is the only row open or failed. Release 1.3.1 meets its power targets (29.02 mW against 42.0 mW, clock tree 7.28 mW against 11.0 mW) and every timing, test and supply margin of release 1.2.1 but one: setup in `mbist` is +0.158 ns at the `spi_miso` output against +0.30 ns. The final database holds 723 hold cells against the 700 asked. Both are in the Open list.
 
 The layouts of the earlier releases are rebuilt by their commits. The lock now holds release 1.2.1's patched testbench, so `make signoff` at those commits fails its lock check (`signoff lock` at `ce11594`: `LOCK FAIL`, `tb/kolyma_efc_tb.sv` changed), and their verdicts are the ones recorded then. Their layouts were shown byte-equal on rebuild by the final database's sha256 and `strmcmp` of the filled GDS: release 1.1 by r9 and r10 against r8, release 1.2 by r10 against r9. Release 1.0 was not rebuilt after r7.
 
@@ -16,34 +16,35 @@ The layouts of the earlier releases are rebuilt by their commits. The lock now h
 | 1.1 | `9938a25` | r8 | SIGNOFF OPEN, 28 passed, only the routing row | r9, r10 | `runs/release_1_1.rst` |
 | 1.2 | `77b5b1e` | r9 | SIGNOFF OPEN, 29 passed, only the routing row | r10 | `runs/release_1_2.rst` |
 | 1.2.1 | `ea88c89` | r10 | SIGNOFF OPEN, 29 passed, only the routing row | same layout as 1.2 | `runs/release_1_2_1.rst` |
-| 1.3 | `06f7fda` | r12 | SIGNOFF FAIL, 27 passed, failed clocks (port registers), open routing | | `runs/release_1_3.rst` |
+| 1.3 | `06f7fda` | r12 | SIGNOFF FAIL, 27 passed, failed clocks (port registers), open routing | not rebuilt | `runs/release_1_3.rst` |
+| 1.3.1 | `4d9d3b3` | r14 | SIGNOFF OPEN, 28 passed, only the routing row | | `runs/release_1_3_1.rst` |
 
 ## Targets and results
 
-Figures are release 1.3's from run r12 (commit `06f7fda`, recorded in `runs/signoff.csv`), beside release 1.2.1's from run r10, unless the source says otherwise.
+Figures are release 1.3.1's from run r14 (commit `4d9d3b3`, recorded in `runs/signoff.csv`), beside release 1.2.1's from run r10, unless the source says otherwise. Release 1.3's figures (run r12) are in `runs/release_1_3.rst` and `runs/release_1_3_1.rst`.
 
-| Target | Specification | Release 1.3 (r12) | Release 1.2.1 (r10) | Source |
+| Target | Specification | Release 1.3.1 (r14) | Release 1.2.1 (r10) | Source |
 |---|---|---|---|---|
-| workload power | at most 42.0 mW at the slow corner | **29.00 mW** | 49.46 mW | sign-off power |
-| clock tree class | at most 11.0 mW | **7.23 mW** (1,761 cells) | 16.97 mW (1,686 cells) | `make grid` |
-| other classes | | sequential 7.97, macros 6.09, pads 6.23, combinational 1.48 mW | 12.10, 12.61, 6.22, 1.55 mW | `make grid` |
-| hold cells in the final database | at most 700 | **821, missed** (817 `hold*` and the four branch cells) | 1,353 | `make power-tables` |
-| core clock, `func` and `mbist` | setup at least +0.30 ns (slow), hold at least +0.10 ns (fast) | setup +0.375 ns, hold +0.120 ns | +0.374 ns, +0.145 ns | sign-off slack |
-| `scan_shift` | 25 MHz, hold at least +0.10 ns | setup +4.835 ns, hold +0.120 ns | +5.278 ns, +0.145 ns | sign-off slack |
-| output bus | 1.5 ns of setup (slow) and of hold (fast) a bit with the duty allowance | worst bit +1.915 ns setup (slow), +1.899 ns hold (fast); hold at the slow corner +0.389 ns, setup at the fast corner +0.960 ns | +1.806, +1.928, +0.439, +0.903 ns | sign-off slack, `make bus-window` |
-| bus at the pins | stable window around each rising `out_clk` edge, 50% duty | slow 6.72 ns before and 1.94 ns after, fast 5.76 ns and 3.45 ns | slow 6.61 and 1.99, fast 5.70 and 3.48 ns | `make bus-window` |
-| port registers | within 0.5 ns of the mean clock arrival | **missed**: 1.150 ns in `mbist` at the slow corner (SPI registers), 0.508 ns in `func` on `sen_clk` | 0.453 ns | sign-off clocks |
-| clock pins | slew, load and fanout within their limits | pass in sign-off; the power tables' own session reads 178.7 ps at typ on five macro clock pins | pass | sign-off clocks, `make power-tables` |
-| slew, load, fanout | Liberty limits | no miss | no miss | sign-off electrical |
+| workload power | at most 42.0 mW at the slow corner | **29.02 mW** | 49.46 mW | sign-off power |
+| clock tree class | at most 11.0 mW | **7.28 mW** (1,762 cells) | 16.97 mW (1,686 cells) | sign-off power, `make power-tables` |
+| other classes | | sequential 7.97, macros 6.09, pads 6.23, combinational 1.45 mW | 12.10, 12.61, 6.22, 1.55 mW | sign-off power |
+| hold cells in the final database | at most 700 | **723 `hold*`, missed**, and the branch's four delay cells | 1,350 `hold*` and three | `make power-tables` |
+| core clock, `func` and `mbist` | setup at least +0.30 ns (slow), hold at least +0.10 ns (fast) | **setup +0.158 ns in `mbist`, missed** (at `spi_miso`), +0.584 ns in `func`; hold +0.127 ns | +0.374 ns, +0.145 ns | sign-off slack |
+| `scan_shift` | 25 MHz, hold at least +0.10 ns | setup +4.663 ns, hold +0.127 ns | +5.278 ns, +0.145 ns | sign-off slack |
+| output bus | 1.5 ns of setup (slow) and of hold (fast) a bit with the duty allowance | worst bit +1.930 ns setup (slow), +1.901 ns hold (fast); hold at the slow corner +0.365 ns, setup at the fast corner +0.961 ns | +1.806, +1.928, +0.439, +0.903 ns | sign-off slack, `make bus-window` |
+| bus at the pins | stable window around each rising `out_clk` edge, 50% duty | slow 6.73 ns before and 1.92 ns after, fast 5.76 ns and 3.45 ns | slow 6.61 and 1.99, fast 5.70 and 3.48 ns | `make bus-window` |
+| port registers | within 0.5 ns of the mean clock arrival | 0.477 ns (`bist_pass`, slow, `func` and `mbist`); `sen_clk` 0.235 ns | 0.453 ns | sign-off clocks |
+| clock pins | slew at typ at most 150 ps, load and fanout | 115.6 ps at the registers; the 18 macro clock pins, which sign-off's slew item leaves out, up to 189.0 ps against their Liberty 0.476 ns | pass | sign-off clocks, `make power-tables` |
+| slew, load, fanout | Liberty and constraint limits | no miss | no miss | sign-off electrical |
 | swap to set clear | under 760 cycles, no lost event | 726 cycles, 0 lost | 726, 0 | bench `+test=workload` |
 | outline | die at most 9,510,000 um2, same outline | 2365 x 4021 um (9,509,665 um2) | the same | sign-off goals |
 | keep-out | 350 um, nothing below TopMetal1 | empty in the database and the filled GDS | empty | `checks/floorplan.tcl`, `checks/keepout_gds` |
-| static drop | under 2% per rail at 1.25 times peak | VDD 0.184%, VSS 0.165% at 1.25 times 29.0 mW | 0.325%, 0.297% | `make grid` |
-| current density | under 70% of the limits at 1.25 times peak | pass | pass | `checks/current_density` |
+| static drop | under 2% per rail at 1.25 times peak | VDD 0.189%, VSS 0.161% at 1.25 times 29.0 mW | 0.325%, 0.297% | `make grid` |
+| current density | under 70% of the limits at 1.25 times peak | pass | pass | `checks/current_density`, `make grid` |
 | TopMetal2 spacing | 5 um beside wide lines | pass | pass | `checks/tm2_spacing` |
-| density windows | every 800 um window in its range | all within; lowest Metal3 25.14% from (800, 1600) to (1600, 2400), Activ 25.77% | Metal3 25.13% | `make density-windows` |
-| fill | with the drawn fill, setup at least +0.10 ns, hold at least +0.05 ns, one-sided hold at least 0 | setup +0.372 ns, hold +0.095 ns, one-sided hold +0.031 ns; bound -0.146 ns setup (B_ADDR of bank0 macro 3, fill beside every segment) and +0.091 ns hold | +0.371, +0.145, +0.098 ns | `make fill-coupling` |
-| DRC | no marker, no waiver | none in the main and density decks; the kit's extra rules were started on r12's GDS and had not finished at this commit | none, extra rules clean on release 1.2's GDS | sign-off drc, `make drc-extra` |
+| density windows | every 800 um window in its range | all within; lowest Metal3 25.20% from (800, 1600) to (1600, 2400), Activ 25.76% | Metal3 25.13% | `make density-windows` |
+| fill | with the drawn fill, setup at least +0.10 ns, hold at least +0.05 ns, one-sided hold at least 0 | drawn fill: setup +0.157 ns (`mbist`; `func` +0.580 ns), hold +0.131 ns, one-sided hold +0.065 ns; with fill beside every segment the bound is -0.123 ns of setup at `spi_miso` in `mbist` and +0.123 ns of hold | +0.371, +0.145, +0.098 ns | `make fill-coupling` |
+| DRC | no marker, no waiver | none in the main and density decks; the kit's extra rules not run on r14 | none, extra rules clean on release 1.2's GDS | sign-off drc, `make drc-extra` |
 | LVS | clean, no waiver | 25 of 25 | 25 of 25 | sign-off lvs |
 | scan | one chain, 25 MHz | 4,799 flops, shift passes on the final netlist | 4,789 | `checks/scan_shift` |
 | BIST | all nine macros on the final netlist | pass in 6,163 cycles | 6,163 | `checks/bist_netlist` |
@@ -51,8 +52,8 @@ Figures are release 1.3's from run r12 (commit `06f7fda`, recorded in `runs/sign
 | gate simulation | three random starts and all ones, synthesized and final netlist | 22 of 22 | 22 of 22 | sign-off gatesim |
 | coverage | at least 90% | 99.5% lines, 98.7% branches | 99.5%, 99.0% | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20, by the design's own bench | 26 of 30, 19 of 20 | sign-off mutants |
-| views | ports as the pin table, `out_clk` arcs within 10 ps of STA | pass; every bad view fails | pass | `make check-views`, `make check-views-bad` |
-| CI | under 20 minutes from a fresh clone with an empty HOME | 11 min 15 s at `06f7fda` | 8 min 4 s | `.ci/run` |
+| views | ports as the pin table, `out_clk` arcs within 10 ps of STA | pass (13 views); every bad view fails | pass | `make check-views`, `make check-views-bad` |
+| CI | under 20 minutes from a fresh clone with an empty HOME | 8 min 51 s at `4d9d3b3` | 8 min 4 s | `.ci/run` |
 
 ## Use
 
@@ -88,15 +89,14 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 
 ## Open
 
-- The port registers of the test modes miss their 0.5 ns band (sign-off clocks, r12): 1.150 ns in `mbist` at the slow corner and 0.713 ns at the typical one, 66 of 84 port registers over, worst the SPI register `request_data[10]` 1.15 ns before the mean; and 0.508 ns in `func` on `sen_clk`, 4 of 18 sensor port registers over, worst `input_y[1]`. The clock stage taps the SPI clock multiplexer so that the `spi_miso` register, which sits beside its pad behind a far-load buffer about 0.6 ns after the other SPI registers, comes out 0.3 ns before the mean, and that took the others out of the band. With the tap at the SPI registers' mean (trial e1), `spi_miso` missed its `mbist` output budget by 0.497 ns instead. The fix is a multiplexer of its own for the `spi_miso` register, tapped apart from the shared one. It was not built, because a new layout would not have finished within this session. This is why r12 ends in SIGNOFF FAIL and not SIGNOFF OPEN.
-- Hold cells: 821 in the final database against at most 700 (r10: 1,353). Three changes, each from a report, took the tree stage's cells from 778 to 539: hold repair by mode, the scan chain stitched by clock gate (426 scan-path cells at r10's tree stage, 15 at r12's) and the tree builder's `sg13g2_buf_8`, taken because the smaller leaves of trial c2 needed 60% more cells. What limits the rest: 128 cells on the sensor inputs, which sign-off needs at the slow corner in the test modes (the sensor registers take `clk` about 4.7 ns after its pin, the tester's minimum input delay is 1.0 ns); 370 cells of the tree stage and 173 of the ECO's first round on other register inputs, mostly between the new gated branches and the free tree; and 50 on SRAM inputs (`runs/power.rst`, Release 1.3).
-- The routing top layer stays open as a fault of the tool (`tool:` row in `signoff/pending`). The check counts the 50 signal ports, which are the kit's bond pads on TopMetal2, as routing above Metal5. `checks/floorplan.tcl` (routing group) holds every routed signal wire to Metal1 to Metal5 on the final database in `make signoff`, and fails on its bad case. It was run again on r10's layout at the start of this work and still counts them.
-- The kit's extra DRC rules (`make drc-extra`, over four hours) were started on r12's GDS and had not finished at this commit. They passed on release 1.2's GDS.
-- `make power-tables` on r12 wrote its tables but fails: 304 cells of the power check's clock group, below the clock gates made in generate loops, carry bracket escapes in the database's names that the script does not match, so the clock tree kinds sum to 6.786 mW against the class's 7.230 mW. The power by class comes from `make grid`, which matches.
-- The power tables' own session reads 178.7 ps of slew at the typical corner on five macro clock pins (worst `u_core.u_bank1.g_macro[3].u_ram.u_macro/A_CLK`), over the 150 ps that the plan sizes the leaves for, while sign-off's clocks check passes its slew items. Not traced further.
-- With fill beside every segment, the fill coupling's bound on three `B_ADDR` paths of bank0 macro 3 is -0.146 ns at the slow corner (`make fill-coupling` on r12), where r10 had no negative bound. The fill that the GDS draws leaves them +0.372 ns at worst.
-- Release 1.3's smallest bus slack is hold at the slow corner, +0.389 ns, for the reason given for release 1.2 (`runs/bus_phase.rst`).
-- The lowest Metal3 density window holds 25.14% against the 25% minimum, from (800, 1600) to (1600, 2400) (`make density-windows` on r12). A change to the fill keep-out must be judged there first.
+- Setup in `mbist` misses the +0.30 ns target at the `spi_miso` output: +0.158 ns at the slow corner (r14; sign-off passes it). The `spi_miso` register's own clock multiplexer is tapped and delayed at the tree stage for 0.3 ns before the mean of `clk`, by the estimate at placement, and the routed layout brought it to 0.06 ns before the mean, since its tap lies up to 2 mm away. Setting its delay cells on the extracted routes in the ECO stage would hold the target; that step was not built. In r13 the same clock came out the same (+0.158 ns).
+- Hold cells: 723 `hold*` cells in the final database against at most 700 (r10: 1,350), and the out_clk branch's four delay cells. Hold repair by mode, the scan chain stitched by clock gate and the tree builder's `sg13g2_buf_8` took r12 to 817; the sensor registers' test clock at the mean of `clk` took their cells from 128 to 88 in r14. Run r13, whose clock stage differed only in how it reached the sensor registers, ended with 699. What limits the rest: 516 cells on other register inputs, 330 from the tree stage and 181 from the ECO's first round at its 0.15 ns margin, mostly between the gated branches and the free tree; 60 on scan paths and 49 on SRAM inputs (`runs/power.rst`, Release 1.3.1).
+- The routing top layer stays open as a fault of the tool (`tool:` row in `signoff/pending`). The check counts the 50 signal ports, which are the kit's bond pads on TopMetal2, as routing above Metal5. `checks/floorplan.tcl` (routing group) holds every routed signal wire to Metal1 to Metal5 on the final database in `make signoff`, and fails on its bad case. signoff 1.6d still counts them on r14's layout.
+- The kit's extra DRC rules (`make drc-extra`, over four hours) were not run on r14's GDS. A run on r12's GDS was stopped unfinished, without a verdict, to give its memory to r14's sign-off runs. They passed on release 1.2's GDS.
+- The 18 macro clock pins see up to 189.0 ps of slew at the typical corner (r14, `make power-tables`), over the 150 ps that the plan sizes the leaves for. Sign-off's slew item counts 4,869 of the 4,887 clock pins and leaves them out; the macros' Liberty limit on `A_CLK` and `B_CLK` is 0.476 ns, which the electrical check holds. They were left as they are.
+- With fill beside every segment, the fill coupling's bound on the `spi_miso` output in `mbist` is -0.123 ns at the slow corner (`make fill-coupling` on r14); the fill that the GDS draws leaves it +0.157 ns. r12's negative bound on three `B_ADDR` paths of bank0 macro 3 is gone in r14 (`func` bound +0.147 ns).
+- Release 1.3.1's smallest bus slack is hold at the slow corner, +0.365 ns, for the reason given for release 1.2 (`runs/bus_phase.rst`).
+- The lowest Metal3 density window holds 25.20% against the 25% minimum, from (800, 1600) to (1600, 2400) (`make density-windows` on r14). A change to the fill keep-out must be judged there first.
 - Three mutants survive at the release bars (27 of 30), of the kinds listed for release 1.2.1 (`runs/function.rst`, `runs/rtl_freeze.rst`). The mutant that makes the scanner's clear write unconditional was not drawn; it would change only macro pins and no output.
 - `bus_phase_tb` counts only in whole sign-off runs; its duty sweep is outside the release bars.
 - `duplicates` flags the argument parsing of `flow/density_windows.py` and `flow/grid_report.py` as the same shape, and 15 same-shape `efc_clock_gate` instantiations in the RTL. They were left as they are.
