@@ -26,6 +26,14 @@ module efc_sensor_if (
   logic [15:0] dropped_count;
   logic        drop_last;
   logic        drop_clk;
+  logic [1:0]  armed_next;
+  logic        input_valid_next;
+  logic        fifo_valid_next;
+  logic [3:0]  held;
+
+  assign armed_next = {armed[0], 1'b1};
+  assign input_valid_next = sen_valid && armed[1];
+  assign fifo_valid_next = input_valid && in_range;
 
   // two cycles of arming after the reset release keep the first four
   // sen_clk edges after rst_n from taking an event
@@ -33,7 +41,7 @@ module efc_sensor_if (
     if (!rst_n) begin
       armed <= '0;
     end else begin
-      armed <= {armed[0], 1'b1};
+      armed <= armed_next;
     end
   end
 
@@ -42,7 +50,7 @@ module efc_sensor_if (
     if (!rst_n) begin
       input_valid <= 1'b0;
     end else begin
-      input_valid <= sen_valid && armed[1];
+      input_valid <= input_valid_next;
     end
   end
 
@@ -59,13 +67,29 @@ module efc_sensor_if (
     if (!rst_n) begin
       fifo_valid <= 1'b0;
     end else begin
-      fifo_valid <= input_valid && in_range;
+      fifo_valid <= fifo_valid_next;
     end
   end
 
   // the event takes 17 of the 18 bits of a fifo word
   always_ff @(posedge clk) begin
     fifo_data <= {1'b0, input_pol, input_y, input_x};
+  end
+
+  // The registers that the drop counter and the event FIFO read keep what the last rising edge of
+  // their clock gave them until the next one, so they never change within its setup window; rst_n
+  // alone clears them at any time. Checked at both edges of the clock.
+  always @(posedge clk) begin
+    if (por_rst_n) begin
+      held_from_rise: assert ({armed, input_valid, fifo_valid} == held);
+    end
+    held = por_rst_n ? {armed_next, input_valid_next, fifo_valid_next} : 4'b0000;
+  end
+
+  always @(negedge clk) begin
+    if (por_rst_n) begin
+      held_to_fall: assert ({armed, input_valid, fifo_valid} == held);
+    end
   end
 
   // drop counter and its gray copy, clocked around a drop and held open in reset
