@@ -21,8 +21,9 @@ set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks sen_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks sen_clk] -to [get_clocks clk]
 
-# clk reaches sen_clk registers only through efc_sync (the FIFO's Gray read pointer and flush request)
-# and through the sensor reset synchronizer, whose input CTRL.SEN_RST asserts.
+# clk reaches sen_clk registers only through efc_sync: the FIFO's Gray read pointer, its flush request
+# and CTRL.SEN_RST, which stops the sensor interface at a sen_clk edge. No clk register clears a
+# sen_clk register; rst_n, which clears both sides at once, is the only clear that comes at any phase.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sen_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks sen_clk]
 

@@ -36,7 +36,7 @@ module efc_core
   logic sys_rst_n;
   logic dp_rst_n;
   logic sen_por_rst_n;
-  logic sen_rst_n;
+  logic sen_stop;
   logic spi_rst_n;
   logic spi_por_rst_n;
   logic fifo_flush;
@@ -192,7 +192,7 @@ module efc_core
     .sys_rst_n     (sys_rst_n),
     .dp_rst_n      (dp_rst_n),
     .sen_por_rst_n (sen_por_rst_n),
-    .sen_rst_n     (sen_rst_n),
+    .sen_stop      (sen_stop),
     .spi_rst_n     (spi_rst_n),
     .spi_por_rst_n (spi_por_rst_n),
     .fifo_flush    (fifo_flush),
@@ -212,8 +212,8 @@ module efc_core
   // sensor events
   efc_sensor_if u_sensor_if (
     .clk          (sen_clk_core),
-    .rst_n        (sen_rst_n),
-    .por_rst_n    (sen_por_rst_n),
+    .rst_n        (sen_por_rst_n),
+    .stop         (sen_stop),
     .test_enable  (test_se),
     .sen_valid    (sen_valid),
     .sen_pol      (sen_pol),

@@ -18,7 +18,7 @@ module efc_reset_ctrl (
   output logic sys_rst_n,
   output logic dp_rst_n,
   output logic sen_por_rst_n,
-  output logic sen_rst_n,
+  output logic sen_stop,
   output logic spi_rst_n,
   output logic spi_por_rst_n,
   output logic fifo_flush,
@@ -31,7 +31,6 @@ module efc_reset_ctrl (
   logic sen_request;
   logic dp_synced_n;
   logic sen_por_synced_n;
-  logic sen_synced_n;
   logic mbist_armed;
 
   assign test_se = test_mode && scan_en;
@@ -69,8 +68,8 @@ module efc_reset_ctrl (
     end
   end
 
-  // register-driven reset requests are masked in test mode so that scan
-  // shifting never reaches the asynchronous inputs of the synchronizers
+  // register-driven requests are masked in test mode so that scan shifting
+  // never reaches the asynchronous input of a synchronizer or the sensor stop
   assign dp_request = dp_hold && !test_se;
   assign sen_request = ctrl_sen_rst && !test_mode;
 
@@ -97,14 +96,17 @@ module efc_reset_ctrl (
     .rst_n_out (sen_por_synced_n)
   );
 
-  efc_reset_sync u_sync_sen (
-    .clk       (sen_clk_core),
-    .rst_n_in  (rst_n && !sen_request),
-    .rst_n_out (sen_synced_n)
-  );
-
   assign sen_por_rst_n = test_mode ? sys_rst_n : sen_por_synced_n;
-  assign sen_rst_n = test_mode ? sys_rst_n : sen_synced_n;
+
+  // CTRL.SEN_RST, a clk register, reaches the sensor interface through a
+  // synchronizer and stops it at a sen_clk edge, so that only rst_n clears a
+  // sen_clk register at any phase of the two clocks
+  efc_sync u_sync_sen (
+    .clk   (sen_clk_core),
+    .rst_n (sen_por_rst_n),
+    .d     (sen_request),
+    .q     (sen_stop)
+  );
 
   // spi resets, released by the falling spi_cs_n without a synchronizer
   assign spi_rst_n = test_mode ? sys_rst_n : rst_n && !spi_cs_n;

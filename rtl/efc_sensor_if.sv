@@ -1,7 +1,7 @@
 module efc_sensor_if (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        por_rst_n,
+  input  logic        stop,
   input  logic        test_enable,
 
   input  logic        sen_valid,
@@ -31,12 +31,12 @@ module efc_sensor_if (
   logic        fifo_valid_next;
   logic [3:0]  held;
 
-  assign armed_next = {armed[0], 1'b1};
-  assign input_valid_next = sen_valid && armed[1];
-  assign fifo_valid_next = input_valid && in_range;
+  // stop is CTRL.SEN_RST taken onto sen_clk, which clears the interface at a rising edge; two
+  // cycles of arming after rst_n or stop keep the first four sen_clk edges from taking an event
+  assign armed_next = stop ? 2'b00 : {armed[0], 1'b1};
+  assign input_valid_next = !stop && sen_valid && armed[1];
+  assign fifo_valid_next = !stop && input_valid && in_range;
 
-  // two cycles of arming after the reset release keep the first four
-  // sen_clk edges after rst_n from taking an event
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= '0;
@@ -80,14 +80,14 @@ module efc_sensor_if (
   // their clock gave them until the next one, so they never change within its setup window; rst_n
   // alone clears them at any time. Checked at both edges of the clock.
   always @(posedge clk) begin
-    if (por_rst_n) begin
+    if (rst_n) begin
       held_from_rise: assert ({armed, input_valid, fifo_valid} == held);
     end
-    held = por_rst_n ? {armed_next, input_valid_next, fifo_valid_next} : 4'b0000;
+    held = rst_n ? {armed_next, input_valid_next, fifo_valid_next} : 4'b0000;
   end
 
   always @(negedge clk) begin
-    if (por_rst_n) begin
+    if (rst_n) begin
       held_to_fall: assert ({armed, input_valid, fifo_valid} == held);
     end
   end
@@ -95,8 +95,8 @@ module efc_sensor_if (
   // drop counter and its gray copy, clocked around a drop and held open in reset
   assign drop = fifo_valid && !fifo_ready;
 
-  always_ff @(posedge clk or negedge por_rst_n) begin
-    if (!por_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       drop_last <= 1'b0;
     end else begin
       drop_last <= drop;
@@ -105,21 +105,21 @@ module efc_sensor_if (
 
   efc_clock_gate u_drop_gate (
     .clk         (clk),
-    .enable      (drop || drop_last || !por_rst_n),
+    .enable      (drop || drop_last || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (drop_clk)
   );
 
-  always_ff @(posedge drop_clk or negedge por_rst_n) begin
-    if (!por_rst_n) begin
+  always_ff @(posedge drop_clk or negedge rst_n) begin
+    if (!rst_n) begin
       dropped_count <= '0;
     end else if (drop && dropped_count != 16'hFFFF) begin
       dropped_count <= dropped_count + 16'd1;
     end
   end
 
-  always_ff @(posedge drop_clk or negedge por_rst_n) begin
-    if (!por_rst_n) begin
+  always_ff @(posedge drop_clk or negedge rst_n) begin
+    if (!rst_n) begin
       dropped_gray <= '0;
     end else begin
       dropped_gray <= dropped_count ^ (dropped_count >> 1);

@@ -51,6 +51,11 @@ reason = "the SPI request and acknowledge toggles"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core.u_regs.sen_rst*"]
+reason = "CTRL.SEN_RST, taken onto sen_clk by its efc_sync, which stops the sensor interface at a sen_clk edge"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["win_sync"]
 reason = "the window sync pin, high and low for at least three clk cycles each"
 
@@ -89,11 +94,6 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["scan_shift", "mbist"]
 reason = "the chip reset in the test modes, where every reset comes through efc_reset_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core.u_regs.sen_rst*"]
-reason = "CTRL.SEN_RST, which asserts the sensor reset and is released through its efc_reset_sync"
 
 # scan
 [[inserted]]
