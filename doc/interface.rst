@@ -20,7 +20,7 @@ All signal pins pass through pads. Inputs use ``sg13g2_IOPadIn`` and outputs ``s
      - in
      - west
      - 
-     - sensor bus clock, 100 MHz, asynchronous to ``clk``
+     - sensor bus clock, up to the frequency of ``clk``, asynchronous to ``clk``
    * - ``sen_valid``
      - in
      - west
@@ -236,7 +236,7 @@ After ``rst_n`` rises:
 
 ``CTRL.SEN_RST`` stops the sensor interface within 4 ``sen_clk`` cycles of the write. Events presented while it is set are ignored and not counted. The event FIFO is emptied, so events that were accepted but not yet written into the bitmap are lost without a count. The core datapath goes on, so the current window continues with the events that it has. After the bit is cleared, events in the first 4 ``sen_clk`` cycles are ignored, later ones are dropped and counted until the FIFO has been released, and events are accepted again at most 12 cycles of the slower clock after the write.
 
-``CTRL.DP_RST`` stops the datapath within 4 ``clk`` cycles of the write. A packet that is being written into the output FIFO is lost, and one that is being sent is cut off: ``out_valid`` falls at once and the rest of the packet is never sent. The event FIFO is emptied, both sets become dirty and the clear pass starts (720 cycles), during which the sensor interface drops and counts every event. The datapath starts again once the clear pass has ended and the bit is 0, in either order. The window number starts again at 0 and the Huffman table in use is kept. Setting the bit again during a clear pass starts the pass again.
+``CTRL.DP_RST`` stops the datapath within 4 ``clk`` cycles of the write. A packet that is being written into the output FIFO is lost, and one that is being sent is cut off: ``out_valid`` falls at once and the rest of the packet is never sent. The event FIFO is emptied, both sets become dirty and the clear pass starts (720 cycles). The datapath starts again once the clear pass has ended and the bit is 0, in either order. From at most 12 cycles of the slower clock after the datapath stops until at most 12 such cycles after it starts again, the sensor interface drops and counts every event. Events accepted before the drops begin are lost without a count when the FIFO is emptied. The window number starts again at 0 and the Huffman table in use is kept. Setting the bit again during a clear pass starts the pass again.
 
 ``rst_n`` together with either register bit acts as ``rst_n``, which also clears the bits. Both sets become dirty when ``DP_RST`` changes from 0 to 1. Writing 1 again while it is set does not start a new clear pass.
 
@@ -255,9 +255,9 @@ The bitmap has two sets. The writer sets the bits of the active set, while the s
 - With ``CTRL.SYNC_EN`` = 0, the timer requests a close ``WINDOW_CYCLES`` cycles after the last swap (or after the datapath started), and ``win_sync`` is ignored.
 - With ``CTRL.SYNC_EN`` = 1, a rising edge of ``win_sync`` requests a close, and so does the timer. The timer restarts at every swap, so it acts as a time-out. A timer request and a ``win_sync`` edge in one cycle, or while a close is waiting, make one close. ``win_sync`` is synchronized to ``clk`` and must stay high and low for at least 3 ``clk`` cycles each. Its edge reaches the window logic 3 to 4 cycles later.
 
-The window is exactly ``WINDOW_CYCLES`` cycles from swap to swap when closes come from the timer. Writing a ``WINDOW_CYCLES`` below the time already spent in the current window closes it at once. A ``win_sync`` that is already high when the datapath starts, or when ``SYNC_EN`` is set, gives no edge. A close is served at once if the idle set is clear. Otherwise it waits until the scan of the idle set has ended. The window then lasts longer, ``DEFERRED_CLOSES`` counts the waiting close, and ``IRQ_STATUS.DEFERRED`` is set. Further close requests while a close waits are merged into it and not counted.
+The window is exactly ``WINDOW_CYCLES`` cycles from swap to swap when closes come from the timer. Writing a ``WINDOW_CYCLES`` below the time already spent in the current window closes it at once. A ``win_sync`` that is already high when the datapath starts, or when ``SYNC_EN`` is set, gives no edge. A close is served at once if the idle set is clear. Otherwise it waits until the scan of the idle set has ended, and the window lasts longer. ``DEFERRED_CLOSES`` counts a close, and ``IRQ_STATUS.DEFERRED`` is set, when it starts to wait. Further close requests while a close waits are merged into it and not counted.
 
-An event belongs to the window whose set is active when the writer decodes it. From the ``sen_clk`` edge that takes an event to its decode takes 4 to 9 ``clk`` cycles when the FIFO is nearly empty. An event taken 16 or more ``clk`` cycles before a close request reaches the window logic is in the closing window, and one taken 16 or more cycles after it is in the next window. Events in between may fall into either window.
+An event belongs to the window whose set is active when the writer decodes it. From the ``sen_clk`` edge that takes an event to its decode takes two ``sen_clk`` periods and 2 to 7 ``clk`` cycles when the FIFO is nearly empty. An event taken 14 ``clk`` cycles plus two ``sen_clk`` periods or more (16 cycles with both clocks at 100 MHz) before the swap that a close makes is in the closing window, and one taken 16 or more cycles after the swap is in the next window. A close that is served at once swaps in the cycle that its request reaches the window logic, and one that waits swaps when the scan ends. Events in between may fall into either window.
 
 After a swap the scanner waits 4 cycles for the writer's last writes to the old set, reads it 64 pixels a cycle and clears each word behind the read. The set is clear again within 760 cycles of the swap (``MAX_SCAN_CYCLES``), so windows of 10 us (1000 cycles) never wait.
 
@@ -281,7 +281,7 @@ After ``rst_n`` the table in use gives every symbol the length 6, so symbol ``s`
 Table load
 ~~~~~~~~~~
 
-The host writes the lengths to ``HUF_LEN0`` to ``HUF_LEN32`` and then writes 1 to ``HUF_COMMIT``.
+The host writes the lengths to ``HUF_LEN0`` to ``HUF_LEN32`` and then writes 1 to ``HUF_COMMIT``. A commit is checked, and an accepted table built, within 32 ``clk`` cycles of its 24th edge, so the next frame reads ``TABLE_PENDING`` or ``COMMIT_REJECTED``.
 
 - A commit with an invalid table is rejected. ``IRQ_STATUS.COMMIT_REJECTED`` is set and the table in use is kept.
 - An accepted commit sets ``STATUS.TABLE_PENDING``. The codes are built from the lengths, and the coder takes the new table at the first symbol of the next packet that begins after the build. ``TABLE_PENDING`` then falls, ``STATUS.TABLE_ID`` toggles and ``IRQ_STATUS.TABLE_TAKEN`` is set. A packet is always coded with one table, which its header names.
@@ -395,7 +395,7 @@ Registers are 16 bits wide. Bits not listed read 0 and ignore writes. Addresses 
      - ``HUF_COMMIT``
      - WO
      - 
-     - writing bit 0 as 1 commits the lengths
+     - writing bit 0 as 1 commits the lengths; reads 0
    * - 0x08
      - ``DROPPED_EVENTS``
      - RO
@@ -403,19 +403,19 @@ Registers are 16 bits wide. Bits not listed read 0 and ignore writes. Addresses 
      - events dropped, saturating at 0xFFFF, reset by ``rst_n`` alone
    * - 0x09
      - ``DEFERRED_CLOSES``
-     - RC
+     - RO, a write clears it
      - 0
-     - closes that had to wait, saturating; a write clears it
+     - closes that had to wait, saturating
    * - 0x0A
      - ``DROPPED_PACKETS``
-     - RC
+     - RO, a write clears it
      - 0
-     - packets dropped, saturating; a write clears it
+     - packets dropped, saturating
    * - 0x0B
      - ``WINDOW_NUMBER``
      - RO
      - 0
-     - bits 11:0, number of the window now being collected
+     - bits 11:0, number of the window now being collected, 0 while the core datapath is in reset
    * - 0x0C
      - ``BIST_FAIL``
      - RO
@@ -423,9 +423,9 @@ Registers are 16 bits wide. Bits not listed read 0 and ignore writes. Addresses 
      - bits 8:0, one for each macro that failed: bits 3:0 set 0 macros 0 to 3, bits 7:4 set 1, bit 8 the output FIFO
    * - 0x0D
      - ``MAX_SCAN_CYCLES``
-     - RC
+     - RO, a write clears it
      - 0
-     - longest time from a swap to the idle set being clear, in ``clk`` cycles; a write clears it
+     - longest time from a swap to the idle set being clear, in ``clk`` cycles
    * - 0x20 to 0x40
      - ``HUF_LEN0`` to ``HUF_LEN32``
      - RW
@@ -434,7 +434,7 @@ Registers are 16 bits wide. Bits not listed read 0 and ignore writes. Addresses 
 
 Writes to ``WINDOW_CYCLES`` below 16 store 16. Writes to ``FILTER_MIN`` store 1 for 0 and 8 for values above 8. ``STATUS.RUNNING`` is 1 while the core datapath is out of reset. ``STATUS.READY`` is 1 once the clear pass has ended, whatever the value of ``DP_RST``, and ``IRQ_STATUS.READY`` is set at every rise of it (after ``rst_n``, after a datapath reset and after a BIST run).
 
-``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its enable. ``IRQ_STATUS.EVENT_DROPPED`` is set when ``DROPPED_EVENTS`` increases.
+``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its enable. A dropped event is counted in ``DROPPED_EVENTS`` within 3 ``sen_clk`` cycles and 5 ``clk`` cycles of the edge that took it, and ``IRQ_STATUS.EVENT_DROPPED`` is set when ``DROPPED_EVENTS`` increases.
 
 Where a register write and an update by the chip meet in one cycle:
 
@@ -450,4 +450,4 @@ The memory BIST runs a March C- test on all nine macros at 100 MHz through their
 - In ``mbist`` the run starts when ``rst_n`` rises with ``test_mode`` high and ``scan_en`` low.
 - In ``func`` the host starts a run by writing ``CTRL`` with ``BIST_START`` = 1 and ``DP_RST`` = 1. A ``BIST_START`` with ``DP_RST`` = 0, or while a run is busy, is ignored. The datapath stays in reset during the run even if ``DP_RST`` is cleared.
 
-At the end ``STATUS.BIST_DONE`` is set, ``STATUS.BIST_PASS`` and ``bist_pass`` show whether all nine macros passed, ``BIST_FAIL`` shows which failed, and ``IRQ_STATUS.BIST_DONE`` is set. Both sets are then dirty and cleared, the output FIFO is empty, and the datapath starts when the clear pass has ended and ``DP_RST`` is 0. ``bist_pass`` is 0 until a run has passed and until the next run starts.
+At the end ``STATUS.BIST_DONE`` is set, ``STATUS.BIST_PASS`` and ``bist_pass`` show whether all nine macros passed, ``BIST_FAIL`` shows which failed, and ``IRQ_STATUS.BIST_DONE`` is set. Both sets are then dirty and cleared, the output FIFO is empty, and the datapath starts when the clear pass has ended and ``DP_RST`` is 0. ``bist_pass`` is 0 until a run has passed and until the next run starts. ``STATUS.BIST_DONE`` and ``STATUS.BIST_PASS`` are cleared when a run starts.

@@ -141,7 +141,7 @@ Scan timing
      - 726
      - 1446
 
-A set is clear within 760 cycles of the swap at 4 words, so 10 us windows never wait. At 2 words the shortest window without deferral is 1446 cycles, which is the 15 us floor.
+A set is clear within 760 cycles of the swap at 4 words, so 10 us windows never wait. At 2 words the shortest window without deferral is 1447 cycles, which is the 15 us floor.
 
 Stream pipeline
 ~~~~~~~~~~~~~~~
