@@ -246,8 +246,8 @@ Each crossing between two clocks is bounded by ``set_max_delay 10.0 -ignore_cloc
      - synchronizer
    * - ``clk``
      - ``sen_clk``
-     - ``CTRL.SEN_RST`` into the sensor reset synchronizer
-     - reset
+     - ``CTRL.SEN_RST`` into its ``efc_sync``, which stops the sensor interface at a ``sen_clk`` edge
+     - synchronizer
    * - ``spi_sck``
      - ``clk``
      - request toggle
@@ -289,7 +289,7 @@ Exceptions
      - the mode's settings of the two pins
    * - ``set_max_delay 10.0 -ignore_clock_latency`` and ``set_false_path -hold`` between ``sen_clk`` and ``clk``, both ways
      - ``interfaces.sdc``
-     - synchronized Gray pointers, flush handshake, Gray drop count, qualified FIFO words and the sensor reset request
+     - synchronized Gray pointers, flush handshake, Gray drop count, qualified FIFO words and ``CTRL.SEN_RST``
    * - the same between ``spi_sck`` and ``clk``, both ways
      - ``interfaces.sdc``
      - synchronized request and acknowledge toggles with qualified held data

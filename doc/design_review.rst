@@ -68,8 +68,8 @@ Second review
      - ``mbist``; recovery and removal in ``mbist``; sign-off crossings
    * - A reset of one domain cleared the other, running domain's FIFO pointers asynchronously, so the writer could take an address mixed from two entries, and the sensor side's drop decision could change at a clock edge.
      - high
-     - FIFO pointers are cleared asynchronously only by ``rst_n``. A reset of one domain empties the FIFO by a handshake that stops each side through a synchronizer in its own clock before any pointer is cleared. The minimum reset length covers it.
-     - ``sensor_reset``; ``datapath_reset`` (resets swept over the phases of a pointer transfer)
+     - FIFO pointers are cleared asynchronously only by ``rst_n``. A reset of one domain empties the FIFO by a handshake that stops each side through a synchronizer in its own clock before any pointer is cleared. The minimum reset length covers it. ``CTRL.SEN_RST`` reaches the sensor interface through a synchronizer on ``sen_clk`` and clears it at a ``sen_clk`` edge, so ``rst_n`` is the only clear that reaches a ``sen_clk`` register at any phase, and the drop decision changes only at a ``sen_clk`` edge.
+     - ``sensor_reset``; ``datapath_reset`` (resets swept over the phases of a pointer transfer); the assertions ``held_from_rise`` and ``held_to_fall`` in ``efc_sensor_if`` in every bench run
    * - BIST in ``func`` needs the banks' read registers and the clear pass, which the required datapath reset held, so the march read constants and a host that waits for ready before clearing the bit waited forever.
      - medium
      - Bank port multiplexers, read-data registers and the clear controller use the ``rst_n`` reset alone. The datapath starts once the clear pass has ended and the bit is 0, in either order.

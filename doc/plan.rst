@@ -205,11 +205,7 @@ Clocks and resets
    * - ``sen_por_rst_n``
      - ``sen_clk``
      - ``rst_n``
-     - event FIFO write side, drop counter
-   * - ``sen_rst_n``
-     - ``sen_clk``
-     - ``rst_n``, ``CTRL.SEN_RST``
-     - sensor interface
+     - sensor interface, event FIFO write side, drop counter
    * - ``spi_rst_n``
      - ``spi_sck``
      - ``rst_n`` or ``spi_cs_n`` high
@@ -219,7 +215,7 @@ Clocks and resets
      - ``rst_n``
      - SPI request, address and write-data registers
 
-Every reset is asserted asynchronously and released through a synchronizer in its own clock, except the two SPI resets, which are released while ``spi_sck`` is idle and are timed as recovery and removal. With ``test_mode`` high the sensor and SPI resets are taken from the ``clk`` synchronizer, whose two flip-flops stay out of the scan chain, so the release of ``rst_n`` reaches every register in the same cycle in ``mbist``.
+Every reset is asserted asynchronously and released through a synchronizer in its own clock, except the two SPI resets, which are released while ``spi_sck`` is idle and are timed as recovery and removal. No register of one clock drives an asynchronous clear of another clock's registers. ``CTRL.SEN_RST`` passes an ``efc_sync`` on ``sen_clk`` and clears the sensor interface's registers synchronously (``sen_stop``), so a ``sen_clk`` register that reads them, such as the drop counter, never sees them change within its setup window; it takes effect at the third ``sen_clk`` edge after the write, and after the bit falls the fifth edge takes the first event. With ``test_mode`` high the sensor and SPI resets are taken from the ``clk`` synchronizer, whose two flip-flops stay out of the scan chain, so the release of ``rst_n`` reaches every register in the same cycle in ``mbist``.
 
 A reset of one side of the event FIFO never clears a pointer that the other side is reading. The FIFO pointers are cleared asynchronously only by ``rst_n``, which resets both sides at once. For a reset of one domain alone, the flush request (a ``clk`` register, ``CTRL.SEN_RST`` or the datapath hold) first stops the read side, then the write side sees it through a synchronizer, stops writing, clears its pointers and acknowledges, and the read side clears its own pointers once it sees the acknowledge. Both sides start again in the reverse order when the request falls. The 20-cycle minimum reset length covers the two synchronizers each way.
 
