@@ -5,6 +5,49 @@ source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
+# a cell's output net
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "clock: [$inst getName] drives no net"
+}
+
+# The tree builder clones a clock gate or clock mux whose loads lie in far
+# clusters (clone_N_<cell>, on net clonenet_N_<net>) and builds no tree below
+# a clone of one load. This flow reaches far loads with buffers of its own
+# and taps the test-mode muxes itself, for the spi_miso register with a mux of
+# its own, so each clone's loads go back to the net of the cell it copies and
+# the clone is removed, before any of that.
+set unclones 0
+foreach inst [$::chip_block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^clone_[0-9]+_(.+\.u_cell)$} $name -> copied]
+      || [lsearch -exact {sg13g2_slgcp_1 sg13g2_mux2_2} [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set original [$::chip_block findInst $copied]
+  if {$original eq "NULL" || [[$original getMaster] getName] ne [[$inst getMaster] getName]} {
+    error "clock: $name copies no cell of its master"
+  }
+  set clone_net [output_net $inst]
+  set net [output_net $original]
+  set moved 0
+  foreach iterm [$clone_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+      incr moved
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $clone_net
+  puts "clock: the tree builder's $name is removed and its $moved loads are back on [$net getName]"
+  incr unclones
+}
+puts "clock: $unclones clones of clock cells removed"
+
 # a buffer at the centre of the loads, which it then drives
 proc buffer_clock_loads {net iterms master name} {
   set points [lmap iterm $iterms {lrange [$iterm getAvgXY] 1 2}]
