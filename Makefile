@@ -111,6 +111,16 @@ eco:
 		openroad -exit -no_init flow/eco_loads.tcl > $(ECO_DIR)/loads_final.log 2>&1 || { tail -20 $(ECO_DIR)/loads_final.log; exit 1; }
 	grep "^eco:" $(ECO_DIR)/loads_final.log
 
+# hold in each mode at the fast corner with that corner alone loaded, as
+# sign-off loads it, on the ECO's final database and extraction (a report)
+.PHONY: hold-alone
+
+hold-alone:
+	ECO_DB=$(RESULTS)/5_route.odb ECO_SPEF=$(ECO_DIR)/spef_final FLOW_DIR=$(CURDIR)/flow FLOW_SDC=$(CURDIR)/constraints/kolyma_efc.sdc \
+		openroad -exit -no_init -threads 4 flow/hold_alone.tcl > $(ECO_DIR)/hold_alone.log 2>&1 || { tail -5 $(ECO_DIR)/hold_alone.log; exit 1; }
+	test "$$(grep -c '^hold-alone:' $(ECO_DIR)/hold_alone.log)" -eq 3 || { echo "hold-alone: a mode was not reported"; exit 1; }
+	grep "^hold-alone:" $(ECO_DIR)/hold_alone.log
+
 # the flow's GDS, then the kit's seal ring and the fill in the top cell
 KLAYOUT_ENV = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2
 

@@ -299,3 +299,24 @@ Gatesim passed all eleven runs on the synthesized netlist from three random star
      - the workload passes on the flattened RTL (run pa13)
 
 Scan shift, timing with the new gates and the power check itself need the layout and were not run.
+
+Release 1.3.2
+-------------
+
+Release 1.3.2 reopens the RTL for one fault: ``CTRL.SEN_RST``, a ``clk`` register, drove the asynchronous clear of the sensor reset synchronizer, so ``armed``, ``input_valid`` and ``fifo_valid`` in ``efc_sensor_if`` fell a clear delay after a ``clk`` edge, at any point of the ``sen_clk`` period. ``fifo_valid`` feeds the drop decision, which enables the 16-bit drop counter, loads ``drop_last`` and opens the drop counter's clock gate, all on the sensor's ``rst_n`` reset, which the bit does not touch. Within the setup window of a ``sen_clk`` edge the counter's bits could each take the old or the new count, so ``DROPPED_EVENTS`` could come out wrong until the next ``rst_n``.
+
+The change (commit ``8ade692``):
+
+- ``CTRL.SEN_RST`` (masked by ``test_mode``) passes an ``efc_sync`` on ``sen_clk_core``, ``u_core.u_reset_ctrl.u_sync_sen``, reset by the sensor's ``rst_n`` reset, in place of the ``efc_reset_sync`` of that name. Its output ``sen_stop`` clears ``armed``, ``input_valid`` and ``fifo_valid`` at a ``sen_clk`` edge.
+- The sensor interface has one asynchronous clear, ``sen_por_rst_n`` (``rst_n`` through its synchronizer), which also clears the drop counter, its Gray copy and the event FIFO's write side.
+- The stop takes effect at the third ``sen_clk`` edge after the write, within the 4 ``sen_clk`` cycles that the interface gives. After the bit falls, the fifth edge takes the first event, as before.
+
+Every other asynchronous clear in the RTL was read for the same fault: ``dp_rst_n`` and ``sys_rst_n`` come from ``clk`` registers and clear ``clk`` registers only; the event FIFO's read side and the register file take ``sys_rst_n``, which ``rst_n`` alone asserts; the SPI resets come from ``rst_n`` and the ``spi_cs_n`` pin, not from a register; in the test modes every sensor and SPI reset is ``sys_rst_n`` on ``clk``. None other is a register of one clock clearing registers whose outputs reach a running register of an unrelated clock.
+
+The check is a pair of assertions in ``efc_sensor_if``, ``held_from_rise`` and ``held_to_fall``: at each rising and each falling edge of the interface's clock, ``armed``, ``input_valid`` and ``fifo_valid`` must hold what the last rising edge gave them, unless the sensor's ``rst_n`` reset is asserted. Commit ``81fdadf`` added them to the RTL as it was. ``signoff run signoff/kolyma_efc.toml --only design,bench -j 8 --out build/sig_bench1`` then failed the bench in three runs, each at the first ``CTRL.SEN_RST`` write::
+
+    run.test=sensor_reset  [20370000] %Error: efc_sensor_if.sv:91: Assertion failed in kolyma_efc_tb.dut.u_core.u_sensor_if.held_to_fall: 'assert' failed.
+    run.test=chip_reset    [60077000] %Error: efc_sensor_if.sv:91: Assertion failed in kolyma_efc_tb.dut.u_core.u_sensor_if.held_to_fall: 'assert' failed.
+    run.test=spi           [190647000] %Error: efc_sensor_if.sv:91: Assertion failed in kolyma_efc_tb.dut.u_core.u_sensor_if.held_to_fall: 'assert' failed.
+
+With the change, ``signoff run signoff/kolyma_efc.toml --only design,bench,coverage -j 8 --out build/sig_bench2`` passed (bench 16 of 16; coverage 99.6% of lines and 98.7% of branches), and ``--only mutants -j 6 --out build/sig_mut`` passed with 27 of 30 and 19 of 20, the same four survivors as release 1.3 (5, 17, 29 and 99 of the draw above). A simulation without delays orders a clear and a clock edge cleanly, so the assertions judge the cause, a register changing away from a rising edge of its clock, and not a wrong count, which no run shows.
