@@ -85,3 +85,18 @@ endpoints_r14,base,make endpoints on r14's sign-off,,,,,,,"every session equal t
 fill_r14,base,make fill-coupling on r14,,,,,,,"drawn fill: setup +0.157 ns (mbist), hold +0.131 ns, one-sided hold +0.065 ns; bound -0.123 ns at spi_miso in mbist"
 views_bad_r14,base,make check-views-bad on r14's views,,,,,,,"every bad view failed as it must"
 drc_extra_r12,base,make drc-extra on r12's GDS (second start 10:06),,,,,,,"stopped by hand at 14:30, unfinished and without a verdict, to give its memory to r14's two sign-off runs"
+bench_81fdadf,base,"signoff run --only design,bench on the RTL at 81fdadf",,,,,,,"FAIL: held_to_fall fails in sensor_reset (20.370 us), chip_reset (60.077 us) and spi (190.647 us), at the first CTRL.SEN_RST write of each"
+function_8ade692,base,"signoff run --only design,bench,coverage and --only mutants on the RTL at 8ade692",,,,,,,"PASS: bench 16 of 16, coverage 99.6% lines and 98.7% branches, mutants 27 of 30 and 19 of 20 (survivors 5, 17, 29 and 99)"
+r15,base,make signoff SIGNOFF_FLAGS=--record from a fresh clone of 8ade692 (20:48 to 21:02),,,,,,,"stopped at the tree stage: no port register below clone_1_u_core.u_reset_ctrl.u_mux_spi_sck.u_cell, a clone that the tree builder made for one far load (and clone_1_u_core.u_bist.u_gate.u_cell)"
+c1,base,make cts in r15's checkout with the clock stage of ddb60a8,,,,,,,"both clones removed, their loads back on u_core.spi_sck_core and u_core.u_bist.bist_clk; the stage ended normally in 232 s"
+r15b,base,make signoff SIGNOFF_FLAGS=--record from a fresh clone of ddb60a8 (21:20 to 00:13),-0.316,,-0.052,global route 0,1,557863,"SIGNOFF FAIL: 26 passed; failed drc (M3Fil.h, one 800 um window) and slack (bist_pass -0.316 ns in func and mbist, spi_miso -0.105 ns in mbist, hold -0.052 ns at u_core.u_line_buffer.newest[27] in every mode); routing open (tool row); power 29.217 mW, clock tree 7.389 mW; mean clk arrival 3.909 ns at slow; port skew 0.436 ns"
+release_1_3_2,base,sign-off --release on r15b's layout (beside the recording run),-0.316,,-0.052,global route 0,1,557863,"SIGNOFF FAIL: 27 passed; failed routing (tool row), drc and slack; mutants 27 of 30 and 19 of 20; record 17 of 17 against r15b's figures; 59 min 32 s"
+t1,base,flow/eco_ports.tcl (not kept) on r15b's ECO database after the branch round,,,,,,,"a copy of the BIST clock gate beside the bist_pass register, tapped within 700 um of the register tree: the nearest net arrived at 3.683 ns, which with the gate's 0.230 ns would put the register after its present 3.807 ns; the spi_miso register read 0.430 ns before the mean of clk in mbist on that extraction and was left; the step was not kept"
+grid_r15b,base,make grid on r15b's sign-off,,,,,,,"PASS: drop VDD 0.188% and VSS 0.134% at peak, 0.235% and 0.168% at 1.25 times 29.22 mW; current density within 70%"
+density_r15b,base,make density-windows on r15b's filled GDS,,,,,,,"FAIL: Metal3 24.40% in the window (800 1600) to (1600 2400); Activ 25.74%"
+bus_window_r15b,base,make bus-window on r15b's sign-off,,,,,,,"worst bit +1.836 ns setup at slow, +1.935 ns hold at fast; hold at slow +0.456 ns, setup at fast +0.919 ns"
+power_r15b,base,make power-tables on r15b's sign-off,,,,,,,"PASS: 29.217 mW, clock tree 7.389 mW in 1689 cells; 1171 hold* (426 tree stage, 151 global route, 594 ECO first round); trees up to 22 buffers deep; two macro clock pins at 151.1 ps at typ"
+endpoints_r15b,base,make endpoints on r15b's sign-off,,,,,,,"every session equal to sign-off's worst slack"
+hold_alone_r15b,base,make hold-alone on r15b,,,,,,,"-0.052 ns in func, scan_shift and mbist at the fast corner alone, as sign-off"
+fill_r15b,base,make fill-coupling on r15b,,,,,,,"drawn fill: setup -0.318 ns at bist_pass, -0.108 ns at spi_miso in mbist; hold -0.028 ns at newest[27]; one-sided hold -0.114 ns; bound -0.724 ns at bist_pass; no other negative bound"
+views_bad_r15b,base,make check-views-bad on r15b's views,,,,,,,"every bad view failed as it must"
