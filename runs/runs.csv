@@ -100,3 +100,4 @@ endpoints_r15b,base,make endpoints on r15b's sign-off,,,,,,,"every session equal
 hold_alone_r15b,base,make hold-alone on r15b,,,,,,,"-0.052 ns in func, scan_shift and mbist at the fast corner alone, as sign-off"
 fill_r15b,base,make fill-coupling on r15b,,,,,,,"drawn fill: setup -0.318 ns at bist_pass, -0.108 ns at spi_miso in mbist; hold -0.028 ns at newest[27]; one-sided hold -0.114 ns; bound -0.724 ns at bist_pass; no other negative bound"
 views_bad_r15b,base,make check-views-bad on r15b's views,,,,,,,"every bad view failed as it must"
+ci_f03ebfe,base,.ci/run from a fresh clone with an empty HOME,,,,,,,"exit status 0 in 12 min 13 s"

@@ -61,7 +61,7 @@ Figures are release 1.3.2's from run r15b (commit `ddb60a8`, recorded in `runs/s
 | coverage | at least 90% | 99.6% lines, 98.7% branches | 99.5%, 98.7% | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20, by the design's own bench | 27 of 30, 19 of 20 | sign-off mutants |
 | views | ports as the pin table, `out_clk` arcs within 10 ps of STA | pass (13 views); every bad view fails | pass | `make check-views`, `make check-views-bad` |
-| CI | under 20 minutes from a fresh clone with an empty HOME | CI_README | 8 min 51 s at `4d9d3b3` | `.ci/run` |
+| CI | under 20 minutes from a fresh clone with an empty HOME | 12 min 13 s at `f03ebfe`, exit status 0 | 8 min 51 s at `4d9d3b3` | `.ci/run` |
 
 ## Use
 
