@@ -61,7 +61,7 @@ The record check read ``runs/signoff.csv`` as the recording run had written it 2
 Why it fails
 ------------
 
-Output budget of ``bist_pass`` (``func`` and ``mbist``) and ``spi_miso`` (``mbist``). Both outputs have 2.0 ns of tester budget counted from the source of ``clk``, so the launch clock's latency stays in the path. The data path is 4.12 ns at the slow corner (clock to output 0.39 ns, a buffer 0.16 ns, the pad into 5 pF 3.57 ns), so the register's clock must arrive by 3.58 ns. In r15b the mean arrival of ``clk`` at the registers is 3.909 ns (sign-off's ``clock_arrival_clk_func_slow_1p08V_125C_ns``), and the tree builder's trees are up to 22 buffers deep (``make power-tables``). The pad's ``p2c`` reaches the root of the register tree, ``clkbuf_0_core_clk`` 2 mm away at the die's centre, at 1.387 ns through two far-load buffers of the clock stage and a long-wire buffer of placement (``clock_far_1``, ``wire13366``, ``clock_far_99``). ``bist_pass``'s register takes its clock 2.3 mm from its clock gate, through an ECO load buffer and a far-load buffer, at 3.897 ns, 0.316 ns too late. ``spi_miso``'s register takes it at 3.687 ns through its own multiplexer, whose tap wire came out at 0.762 ns, 0.105 ns too late. r14's figures put its mean near 3.47 ns: ``bist_pass`` 0.477 ns before the mean with at least +0.584 ns of slack in ``func``. With sign-off's means of 3.909 ns in ``func`` and 3.893 ns in ``mbist``, the 0.5 ns band of the port registers lets the two clocks come as early as 3.41 and 3.39 ns, so each register could meet its budget with at most 0.17 ns to spare and the +0.30 ns target not at all: the tree itself must arrive earlier. An ECO step was tried that copies the clock gate beside the register and taps it from the register tree within 700 um (trial t1, on r15b's ECO database); the nearest net of the tree there arrived at 3.683 ns, which with the gate's 0.230 ns would put the register after its present 3.807 ns on that extraction, so the step was not kept.
+Output budget of ``bist_pass`` (``func`` and ``mbist``) and ``spi_miso`` (``mbist``). Both outputs have 2.0 ns of tester budget counted from the source of ``clk``, so the launch clock's latency stays in the path. The data path is 4.12 ns at the slow corner (clock to output 0.39 ns, a buffer 0.16 ns, the pad into 5 pF 3.57 ns), so the register's clock must arrive by 3.58 ns. In r15b the mean arrival of ``clk`` at the registers is 3.909 ns (sign-off's ``clock_arrival_clk_func_slow_1p08V_125C_ns``), and the tree builder's trees are up to 22 buffers deep (``make power-tables``). The pad's ``p2c`` reaches the root of the register tree, ``clkbuf_0_core_clk`` 2 mm away at the die's centre, at 1.387 ns through two far-load buffers of the clock stage and a long-wire buffer of placement (``clock_far_1``, ``wire13366``, ``clock_far_99``). ``bist_pass``'s register takes its clock 2.3 mm from its clock gate, through an ECO load buffer and a far-load buffer, at 3.897 ns, 0.316 ns too late. ``spi_miso``'s register takes it at 3.687 ns through its own multiplexer, whose tap wire came out at 0.762 ns, 0.105 ns too late. r14's figures put its mean near 3.47 ns: ``bist_pass`` 0.477 ns before the mean with at least +0.584 ns of slack in ``func``. With sign-off's means of 3.909 ns in ``func`` and 3.893 ns in ``mbist``, the 0.5 ns band of the port registers lets the two clocks come as early as 3.41 and 3.39 ns, so each register could meet its budget with at most 0.17 ns to spare and the +0.30 ns target not at all: the tree itself must arrive earlier. An ECO step was tried that copies the clock gate beside the register and taps it from the register tree within 700 um (trial t1, on r15b's ECO database); the nearest net of the tree there arrived at 3.683 ns, which with the gate's 0.230 ns would put the register after its present 3.807 ns on that extraction, so the step was not kept. Trial c2 ran the tree stage on r15's placement with the clock stage's far-load rule left off loads that are themselves tree buffers: 53 far-load buffers instead of c1's 99, and a mean arrival estimated at placement of 3.804 ns against c1's 4.087 ns, with the ``spi_miso`` register 0.255 ns before it. It was not routed or signed off, and the committed clock stage is unchanged.
 
 Hold at ``u_core.u_line_buffer.newest[27]`` and ``newest[17]`` (-0.052 ns and -0.012 ns at the fast corner, every mode). The launch clock of ``u_core.u_bank1.g_macro[0].read_word[27]`` and the line buffer's capture clock part below the tree's second level, 0.685 ns apart. The ECO's first round repaired hold in a session that loads both corners and read 0.150 ns after its repair. ``make hold-alone`` (``flow/hold_alone.tcl``), a session of the fast corner alone on the ECO's final database and extraction, reads the two misses exactly as sign-off does (-0.052 ns in each mode). The repair was not yet moved into such a session.
 

@@ -101,3 +101,4 @@ hold_alone_r15b,base,make hold-alone on r15b,,,,,,,"-0.052 ns in func, scan_shif
 fill_r15b,base,make fill-coupling on r15b,,,,,,,"drawn fill: setup -0.318 ns at bist_pass, -0.108 ns at spi_miso in mbist; hold -0.028 ns at newest[27]; one-sided hold -0.114 ns; bound -0.724 ns at bist_pass; no other negative bound"
 views_bad_r15b,base,make check-views-bad on r15b's views,,,,,,,"every bad view failed as it must"
 ci_f03ebfe,base,.ci/run from a fresh clone with an empty HOME,,,,,,,"exit status 0 in 12 min 13 s"
+c2,base,make cts in r15's checkout with the far-load rule left off loads that are tree buffers (not committed),,,,,,,"53 far-load buffers (c1: 99); mean clk arrival 3.804 ns estimated at placement (c1: 4.087 ns); spi_miso register 0.255 ns before it in the test modes; not routed"

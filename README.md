@@ -98,7 +98,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 
 ## Open
 
-- Setup at the `bist_pass` output misses by 0.316 ns in `func` and `mbist`, and at `spi_miso` by 0.105 ns in `mbist`, at the slow corner (r15b; sign-off slack fails). Both outputs have a 2.0 ns tester budget counted from the source of `clk`, and the data path from the register to the pin takes 4.12 ns, so the register's clock must arrive by 3.58 ns. r15b's tree reaches the registers at a mean of 3.909 ns, about 0.4 ns later than r14's, through trees up to 22 buffers deep; the pad reaches the register tree's root 2 mm away at 1.387 ns through two far-load buffers of the clock stage and a long-wire buffer of placement. `bist_pass`'s register is 2.3 mm from its clock gate and takes `clk` at 3.897 ns; `spi_miso`'s own multiplexer has a 0.762 ns tap wire. The 0.5 ns band of the port registers allows both clocks down to about 3.4 ns, so the band and the budget can both be met only with the tree's latency cut, at the clock stage (`runs/release_1_3_2.rst`). In r13 and r14 the same `spi_miso` clock came out 0.06 ns before the mean with +0.158 ns, under the +0.30 ns target.
+- Setup at the `bist_pass` output misses by 0.316 ns in `func` and `mbist`, and at `spi_miso` by 0.105 ns in `mbist`, at the slow corner (r15b; sign-off slack fails). Both outputs have a 2.0 ns tester budget counted from the source of `clk`, and the data path from the register to the pin takes 4.12 ns, so the register's clock must arrive by 3.58 ns. r15b's tree reaches the registers at a mean of 3.909 ns, about 0.4 ns later than r14's, through trees up to 22 buffers deep; the pad reaches the register tree's root 2 mm away at 1.387 ns through two far-load buffers of the clock stage and a long-wire buffer of placement. `bist_pass`'s register is 2.3 mm from its clock gate and takes `clk` at 3.897 ns; `spi_miso`'s own multiplexer has a 0.762 ns tap wire. The 0.5 ns band of the port registers allows both clocks down to about 3.4 ns, so the band and the budget can both be met only with the tree's latency cut, at the clock stage (`runs/release_1_3_2.rst`). Trial c2, the tree stage on r15's placement with the far-load rule left off loads that are themselves tree buffers, put 53 far-load buffers where c1 put 99 and estimated the mean at 3.804 ns against c1's 4.087 ns, and the `spi_miso` register 0.255 ns before it; it was not routed or signed off, and the clock stage is unchanged. In r13 and r14 the same `spi_miso` clock came out 0.06 ns before the mean with +0.158 ns, under the +0.30 ns target.
 - Hold misses by 0.052 ns at `u_core.u_line_buffer.newest[27]` (and 0.012 ns at `newest[17]`) at the fast corner in every mode (r15b). The ECO's first round repairs hold in a session that loads both corners, which read 0.150 ns after its repair; `make hold-alone`, with the fast corner alone, reads the misses as sign-off does. The repair has not been moved into a session of one corner.
 - The Metal3 density window from (800, 1600) to (1600, 2400) holds 24.40% against 25% (`make density-windows` on r15b, and sign-off's `M3Fil.h` marker). r14 held 25.20% there. Fill keeps clear of the nets of the 20 worst setup endpoints of `func` and `mbist`, 145 and 146 nets in r15b.
 - Hold cells: 1,171 `hold*` cells in the final database against at most 700 (r14: 723): 426 at the tree stage, 151 at global route (r14: 10) and 594 in the ECO's first round (r14: 260) (`make power-tables` on r15b).
