@@ -294,7 +294,9 @@ foreach net [$::chip_block getNets] {
 # Some leaves of the tree drive registers 600 um and more away, beside the
 # SRAMs and the output pads, and their clock pins then see over 150 ps of
 # slew at the typical corner. Far loads get a buffer beside them, one for
-# each group within 60 um.
+# each group within 60 um. A far load that is itself a tree buffer is left
+# alone, because a buffer beside it only adds a stage to the trunk (the
+# mean arrival fell by 0.28 ns at placement in trial c2).
 set far_master [[ord::get_db] findMaster sg13g2_buf_8]
 set far_distance [um 250]
 set far_radius [um 60]
@@ -315,7 +317,8 @@ foreach net [$::chip_block getNets] {
   lassign [$driver getAvgXY] found driver_x driver_y
   set far {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+    set load_master [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal] || $load_master eq "sg13g2_antennanp" || [string match sg13g2_buf_* $load_master]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
@@ -558,39 +561,68 @@ for {set round 0} {$round < 3} {incr round} {
 
 remove_unloaded $source
 
-# sg13g2_buf_2 cells ahead of a clock mux's clk input, until the mean
+# sg13g2_buf_2 cells ahead of a clock cell's clk input, until the mean
 # arrival at the pins below it is no earlier than wanted
 proc test_clock_delay {mux pin pins wanted} {
   set base [regsub -all {[^A-Za-z0-9_]} [$mux getName] _]
   estimate_parasitics -placement
   set arrival [mean_arrival $pins]
   for {set index 0} {$index < 12 && $arrival < $wanted} {incr index} {
-    set buffer [odb::dbInst_create $::chip_block [[ord::get_db] findMaster sg13g2_buf_2] ${base}_tap_delay$index]
-    $buffer setLocation {*}[$mux getLocation]
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $::chip_block ${base}_tap_delay${index}_out]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect [$pin getNet]
-    [$buffer findITerm X] connect $branch
-    $pin connect $branch
+    delay_buffer $pin ${base}_tap_delay$index [$mux getLocation]
     estimate_parasitics -placement
     set arrival [mean_arrival $pins]
   }
   puts [format "clock: %s, %d delay buffers on its clk input, the pins below at %.3f ns" [$mux getName] $index $arrival]
 }
 
+# A clock cell's clk input is moved, in up to six rounds, to the register
+# tree's net nearest at or before the arrival that puts the mean of the pins
+# below it at the mean arrival of clk plus aim, less the wire to the present
+# tap, since a tap's own arrival does not show its wire. The rounds stop once
+# the pins are no later than accept and no more than 0.3 ns before aim. The
+# best round is kept, one that leaves the pins later than accept after the
+# mean counting as worst, since an early tap can be delayed below and a late
+# one cannot. Delay buffers then take the pins to no earlier than floor from
+# the mean.
+proc tap_clock_input {cell cell_pin pins mean aim accept floor skip} {
+  set pin_name "[$cell getName]/[[$cell_pin getMTerm] getName]"
+  lassign [$cell getLocation] cell_x cell_y
+  set best {}
+  set tried [list [$cell_pin getNet]]
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set arrival [mean_arrival $pins]
+    set tap_arrival [get_property [sta::find_pin $pin_name] arrival_max_rise]
+    puts [format "clock: %d pins below %s at %.3f ns, mean of clk %.3f, tap %s at %.3f" \
+      [llength $pins] [$cell getName] $arrival $mean [[$cell_pin getNet] getName] $tap_arrival]
+    set error [expr {abs($mean + $aim - $arrival) + ($arrival > $mean + $accept ? 10 : 0)}]
+    if {$best eq {} || $error < [lindex $best 0]} {
+      set best [list $error [$cell_pin getNet]]
+    }
+    if {$arrival < $mean + $accept && $arrival > $mean + $aim - 0.3} {
+      break
+    }
+    set tap [nearest_tap [expr {$tap_arrival + $mean + $aim - $arrival - [tap_wire $cell_pin]}] $cell_x $cell_y 2000 $skip 1]
+    if {$tap eq {} || [lsearch -exact $tried $tap] >= 0} {
+      puts "clock: no earlier tap for [$cell getName]"
+      break
+    }
+    lappend tried $tap
+    $cell_pin connect $tap
+  }
+  $cell_pin connect [lindex $best 1]
+  test_clock_delay $cell $cell_pin $pins [expr {$mean + $floor}]
+}
+
 # In the test modes clk replaces sen_clk and spi_sck at their clock muxes,
 # below which the tree builder made trees of their own, and the sensor and
 # SPI pins are timed to the tester on clk. Each mux's clk input is tapped
-# from the register tree where the port registers below it meet the mean
-# arrival of clk: the tap is the nearest net at or before the arrival wanted,
-# less the delay of the wire to the present tap, since a tap's own arrival
-# does not show its wire, and delay buffers then take them to no more than
-# 0.15 ns before the mean. The
-# register that drives spi_miso sits beside its pad, at the end of a far-load
-# buffer 0.6 ns behind the other SPI registers, so it takes clk through a mux
-# of its own beside it, tapped in the same way for 0.3 ns before the mean, as
-# the other output registers are placed.
+# where the port registers below it meet the mean arrival of clk, and delayed
+# to no more than 0.15 ns before it. The register that drives spi_miso sits
+# beside its pad, at the end of a far-load buffer 0.6 ns behind the other SPI
+# registers, so it takes clk through a mux of its own beside it. The estimate
+# reads the long wire to that mux's tap late, so it is tapped for 0.5 ns
+# before the mean, and the ECO delays it again on the routes (port_clock.tcl).
 # Both muxes take their select from a buffer beside the SPI mux, in the SPI
 # mux's place on the select net.
 set miso_register [lindex [pad_driver_path [$::chip_block findInst u_pad_spi_miso]] end]
@@ -610,7 +642,6 @@ set miso_mux {}
 foreach mux $muxes {
   set mux_pin [$mux findITerm A1]
   set start [$mux_pin getNet]
-  lassign [$mux getLocation] mux_x mux_y
   set sinks [tree_sinks [[$mux findITerm X] getNet]]
   if {[lsearch -exact $sinks $miso_pin] >= 0} {
     set miso_mux $mux
@@ -619,32 +650,7 @@ foreach mux $muxes {
   if {$ports eq {}} {
     error "clock: no port register below [$mux getName]"
   }
-  set best {}
-  set tried [list [$mux_pin getNet]]
-  for {set round 0} {$round < 6} {incr round} {
-    estimate_parasitics -placement
-    set port_mean [mean_arrival $ports]
-    set tap_arrival [get_property [sta::find_pin [$mux getName]/A1] arrival_max_rise]
-    puts [format "clock: %d port registers below %s at %.3f ns in the test modes, mean of clk %.3f, tap %s at %.3f" \
-      [llength $ports] [$mux getName] $port_mean $mean [[$mux_pin getNet] getName] $tap_arrival]
-    # an early tap can be delayed below, a late one cannot
-    set error [expr {abs($port_mean - $mean) + ($port_mean > $mean + 0.1 ? 10 : 0)}]
-    if {$best eq {} || $error < [lindex $best 0]} {
-      set best [list $error [$mux_pin getNet]]
-    }
-    if {$port_mean < $mean + 0.1} {
-      break
-    }
-    set tap [nearest_tap [expr {$tap_arrival + $mean - $port_mean - [tap_wire $mux_pin]}] $mux_x $mux_y 2000 $bus_tree 1]
-    if {$tap eq {} || [lsearch -exact $tried $tap] >= 0} {
-      puts "clock: no earlier tap for [$mux getName]"
-      break
-    }
-    lappend tried $tap
-    $mux_pin connect $tap
-  }
-  $mux_pin connect [lindex $best 1]
-  test_clock_delay $mux $mux_pin $ports [expr {$mean - 0.15}]
+  tap_clock_input $mux $mux_pin $ports $mean 0 0.1 -0.15 $bus_tree
   if {[$mux_pin getNet] ne $start} {
     remove_unloaded $start
   }
@@ -673,35 +679,41 @@ set clone_net [odb::dbNet_create $::chip_block spi_miso_clock_mux_out]
 $clone_net setSigType CLOCK
 [$clone findITerm X] connect $clone_net
 $miso_clock connect $clone_net
-set clone_pin [$clone findITerm A1]
-lassign [$clone getLocation] clone_x clone_y
-set best {}
-set tried [list [$clone_pin getNet]]
-for {set round 0} {$round < 6} {incr round} {
-  estimate_parasitics -placement
-  set arrival [get_property [sta::find_pin $miso_pin] arrival_max_rise]
-  set tap_arrival [get_property [sta::find_pin spi_miso_clock_mux/A1] arrival_max_rise]
-  puts [format "clock: %s at %.3f ns in the test modes, %.3f before the mean, tap %s at %.3f" \
-    $miso_pin $arrival [expr {$mean - $arrival}] [[$clone_pin getNet] getName] $tap_arrival]
-  set error [expr {abs($mean - 0.3 - $arrival) + ($arrival > $mean - 0.2 ? 10 : 0)}]
-  if {$best eq {} || $error < [lindex $best 0]} {
-    set best [list $error [$clone_pin getNet]]
-  }
-  if {$arrival < $mean - 0.2} {
-    break
-  }
-  set tap [nearest_tap [expr {$tap_arrival + $mean - 0.3 - $arrival - [tap_wire $clone_pin]}] $clone_x $clone_y 2000 $bus_tree 1]
-  if {$tap eq {} || [lsearch -exact $tried $tap] >= 0} {
-    puts "clock: no earlier tap for spi_miso_clock_mux"
-    break
-  }
-  lappend tried $tap
-  $clone_pin connect $tap
-}
-$clone_pin connect [lindex $best 1]
-test_clock_delay $clone $clone_pin [list $miso_pin] [expr {$mean - 0.35}]
+tap_clock_input $clone [$clone findITerm A1] [list $miso_pin] $mean -0.5 -0.45 -0.45 $bus_tree
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
+
+# The bist_pass register sits beside its pad, 2.3 mm from the BIST clock gate
+# that clocks it, and took clk at the mean in run r15b, which the 2.0 ns
+# output budget does not allow. It takes a copy of the gate beside it, with
+# the same enables, tapped early as the spi_miso register is.
+set pass_register [lindex [pad_driver_path [$::chip_block findInst u_pad_bist_pass]] end]
+if {$pass_register eq {}} {
+  error "clock: no register drives the bist_pass pad"
+}
+set pass_clock [$pass_register findITerm CLK]
+set pass_net [$pass_clock getNet]
+set gate [net_driver $pass_net]
+while {$gate ne {} && [string match sg13g2_buf_* [[$gate getMaster] getName]]} {
+  set gate [net_driver [[$gate findITerm A] getNet]]
+}
+if {$gate eq {} || [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+  error "clock: the bist_pass register is below no clock gate"
+}
+set gate_copy [odb::dbInst_create $::chip_block [$gate getMaster] bist_pass_clock_gate]
+$gate_copy setLocation {*}[$pass_register getLocation]
+$gate_copy setPlacementStatus PLACED
+foreach iterm [$gate getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    [$gate_copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  }
+}
+set gate_net [odb::dbNet_create $::chip_block bist_pass_clock_gate_out]
+$gate_net setSigType CLOCK
+[$gate_copy findITerm GCLK] connect $gate_net
+$pass_clock connect $gate_net
+remove_unloaded $pass_net
+tap_clock_input $gate_copy [$gate_copy findITerm CLK] [list "[$pass_register getName]/CLK"] $mean -0.5 -0.45 -0.45 $bus_tree
 
 # Each bus register drives its pad through a strong buffer beside it, and its
 # scan successor takes Q through a buffer of its own, which keeps the long scan

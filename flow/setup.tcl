@@ -167,3 +167,15 @@ proc pad_driver_path {pad} {
   }
   return {}
 }
+
+# an sg13g2_buf_2 ahead of a clock pin, at location
+proc delay_buffer {pin name location} {
+  set buffer [odb::dbInst_create $::chip_block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $::chip_block ${name}_out]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [$pin getNet]
+  [$buffer findITerm X] connect $branch
+  $pin connect $branch
+}
