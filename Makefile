@@ -64,8 +64,9 @@ route:
 	$(ORFS) route
 
 # the output bus judged one corner at a time on the routes, the delay cells
-# of the out_clk branch sized again on the routed database, and setup in
-# func repaired with the slow corner alone
+# of the out_clk branch sized again on the routed database, the clocks of the
+# bist_pass and spi_miso registers delayed into their window, setup in func
+# repaired with the slow corner alone, and hold with the fast corner alone
 ECO_DIR = $(WORK_HOME)/eco/$(FLOW_VARIANT)
 
 ECO_ENV = FLOW_DIR=$(CURDIR)/flow ECO_REPORTS=$(ECO_DIR) FLOW_SDC=$(CURDIR)/constraints/kolyma_efc.sdc \
@@ -95,7 +96,13 @@ eco:
 	done; wait
 	test -s $(ECO_DIR)/bus_slow.txt && test -s $(ECO_DIR)/bus_fast.txt
 	tclsh flow/bus_branch.tcl $(ECO_DIR)/bus_slow.txt $(ECO_DIR)/bus_fast.txt $(call setting,FLOW_OUT_CLOCK_BRANCH) > $(ECO_DIR)/branch.txt
-	ECO_DB=$(ECO_DIR)/5_route_prepared.odb ECO_OUT=$(ECO_DIR)/5_route_branch.odb ECO_BRANCH="$$(cat $(ECO_DIR)/branch.txt)" $(ECO_ENV) \
+	rm -f $(ECO_DIR)/port_clock.txt
+	PORT_DB=$(ECO_DIR)/5_route_prepared.odb PORT_SPEF=$(ECO_DIR)/spef_slow/slow.spef PORT_OUT=$(ECO_DIR)/port_clock.txt FLOW_DIR=$(CURDIR)/flow \
+		openroad -exit -no_init -threads 4 flow/port_clock.tcl > $(ECO_DIR)/port_clock.log 2>&1 || { tail -20 $(ECO_DIR)/port_clock.log; exit 1; }
+	grep "^port_clock:" $(ECO_DIR)/port_clock.log
+	test -s $(ECO_DIR)/port_clock.txt
+	ECO_DB=$(ECO_DIR)/5_route_prepared.odb ECO_OUT=$(ECO_DIR)/5_route_branch.odb ECO_BRANCH="$$(cat $(ECO_DIR)/branch.txt)" \
+		ECO_PORT_DELAYS="$$(cat $(ECO_DIR)/port_clock.txt)" $(ECO_ENV) \
 		openroad -exit -no_init flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	grep "^eco:" $(ECO_DIR)/eco.log
 	$(call eco_extract,$(ECO_DIR)/5_route_branch.odb,spef_branch)
@@ -103,7 +110,11 @@ eco:
 		openroad -exit -no_init flow/eco_setup.tcl > $(ECO_DIR)/setup.log 2>&1 || { tail -20 $(ECO_DIR)/setup.log; exit 1; }
 	grep "^worst slack max" $(ECO_DIR)/setup.log
 	$(call eco_extract,$(ECO_DIR)/5_route_setup.odb,spef_setup)
-	ECO_DB=$(ECO_DIR)/5_route_setup.odb ECO_SPEF=$(ECO_DIR)/spef_setup ECO_OUT=$(RESULTS)/5_route.odb $(ECO_ENV) \
+	ECO_DB=$(ECO_DIR)/5_route_setup.odb ECO_SPEF=$(ECO_DIR)/spef_setup ECO_OUT=$(ECO_DIR)/5_route_hold.odb $(ECO_ENV) \
+		openroad -exit -no_init flow/eco_hold.tcl > $(ECO_DIR)/hold.log 2>&1 || { tail -20 $(ECO_DIR)/hold.log; exit 1; }
+	grep "^hold:" $(ECO_DIR)/hold.log
+	$(call eco_extract,$(ECO_DIR)/5_route_hold.odb,spef_hold)
+	ECO_DB=$(ECO_DIR)/5_route_hold.odb ECO_SPEF=$(ECO_DIR)/spef_hold ECO_OUT=$(RESULTS)/5_route.odb $(ECO_ENV) \
 		openroad -exit -no_init flow/eco_loads.tcl > $(ECO_DIR)/loads.log 2>&1 || { tail -20 $(ECO_DIR)/loads.log; exit 1; }
 	grep "^eco:" $(ECO_DIR)/loads.log
 	$(call eco_extract,$(RESULTS)/5_route.odb,spef_final)

@@ -8,16 +8,8 @@
 # B_ADDR) well inside its margin, while one corner alone read it 0.107 ns short
 # (trial e1), so the last misses are repaired here.
 
-source $::env(FLOW_DIR)/parasitics.tcl
-read_corner_liberty slow
-read_db $::env(ECO_DB)
-source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
-set_thread_count 8
-set ::clock_tree_built 1
-read_sdc [file join [file dirname $::env(FLOW_DIR)] constraints func.sdc]
-source $::env(FLOW_DIR)/layer_rc.tcl
-set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+corner_session slow [file join [file dirname $::env(FLOW_DIR)] constraints func.sdc]
 read_spef $::env(ECO_SPEF)/slow.spef
 report_worst_slack -max -digits 3
 report_checks -path_delay max -group_path_count 5 -format end -digits 3

@@ -21,6 +21,19 @@ proc eco_session {spef_dir} {
   }
 }
 
+# one corner loaded, as sign-off loads it
+proc corner_session {corner sdc} {
+  uplevel #0 source $::env(FLOW_DIR)/parasitics.tcl
+  read_corner_liberty $corner
+  read_db $::env(ECO_DB)
+  uplevel #0 source $::env(FLOW_DIR)/setup.tcl
+  set_thread_count 8
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  uplevel #0 source $::env(FLOW_DIR)/layer_rc.tcl
+  set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+}
+
 proc snapshot {} {
   set places [dict create]
   foreach inst [$::chip_block getInsts] {
