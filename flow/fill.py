@@ -38,8 +38,10 @@ FRONT = dict(
 # Metal1 fill keeps 0.5 um from other metal, a little over the 0.42 um of
 # MFil.c, and 0.42 um between its own squares (MFil.b). Above it the space
 # widens with the layer, to keep the coupling of signal wires to fill down,
-# as far as every 800 um window still meets its 25% (0.75 um on Metal2 to
-# 2.0 um on Metal5). The open square and
+# as far as every 800 um window still meets its 25%. Over the SRAM strips,
+# where only the gaps between macros take fill below Metal5, Metal3 reached
+# 24.4% with 1.0 um and Metal4 25.8% with 1.5 um (run r15b), so both keep
+# closer than Metal5 does. The open square and
 # pitch set the density where nothing is routed: denser on Metal2, which has
 # little metal in the pads, and sparser on Metal5, which is also filled over
 # the SRAMs (they draw nothing on Metal5 and above) and would pass the 60% of
@@ -49,8 +51,8 @@ SQUARES = [(2.0, 2.42), (1.0, 1.42)]
 METALS = {
     "Metal1": dict(layer=8, space=0.5, open=(4.8, 6.2)),
     "Metal2": dict(layer=10, space=0.75, open=(4.8, 5.7)),
-    "Metal3": dict(layer=30, space=1.0, open=(4.8, 6.2)),
-    "Metal4": dict(layer=50, space=1.5, open=(4.8, 6.5)),
+    "Metal3": dict(layer=30, space=0.75, open=(4.8, 5.7)),
+    "Metal4": dict(layer=50, space=1.0, open=(4.8, 6.2)),
     "Metal5": dict(layer=67, space=2.0, open=(4.0, 5.8), top=True),
 }
 METAL_MARGIN = 0.21
