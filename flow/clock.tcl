@@ -149,7 +149,10 @@ proc tree_sinks {net} {
     }
     set inst [$iterm getInst]
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend pins {*}[tree_sinks [[$inst findITerm X] getNet]]
+      set below [[$inst findITerm X] getNet]
+      if {$below ne "NULL"} {
+        lappend pins {*}[tree_sinks $below]
+      }
     } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
       lappend pins "[$inst getName]/CLK"
     }
@@ -346,20 +349,109 @@ foreach net [$::chip_block getNets] {
 }
 puts "clock: $far_buffers buffers beside far clock loads"
 
+# mean arrival of clk over its registers, SRAMs left out
+proc clock_mean {} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock == 1"] {
+    if {![string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+}
+
+# sg13g2_buf_2 cells ahead of a clock cell's clk input, until the mean
+# arrival at the pins below it is no earlier than wanted
+proc test_clock_delay {mux pin pins wanted} {
+  set base [regsub -all {[^A-Za-z0-9_]} [$mux getName] _]
+  estimate_parasitics -placement
+  set arrival [mean_arrival $pins]
+  for {set index 0} {$index < 12 && $arrival < $wanted} {incr index} {
+    delay_buffer $pin ${base}_tap_delay$index [$mux getLocation]
+    estimate_parasitics -placement
+    set arrival [mean_arrival $pins]
+  }
+  puts [format "clock: %s, %d delay buffers on its clk input, the pins below at %.3f ns" [$mux getName] $index $arrival]
+}
+
+# A clock cell's clk input is moved, in up to six rounds, to the register
+# tree's net within reach (um) nearest at or before the arrival that puts the
+# mean of the pins below it at the mean arrival of clk plus aim, less the
+# wire to the present tap, since a tap's own arrival does not show its wire. The rounds stop once
+# the pins are no later than accept and no more than 0.3 ns before aim. The
+# best round is kept, one that leaves the pins later than accept after the
+# mean counting as worst, since an early tap can be delayed below and a late
+# one cannot. Delay buffers then take the pins to no earlier than floor from
+# the mean.
+proc tap_clock_input {cell cell_pin pins mean aim accept floor skip {reach 2000}} {
+  set pin_name "[$cell getName]/[[$cell_pin getMTerm] getName]"
+  lassign [$cell getLocation] cell_x cell_y
+  set best {}
+  set tried [list [$cell_pin getNet]]
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set arrival [mean_arrival $pins]
+    set tap_arrival [get_property [sta::find_pin $pin_name] arrival_max_rise]
+    puts [format "clock: %d pins below %s at %.3f ns, mean of clk %.3f, tap %s at %.3f" \
+      [llength $pins] [$cell getName] $arrival $mean [[$cell_pin getNet] getName] $tap_arrival]
+    set error [expr {abs($mean + $aim - $arrival) + ($arrival > $mean + $accept ? 10 : 0)}]
+    if {$best eq {} || $error < [lindex $best 0]} {
+      set best [list $error [$cell_pin getNet]]
+    }
+    if {$arrival < $mean + $accept && $arrival > $mean + $aim - 0.3} {
+      break
+    }
+    set tap [nearest_tap [expr {$tap_arrival + $mean + $aim - $arrival - [tap_wire $cell_pin]}] $cell_x $cell_y $reach $skip 1]
+    if {$tap eq {} || [lsearch -exact $tried $tap] >= 0} {
+      puts "clock: no earlier tap for [$cell getName]"
+      break
+    }
+    lappend tried $tap
+    $cell_pin connect $tap
+  }
+  $cell_pin connect [lindex $best 1]
+  test_clock_delay $cell $cell_pin $pins [expr {$mean + $floor}]
+}
+
+# The tree builder hangs each clock gate on a leaf of the register tree and
+# builds the gate's own subtree below it, so a large gated branch comes late.
+# In run c3 the 1,374 registers below the line buffer's gate came 1.2 ns after
+# the mean at sign-off, which alone moved the mean by 0.3 ns. The estimate
+# read that branch only 0.5 ns late, because the wires from far leaves to the
+# gate came out up to three times longer once routed around the SRAMs, while
+# the trunk and the gate's own subtree matched. A gate of 100 registers or
+# more whose registers come 0.1 ns or more after the mean is tapped again
+# within 400 um, where the wire is short enough to estimate, for its
+# registers to meet the mean.
+lassign [clock_mean] mean count
+puts "clock: mean clk arrival [format %.3f $mean] ns at $count registers before the gated branches"
+foreach gate [$::chip_block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set gate_net [output_net $gate]
+  if {$gate_net eq "NULL"} {
+    continue
+  }
+  set pins [tree_sinks $gate_net]
+  if {[llength $pins] < 100 || [mean_arrival $pins] < $mean + 0.1} {
+    continue
+  }
+  set gate_pin [$gate findITerm CLK]
+  set start [$gate_pin getNet]
+  tap_clock_input $gate $gate_pin $pins $mean 0 0.1 -0.15 {} 400
+  if {[$gate_pin getNet] ne $start} {
+    remove_unloaded $start
+  }
+}
+
 # The registers moved beside the output pads hang on short branches at the
 # die edge, where clk arrives well before the mean over all its registers.
 # Buffers ahead of their clock pins bring them to 0.3 ns before it, inside
 # the 0.5 ns band, which leaves them the most of the output budget.
-estimate_parasitics -placement
-set arrivals {}
-foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock == 1"] {
-  if {![string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-}
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts "clock: mean clk arrival [format %.3f $mean] ns at [llength $arrivals] registers"
-set delay_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+lassign [clock_mean] mean count
+puts "clock: mean clk arrival [format %.3f $mean] ns at $count registers"
 set delayed 0
 foreach pad [chip_pads] {
   set path [pad_driver_path $pad]
@@ -374,15 +466,7 @@ foreach pad [chip_pads] {
     continue
   }
   for {set index 0} {$index < 12 && $early > 0.3} {incr index} {
-    set name "[$register getName]_clock_delay$index"
-    set buffer [odb::dbInst_create $::chip_block $delay_buffer [regsub -all {[^A-Za-z0-9_.]} $name _]]
-    $buffer setLocation {*}[$register getLocation]
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $::chip_block [$buffer getName]_out]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect [$clock_pin getNet]
-    [$buffer findITerm X] connect $branch
-    $clock_pin connect $branch
+    delay_buffer $clock_pin [regsub -all {[^A-Za-z0-9_.]} "[$register getName]_clock_delay$index" _] [$register getLocation]
     estimate_parasitics -placement
     set early [expr {$mean - [get_property [sta::find_pin $pin_name] arrival_max_rise]}]
   }
@@ -560,59 +644,6 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 remove_unloaded $source
-
-# sg13g2_buf_2 cells ahead of a clock cell's clk input, until the mean
-# arrival at the pins below it is no earlier than wanted
-proc test_clock_delay {mux pin pins wanted} {
-  set base [regsub -all {[^A-Za-z0-9_]} [$mux getName] _]
-  estimate_parasitics -placement
-  set arrival [mean_arrival $pins]
-  for {set index 0} {$index < 12 && $arrival < $wanted} {incr index} {
-    delay_buffer $pin ${base}_tap_delay$index [$mux getLocation]
-    estimate_parasitics -placement
-    set arrival [mean_arrival $pins]
-  }
-  puts [format "clock: %s, %d delay buffers on its clk input, the pins below at %.3f ns" [$mux getName] $index $arrival]
-}
-
-# A clock cell's clk input is moved, in up to six rounds, to the register
-# tree's net nearest at or before the arrival that puts the mean of the pins
-# below it at the mean arrival of clk plus aim, less the wire to the present
-# tap, since a tap's own arrival does not show its wire. The rounds stop once
-# the pins are no later than accept and no more than 0.3 ns before aim. The
-# best round is kept, one that leaves the pins later than accept after the
-# mean counting as worst, since an early tap can be delayed below and a late
-# one cannot. Delay buffers then take the pins to no earlier than floor from
-# the mean.
-proc tap_clock_input {cell cell_pin pins mean aim accept floor skip} {
-  set pin_name "[$cell getName]/[[$cell_pin getMTerm] getName]"
-  lassign [$cell getLocation] cell_x cell_y
-  set best {}
-  set tried [list [$cell_pin getNet]]
-  for {set round 0} {$round < 6} {incr round} {
-    estimate_parasitics -placement
-    set arrival [mean_arrival $pins]
-    set tap_arrival [get_property [sta::find_pin $pin_name] arrival_max_rise]
-    puts [format "clock: %d pins below %s at %.3f ns, mean of clk %.3f, tap %s at %.3f" \
-      [llength $pins] [$cell getName] $arrival $mean [[$cell_pin getNet] getName] $tap_arrival]
-    set error [expr {abs($mean + $aim - $arrival) + ($arrival > $mean + $accept ? 10 : 0)}]
-    if {$best eq {} || $error < [lindex $best 0]} {
-      set best [list $error [$cell_pin getNet]]
-    }
-    if {$arrival < $mean + $accept && $arrival > $mean + $aim - 0.3} {
-      break
-    }
-    set tap [nearest_tap [expr {$tap_arrival + $mean + $aim - $arrival - [tap_wire $cell_pin]}] $cell_x $cell_y 2000 $skip 1]
-    if {$tap eq {} || [lsearch -exact $tried $tap] >= 0} {
-      puts "clock: no earlier tap for [$cell getName]"
-      break
-    }
-    lappend tried $tap
-    $cell_pin connect $tap
-  }
-  $cell_pin connect [lindex $best 1]
-  test_clock_delay $cell $cell_pin $pins [expr {$mean + $floor}]
-}
 
 # In the test modes clk replaces sen_clk and spi_sck at their clock muxes,
 # below which the tree builder made trees of their own, and the sensor and
