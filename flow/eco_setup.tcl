@@ -16,7 +16,9 @@ report_checks -path_delay max -group_path_count 5 -format end -digits 3
 
 set before [snapshot]
 start_incremental
-repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+# buffer removal crashed OpenROAD 26Q2 here (estimateSlewsAfterBufferRemoval,
+# run r16), on the output paths that this round cannot mend anyway
+repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 report_worst_slack -max -digits 3
 route_changes $before $::env(ECO_REPORTS)/setup_route_drc.rpt
 repair_antenna_rounds $::env(ECO_REPORTS)/setup_route_drc.rpt
