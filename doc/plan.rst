@@ -378,7 +378,7 @@ The clock tree has a floor. The kit's Liberty gives every cell a fanout limit of
      - 39.29
      - 674
 
-The smaller leaves of c2 spread the arrivals of neighbouring leaves, and hold repair then needed 60% more cells, so the leaves stay ``sg13g2_buf_8``. They hold every clock pin far below sign-off's 150 ps at the typical corner, and the far-load buffers (``sg13g2_buf_8`` beside loads over 250 um from their leaf) stay for that limit.
+The smaller leaves of c2 spread the arrivals of neighbouring leaves, and hold repair then needed 60% more cells, so the leaves stay ``sg13g2_buf_8``. They hold every clock pin far below sign-off's 150 ps at the typical corner, and the far-load buffers (``sg13g2_buf_8`` beside loads over 250 um from their leaf) stay for that limit, except beside loads that are tree buffers. A clock gate hangs on a leaf of the register tree, so the registers of a large gated branch come late: in run c3 the 1,374 registers below the line buffer's gate came 1.2 ns after the mean, which alone put the mean 0.3 ns later. A gate of 100 registers or more whose registers come late is tapped again nearer the root, within 400 um, so that they meet the mean.
 
 The RTL has 52 clock gates, 45 of them new (RTL freeze record, Release 1.3). Each covers a register group of 8 bits or more that loads in fewer than half of the workload's cycles, and takes ``test_mode & scan_en`` as its test enable, so shifting reaches every flop. A gate over flops with an asynchronous reset is also open while that reset is asserted, because a simulator applies such a reset only at a reset or clock edge, and a gate held closed from time zero would leave those flops random in gate simulation from a random start. At the workload 2,050 flops are clocked on average, against 3,477 in release 1.2.1 (run record Power activity).
 
@@ -386,6 +386,6 @@ The scanner writes zero behind a word only where the word held a set bit. With a
 
 The scan chain is stitched in groups by clock gate, or by the pad or multiplexer ahead of a flop, so that it crosses between gated branches only at the ends of the groups. Stitched by location alone, it crossed at every few flops, and each crossing needed hold cells (426 of release 1.2.1's 778 at the tree stage were on scan paths).
 
-Hold is repaired with each mode's case analysis in turn (``func``, ``scan_shift``, ``mbist``) at the tree stage, at global route and in the ECO's first round, not with ``test_mode`` and ``scan_en`` free. The sensor inputs still need six or seven delay cells each, because sign-off judges hold at every corner. In the test modes the sensor registers take ``clk`` through their multiplexer, about 4.7 ns after the ``clk`` pin at the slow corner and 2.0 ns at the fast one (trial e2 at global route), and the tester's minimum input delay is 1.0 ns, so the slow corner is about 3.3 ns short without them and the fast corner about 0.9 ns. The -3.1 ns that release 1.2.1's tree stage read there was this slow corner miss, not a mix of the two corners.
+Hold is repaired with each mode's case analysis in turn (``func``, ``scan_shift``, ``mbist``) at the tree stage, at global route, in the ECO's first round and in its hold round, not with ``test_mode`` and ``scan_en`` free. The hold round loads the fast corner alone, as sign-off does, because with both corners loaded a clock's latency mixes them. The sensor inputs still need six or seven delay cells each, because sign-off judges hold at every corner. In the test modes the sensor registers take ``clk`` through their multiplexer, about 4.7 ns after the ``clk`` pin at the slow corner and 2.0 ns at the fast one (trial e2 at global route), and the tester's minimum input delay is 1.0 ns, so the slow corner is about 3.3 ns short without them and the fast corner about 0.9 ns. The -3.1 ns that release 1.2.1's tree stage read there was this slow corner miss, not a mix of the two corners.
 
-In the test modes the sensor and SPI registers take ``clk`` through their clock multiplexers, below which the tree builder builds ``sen_clk`` and ``spi_sck`` trees eight buffers deep, and the pins are timed to the tester on ``clk``. Each multiplexer's ``clk`` input is tapped from the register tree, and delayed by buffers where the nearest tap is early, so that the mean of the port registers below it comes out at the mean arrival of ``clk``. In run r12 the SPI multiplexer was tapped for the register that drives ``spi_miso`` alone, which took the other SPI registers 1.15 ns before the mean, and the sensor multiplexer kept the tree builder's tap, about 1 ns after it; the clocks check of sign-off failed on that band in ``mbist``. The ``spi_miso`` register sits beside its pad behind a far-load buffer, about 0.6 ns after the other SPI registers, and with the shared tap at their mean it missed its output budget in ``mbist`` by 0.497 ns (trial e1). It therefore takes its clock through a multiplexer of its own beside it, a copy of the SPI multiplexer whose ``spi_sck`` input is its old clock net, tapped and delayed so that it comes out 0.3 ns before the mean, as the other output registers do. In ``func`` the sensor's input registers sit beside their pads along the west side, and the tree builder's far-load buffers reached them spread over 0.8 ns (``input_y[1]`` 0.508 ns after the mean of ``sen_clk`` in r12, ``input_y[6]`` 0.552 ns after it in r13). They hang on a subtree of their own, built as the output bus's is, whose root is tapped below the ``sen_clk`` multiplexer where their mean meets the mean of ``sen_clk``; the same group then meets the mean of ``clk`` in the test modes through the multiplexer's tap (Physical design flow, Pin-timed outputs).
+In the test modes the sensor and SPI registers take ``clk`` through their clock multiplexers, below which the tree builder builds ``sen_clk`` and ``spi_sck`` trees eight buffers deep, and the pins are timed to the tester on ``clk``. Each multiplexer's ``clk`` input is tapped from the register tree, and delayed by buffers where the nearest tap is early, so that the mean of the port registers below it comes out at the mean arrival of ``clk``. In run r12 the SPI multiplexer was tapped for the register that drives ``spi_miso`` alone, which took the other SPI registers 1.15 ns before the mean, and the sensor multiplexer kept the tree builder's tap, about 1 ns after it; the clocks check of sign-off failed on that band in ``mbist``. The ``spi_miso`` register sits beside its pad behind a far-load buffer, about 0.6 ns after the other SPI registers, and with the shared tap at their mean it missed its output budget in ``mbist`` by 0.497 ns (trial e1). It therefore takes its clock through a multiplexer of its own beside it, a copy of the SPI multiplexer whose ``spi_sck`` input is its old clock net. The ``bist_pass`` register likewise takes its clock through a copy of the BIST clock gate beside it. Both outputs have 2.0 ns of tester budget from the ``clk`` pin and a 4.12 ns path from the register's clock pin to the pin at the slow corner, so the register's late clock arrival must be 3.58 ns or less, and the band holds its midway arrival within 0.5 ns of the mean. With the mean at 3.9 ns (run r15b) the two bounds left no room. The tree stage leaves both copies early, and the ECO sets their delay on the routes to the middle of the window (Physical design flow, Pin-timed outputs). In ``func`` the sensor's input registers sit beside their pads along the west side, and the tree builder's far-load buffers reached them spread over 0.8 ns (``input_y[1]`` 0.508 ns after the mean of ``sen_clk`` in r12, ``input_y[6]`` 0.552 ns after it in r13). They hang on a subtree of their own, built as the output bus's is, whose root is tapped below the ``sen_clk`` multiplexer where their mean meets the mean of ``sen_clk``; the same group then meets the mean of ``clk`` in the test modes through the multiplexer's tap (Physical design flow, Pin-timed outputs).

@@ -102,3 +102,11 @@ fill_r15b,base,make fill-coupling on r15b,,,,,,,"drawn fill: setup -0.318 ns at 
 views_bad_r15b,base,make check-views-bad on r15b's views,,,,,,,"every bad view failed as it must"
 ci_f03ebfe,base,.ci/run from a fresh clone with an empty HOME,,,,,,,"exit status 0 in 12 min 13 s"
 c2,base,make cts in r15's checkout with the far-load rule left off loads that are tree buffers (not committed),,,,,,,"53 far-load buffers (c1: 99); mean clk arrival 3.804 ns estimated at placement (c1: 4.087 ns); spi_miso register 0.255 ns before it in the test modes; not routed"
+c3,base,make cts and make route in r15's checkout with clock stage of c2 plus the bist_pass gate copy and early taps aimed 0.3 ns before the mean (not committed as run),,,,,,,"routed; ECO first round, then port_clock.tcl on its extraction: mean clk arrival 3.988 ns in mbist (r15b 3.893); the 1374 registers below the line buffer's gate at 5.187 ns (r15b 4.813), the estimate at placement had read them at 4.258 ns; bist_pass register 2.993 ns, spi_miso register 3.688 ns with -0.106 ns; no window between the port band and the output budget for either; eco.tcl added 4 buffers ahead of bist_pass_clock_gate and routed them; stopped in the setup round"
+h1,base,flow/eco_hold.tcl on r15b's setup-round database,,,,-0.053,,,"fast corner alone: hold -0.053 ns in func before repair (sign-off -0.052 ns), 21 hold buffers, +0.115 ns in every mode after rerouting (hold_alone.tcl on its extraction); setup at the slow corner unchanged (+0.740 ns inside the core, bist_pass -0.315 ns as before)"
+f1,base,flow/fill.py with a refill of the net keep-out in windows under 26% (not kept),,,,,,,"on r15b's sealed GDS: Metal3 window (800 1600) to (1600 2400) 24.47% (was 24.40%); with an empty keep-out file the window reads 24.65%, so the keep-out was not the cause; fill.py took 423 s instead of 177 s"
+f2,base,flow/fill.py with Metal3 0.75 um at 5.7 um and Metal4 1.0 um at 6.2 um on r15b's sealed GDS,,,,,,,"density report PASS: Metal3 26.85% and Metal4 33.85% in the window (800 1600) to (1600 2400); Metal3 highest 63.66%"
+c5,base,make cts on r15b's placement (trial area) at 36ea7f5's clock stage,,,,,,,"mean 3.804 ns estimated; spi_miso register 3.410 ns and bist_pass register 3.421 ns estimated; sensor and SPI multiplexer taps as in c2"
+c6,base,make cts and global route on r15b's placement (trial area) at 0f5a608's clock stage,,,,,,,"gates of the line buffer and the filter tapped again within 400 um; estimated mean 3.641 ns at placement; at global route (estimate_parasitics -global_routing, mbist, midway arrivals) mean 3.844 ns with the line buffer's registers at 4.050 ns, where c3's global route read 4.137 ns and 5.097 ns and c3's extraction 3.988 ns and 5.187 ns"
+r16,base,make signoff --record from a fresh clone of 0f5a608; stopped in the ECO setup round,,,,,,,"synth to route 02:50 to 03:50; ECO first round then port_clock.tcl: mean clk arrival 3.528 ns in mbist (r15b 3.893); bist_pass register 2.598 ns with window 3.177 to 3.436 ns, 6 buffers added; spi_miso register 3.193 ns with window 3.206 to 3.581 ns, 1 buffer added; the setup round read +0.176 ns at bist_pass and +1.039 ns inside the core, then OpenROAD 26Q2 stopped with a segmentation fault in estimateSlewsAfterBufferRemoval (04:16)"
+ci_0f5a608,base,.ci/run from a fresh clone with an empty HOME,,,,,,,"exit status 0 in 12 min 54 s"

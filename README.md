@@ -72,7 +72,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `.ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make ci` | lock, design, bench, coverage and mutants; the flow through global placement with its checks; the early constraint run on that placement; `bus_phase_tb` on the RTL and both benches with an `out_clk` that is not inverted (`bus-bench`, `bus-bench-bad`) |
 | `make place` | synthesis, scan replacement, floorplan, grid and placement |
-| `make route`, `make eco`, `make final`, `make views` | clock tree and routing, the three scripted ECO rounds on the routed database (repairs, the `out_clk` branch sized from one-corner bus timing, loads), GDS with seal ring and fill, and the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) under `build/` |
+| `make route`, `make eco`, `make final`, `make views` | clock tree and routing, the scripted ECO rounds on the routed database (repairs, the `out_clk` branch sized from one-corner bus timing with the clock delay of the `bist_pass` and `spi_miso` registers, setup with the slow corner alone, hold with the fast corner alone, loads), GDS with seal ring and fill, and the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) under `build/` |
 | `make signoff` | builds the layout from the RTL, runs sign-off and the project's own scripts on it, and the bus benches (about 2 hours; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`) |
 | `make bus-bench`, `make bus-bench-bad` | `bus_phase_tb` (the host's window at every rising `out_clk` edge over a `clk` high time of 45% to 55%) on the RTL; it and the project's testbench must both fail with an `out_clk` that is not inverted |
 | `make bus-window` | each bus bit's slack and the stable window at the pins, at each corner, on a sign-off run |
