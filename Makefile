@@ -122,6 +122,16 @@ eco:
 		openroad -exit -no_init flow/eco_loads.tcl > $(ECO_DIR)/loads_final.log 2>&1 || { tail -20 $(ECO_DIR)/loads_final.log; exit 1; }
 	grep "^eco:" $(ECO_DIR)/loads_final.log
 
+# clk's registers grouped by the clock cell above them, with each group's
+# mean arrival, on the ECO's final database and extraction (a report)
+.PHONY: clock-groups
+
+clock-groups:
+	ECO_DB=$(RESULTS)/5_route.odb ECO_SPEF=$(ECO_DIR)/spef_final FLOW_DIR=$(CURDIR)/flow \
+		openroad -exit -no_init -threads 4 flow/clock_groups.tcl > $(ECO_DIR)/clock_groups.log 2>&1 || { tail -5 $(ECO_DIR)/clock_groups.log; exit 1; }
+	grep -q "^clock-groups: mean" $(ECO_DIR)/clock_groups.log || { echo "clock-groups: no mean reported"; exit 1; }
+	grep "^clock-groups:" $(ECO_DIR)/clock_groups.log
+
 # hold in each mode at the fast corner with that corner alone loaded, as
 # sign-off loads it, on the ECO's final database and extraction (a report)
 .PHONY: hold-alone
