@@ -66,7 +66,8 @@ route:
 # the output bus judged one corner at a time on the routes, the delay cells
 # of the out_clk branch sized again on the routed database, the clocks of the
 # bist_pass and spi_miso registers delayed into their window, setup in func
-# repaired with the slow corner alone, and hold with the fast corner alone
+# repaired with the slow corner alone, hold with the fast corner alone, and the
+# test multiplexers' port registers delayed into the band
 ECO_DIR = $(WORK_HOME)/eco/$(FLOW_VARIANT)
 
 ECO_ENV = FLOW_DIR=$(CURDIR)/flow ECO_REPORTS=$(ECO_DIR) FLOW_SDC=$(CURDIR)/constraints/kolyma_efc.sdc \
@@ -114,9 +115,13 @@ eco:
 		openroad -exit -no_init flow/eco_hold.tcl > $(ECO_DIR)/hold.log 2>&1 || { tail -20 $(ECO_DIR)/hold.log; exit 1; }
 	grep "^hold:" $(ECO_DIR)/hold.log
 	$(call eco_extract,$(ECO_DIR)/5_route_hold.odb,spef_hold)
-	ECO_DB=$(ECO_DIR)/5_route_hold.odb ECO_SPEF=$(ECO_DIR)/spef_hold ECO_OUT=$(RESULTS)/5_route.odb $(ECO_ENV) \
+	ECO_DB=$(ECO_DIR)/5_route_hold.odb ECO_SPEF=$(ECO_DIR)/spef_hold ECO_OUT=$(ECO_DIR)/5_route_loads.odb $(ECO_ENV) \
 		openroad -exit -no_init flow/eco_loads.tcl > $(ECO_DIR)/loads.log 2>&1 || { tail -20 $(ECO_DIR)/loads.log; exit 1; }
 	grep "^eco:" $(ECO_DIR)/loads.log
+	$(call eco_extract,$(ECO_DIR)/5_route_loads.odb,spef_loads)
+	ECO_DB=$(ECO_DIR)/5_route_loads.odb ECO_SPEF=$(ECO_DIR)/spef_loads ECO_OUT=$(RESULTS)/5_route.odb $(ECO_ENV) \
+		openroad -exit -no_init flow/eco_band.tcl > $(ECO_DIR)/band.log 2>&1 || { tail -20 $(ECO_DIR)/band.log; exit 1; }
+	grep "^eco:" $(ECO_DIR)/band.log
 	$(call eco_extract,$(RESULTS)/5_route.odb,spef_final)
 	ECO_DB=$(RESULTS)/5_route.odb ECO_SPEF=$(ECO_DIR)/spef_final $(ECO_ENV) \
 		openroad -exit -no_init flow/eco_loads.tcl > $(ECO_DIR)/loads_final.log 2>&1 || { tail -20 $(ECO_DIR)/loads_final.log; exit 1; }

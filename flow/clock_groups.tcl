@@ -10,27 +10,6 @@ corner_session slow [file join [file dirname $::env(FLOW_DIR)] constraints mbist
 read_spef $::env(ECO_SPEF)/slow.spef
 report_worst_slack -max -digits 3
 
-# the first cell above a clock pin that is not a buffer
-proc clock_cell {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver {}
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq {}} {
-      return {}
-    }
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      return [$driver getName]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return {}
-}
-
 set counts [dict create]
 set sums [dict create]
 set total 0.0
@@ -39,7 +18,7 @@ foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock =
   if {[string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
   }
-  set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  set arrival [midway $pin]
   set cell [clock_cell [sta::sta_to_db_pin $pin]]
   if {$cell eq {}} {
     error "clock_groups: no clock cell above [get_full_name $pin]"

@@ -34,6 +34,32 @@ proc corner_session {corner sdc} {
   set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 }
 
+# the first cell above a clock pin that is not a buffer
+proc clock_cell {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+# arrival midway between early and late, as sign-off's port band takes it
+proc midway {pin} {
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+}
+
 proc snapshot {} {
   set places [dict create]
   foreach inst [$::chip_block getInsts] {
