@@ -26,10 +26,14 @@ set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
 # registers that an input port reaches, by the clock cell above them
 set inputs [get_ports {sen_valid sen_pol sen_x[*] sen_y[*] spi_cs_n spi_mosi}]
-set earliest [dict create]
+# the path ends are read before any arrival, which would free them
+set names {}
 foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set cell [get_cells -of_objects [get_property $path endpoint]]
-  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  lappend names [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+}
+set earliest [dict create]
+foreach name [lsort -unique $names] {
+  set clock_pin [get_pins -quiet $name/CLK]
   if {$clock_pin eq ""} {
     continue
   }
