@@ -110,3 +110,8 @@ c5,base,make cts on r15b's placement (trial area) at 36ea7f5's clock stage,,,,,,
 c6,base,make cts and global route on r15b's placement (trial area) at 0f5a608's clock stage,,,,,,,"gates of the line buffer and the filter tapped again within 400 um; estimated mean 3.641 ns at placement; at global route (estimate_parasitics -global_routing, mbist, midway arrivals) mean 3.844 ns with the line buffer's registers at 4.050 ns, where c3's global route read 4.137 ns and 5.097 ns and c3's extraction 3.988 ns and 5.187 ns"
 r16,base,make signoff --record from a fresh clone of 0f5a608; stopped in the ECO setup round,,,,,,,"synth to route 02:50 to 03:50; ECO first round then port_clock.tcl: mean clk arrival 3.528 ns in mbist (r15b 3.893); bist_pass register 2.598 ns with window 3.177 to 3.436 ns, 6 buffers added; spi_miso register 3.193 ns with window 3.206 to 3.581 ns, 1 buffer added; the setup round read +0.176 ns at bist_pass and +1.039 ns inside the core, then OpenROAD 26Q2 stopped with a segmentation fault in estimateSlewsAfterBufferRemoval (04:16)"
 ci_0f5a608,base,.ci/run from a fresh clone with an empty HOME,,,,,,,"exit status 0 in 12 min 54 s"
+r16b,base,make signoff --record in r16's checkout at c63464c (stages through route kept by their hashes; ECO onward redone),0.230,,0.125,global route 0,0,550603,"SIGNOFF FAIL: 27 passed; failed clocks (port_skew mbist slow clk 0.5067 ns, sensor input registers, 6 of 84); routing open (tool row); slack 63 of 63; DRC 3 of 3; LVS 25 of 25; power 28.88 mW; mean clk arrival 3.546 ns func and 3.526 ns mbist; port_clock.tcl: bist_pass +6 buffers, spi_miso +1; hold round +0.124 ns before, 16 cells; 04:51 to 06:48"
+release_1_3_3_r16b,base,sign-off --release on r16b's layout (beside the recording run),0.230,,0.125,global route 0,0,550603,"SIGNOFF FAIL: 27 passed; failed routing (tool row), clocks and record (read r15b's figures: the bars ended at 06:45, before the recording run wrote r16b's); mutants 27 of 30 and 19 of 20"
+clock_groups_r16b,base,make clock-groups on r16b,,,,,,,"mean 3.526 ns at 4869 registers (mbist, slow, midway); line buffer 1374 registers at 3.737 ns (r15b 4.812); filter 150 at 3.823 ns (r15b 4.502); ungated 518 at 3.259 ns"
+hold_alone_r16b,base,make hold-alone on r16b,,,,,,,"+0.125 ns in func, scan_shift and mbist at the fast corner alone"
+density_r16b,base,make density-windows on r16b's filled GDS,,,,,,,"PASS: lowest Activ 25.73%, Metal1 37.13%, Metal2 27.30%, Metal3 27.20%, Metal4 34.59%, Metal5 25.77%"

@@ -4,15 +4,11 @@ Kolyma-EFC is an event-vision filter and compressor chip in IHP SG13G2. It sits 
 
 ![routed layout](doc/images/layout.png)
 
-This is release 1.3.2. It mends one fault of the RTL: `CTRL.SEN_RST`, a `clk` register, cleared registers of the sensor interface at a `clk` edge, at any point of the `sen_clk` period, so the drop counter that reads them could take a wrong count of `DROPPED_EVENTS`. The bit now passes an `efc_sync` on `sen_clk` and stops the sensor interface at a `sen_clk` edge, and two assertions in `efc_sensor_if` (`held_from_rise`, `held_to_fall`), which failed the bench before the change, hold it in every bench run (`runs/rtl_freeze.rst`, Release 1.3.2). Its layout, run r15b, is a new one from synthesis: one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit `ddb60a8`, whose clock stage also removes the clones of clock gates and clock multiplexers that OpenROAD's tree builder made in run r15 (`runs/release_1_3_2.rst`). Release 1.3 and 1.3.1 took the workload power from 49.46 mW to about 29 mW at the slow corner on release 1.2.1's outline, pads, floorplan bands, macro placement and grid, with clock gates over the idle register groups, a scanner that clears only words that held a set bit, `out_clk` inverted from `clk` in the RTL, and a clock stage that hangs the port registers where sign-off's band wants them (`runs/rtl_freeze.rst`, Release 1.3; `runs/release_1_3.rst`; `runs/release_1_3_1.rst`; Kolyma-EFC design plan, Power recovery).
+This is release 1.3.3. Its RTL is release 1.3.2's, which mends one fault: `CTRL.SEN_RST`, a `clk` register, cleared registers of the sensor interface at a `clk` edge, at any point of the `sen_clk` period, so the drop counter that reads them could take a wrong count of `DROPPED_EVENTS`. The bit now passes an `efc_sync` on `sen_clk` and stops the sensor interface at a `sen_clk` edge, and two assertions in `efc_sensor_if` (`held_from_rise`, `held_to_fall`), which failed the bench before the change, hold it in every bench run (`runs/rtl_freeze.rst`, Release 1.3.2). Release 1.3.2's layout (run r15b) failed sign-off on the output budget of `bist_pass` and `spi_miso`, on hold at the fast corner and on one Metal3 density window. Release 1.3.3's layout, run r16b, comes from a flow that taps the clock gates of large late branches again near the root, gives the `bist_pass` register a clock gate of its own, sets the clock delay of both output registers on the routes, repairs hold with the fast corner alone, and fills Metal3 and Metal4 closer to the wires (`runs/release_1_3_3.rst`). Run r16 is one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit `0f5a608`; OpenROAD stopped it in the ECO's setup round, and run r16b is the same command in that checkout at commit `c63464c`, which redid the ECO onward with the stages through routing kept by their hashes. Release 1.3 and 1.3.1 took the workload power from 49.46 mW to about 29 mW at the slow corner on release 1.2.1's outline, pads, floorplan bands, macro placement and grid (`runs/rtl_freeze.rst`, Release 1.3; `runs/release_1_3.rst`; `runs/release_1_3_1.rst`; Kolyma-EFC design plan, Power recovery).
 
-The design is **not signed off**, and release 1.3.2's layout **fails sign-off**. Run r15b printed `SIGNOFF FAIL kolyma_efc (not signed off): 26 passed; failed: drc, slack; open: routing; not applicable: frozen, rebuilt, levels, faults, record`, and its release bars (`signoff run signoff/kolyma_efc.toml --release`, in the r15b checkout beside the recording run, 59 min 32 s) printed `SIGNOFF FAIL kolyma_efc (not signed off): 27 passed; failed: routing, drc, slack; not applicable: frozen, rebuilt, levels, faults`, with mutants at 27 of 30 and 19 of 20 by the design's own bench and the record check 17 of 17. The misses, each in the Open list:
+The design is **not signed off**. Run r16b printed `SIGNOFF FAIL kolyma_efc (not signed off): 27 passed; failed: clocks; open: routing; not applicable: frozen, rebuilt, levels, faults, record`, and the release bars beside it in the same checkout printed `SIGNOFF FAIL`. Release 1.3.2's three failures are gone: setup at `bist_pass` and `spi_miso` passes (+0.230 ns at the slow corner), hold passes (+0.125 ns at the fast corner), and DRC finds no marker. The one miss is new: in `mbist` at the slow corner the sensor's input registers, which take `clk` through the `sen_clk` multiplexer in the test modes, come 0.5067 ns before the mean arrival of `clk`, 6.7 ps over the 0.5 ns band. The ECO's band round (`flow/eco_band.tcl`, commits `3d3632c` and `2615c82`) delays that multiplexer's `clk` input by one buffer; run r16c applies it to r16b's routed database and its sign-off had not ended when this text was written. The routing top layer stays open as a fault of the tool that counts the 50 bond pads on TopMetal2 as signal routing (`signoff/pending`); signoff 1.6d still counts them on r16b's layout.
 
-- setup at the `bist_pass` output, -0.316 ns in `func` and `mbist`, and at `spi_miso`, -0.105 ns in `mbist` (slow corner): this layout's clock tree reaches the registers at a mean of 3.909 ns, about 0.4 ns later than r14's by r14's figures, and both outputs' 2.0 ns tester budget counts from the source of `clk`;
-- hold at `u_core.u_line_buffer.newest[27]`, -0.052 ns at the fast corner in every mode, which the ECO's hold repair did not see in its session of two corners;
-- one Metal3 density window at 24.40% against 25%.
-
-Release 1.3.1's layout (run r14, commit `4d9d3b3`) is the last one with only the tool's routing row open; it carries the `CTRL.SEN_RST` fault. The routing top layer is a fault of the tool that counts the 50 bond pads on TopMetal2 as signal routing (`signoff/pending`).
+Release 1.3.1's layout (run r14, commit `4d9d3b3`) is the last one with only the tool's routing row open; it carries the `CTRL.SEN_RST` fault.
 
 The layouts of the earlier releases are rebuilt by their commits. The lock now holds release 1.2.1's patched testbench, so `make signoff` at those commits fails its lock check (`signoff lock` at `ce11594`: `LOCK FAIL`, `tb/kolyma_efc_tb.sv` changed), and their verdicts are the ones recorded then. Their layouts were shown byte-equal on rebuild by the final database's sha256 and `strmcmp` of the filled GDS: release 1.1 by r9 and r10 against r8, release 1.2 by r10 against r9. Release 1.0 was not rebuilt after r7.
 
@@ -25,43 +21,39 @@ The layouts of the earlier releases are rebuilt by their commits. The lock now h
 | 1.3 | `06f7fda` | r12 | SIGNOFF FAIL, 27 passed, failed clocks (port registers), open routing | not rebuilt | `runs/release_1_3.rst` |
 | 1.3.1 | `4d9d3b3` | r14 | SIGNOFF OPEN, 28 passed, only the routing row | not rebuilt | `runs/release_1_3_1.rst` |
 | 1.3.2 | `ddb60a8` | r15b | SIGNOFF FAIL, 26 passed, failed drc and slack, open routing | not rebuilt | `runs/release_1_3_2.rst` |
+| 1.3.3 | `0f5a608`, `c63464c` from the ECO | r16, r16b | SIGNOFF FAIL, 27 passed, failed clocks (port band by 6.7 ps), open routing | not rebuilt | `runs/release_1_3_3.rst` |
 
 ## Targets and results
 
-Figures are release 1.3.2's from run r15b (commit `ddb60a8`, recorded in `runs/signoff.csv`), beside release 1.3.1's from run r14, unless the source says otherwise. Earlier releases' figures are in their run records.
+Figures are release 1.3.3's from run r16b (recorded in `runs/signoff.csv`), beside release 1.3.2's from run r15b, unless the source says otherwise. Earlier releases' figures are in their run records.
 
-| Target | Specification | Release 1.3.2 (r15b) | Release 1.3.1 (r14) | Source |
+| Target | Specification | Release 1.3.3 (r16b) | Release 1.3.2 (r15b) | Source |
 |---|---|---|---|---|
-| workload power | at most 42.0 mW at the slow corner | **29.22 mW** | 29.02 mW | sign-off power |
-| clock tree class | at most 11.0 mW | **7.39 mW** (1,689 cells) | 7.28 mW (1,762 cells) | sign-off power, `make power-tables` |
-| other classes | | sequential 7.97, macros 6.09, pads 6.23, combinational 1.55 mW | 7.97, 6.09, 6.23, 1.45 mW | sign-off power |
-| hold cells in the final database | at most 700 | **1,171 `hold*`, missed** | 723 `hold*`, missed | `make power-tables` |
-| core clock, `func` and `mbist` | setup at least +0.30 ns (slow), hold at least +0.10 ns (fast) | **setup -0.316 ns at `bist_pass` in both and -0.105 ns at `spi_miso` in `mbist`; hold -0.052 ns; failed** | setup +0.584 ns in `func`, +0.158 ns in `mbist`; hold +0.127 ns | sign-off slack |
-| `scan_shift` | 25 MHz, hold at least +0.10 ns | setup +4.975 ns, **hold -0.052 ns, failed** | +4.663 ns, +0.127 ns | sign-off slack |
-| output bus | 1.5 ns of setup (slow) and of hold (fast) a bit with the duty allowance | worst bit +1.836 ns setup (slow), +1.935 ns hold (fast); hold at the slow corner +0.456 ns, setup at the fast corner +0.919 ns | +1.930, +1.901, +0.365, +0.961 ns | sign-off slack, `make bus-window` |
-| bus at the pins | stable window around each rising `out_clk` edge, 50% duty | slow 6.64 ns before and 2.01 ns after, fast 5.72 ns and 3.49 ns | slow 6.73 and 1.92, fast 5.76 and 3.45 ns | `make bus-window` |
-| port registers | within 0.5 ns of the mean clock arrival | 0.436 ns | 0.477 ns (`bist_pass`) | sign-off clocks |
-| clock pins | slew at typ at most 150 ps, load and fanout | 115.9 ps at the registers; two of the 18 macro clock pins, which sign-off's slew item leaves out, at 151.1 ps against their Liberty 0.476 ns | 115.6 ps; macro pins up to 189.0 ps | sign-off clocks, `make power-tables` |
+| workload power | at most 42.0 mW at the slow corner | **28.88 mW** | 29.22 mW | sign-off power |
+| clock tree class | at most 11.0 mW | **7.10 mW** | 7.39 mW | sign-off power |
+| other classes | | sequential 7.96, macros 6.09, pads 6.23, combinational 1.50 mW | 7.97, 6.09, 6.23, 1.55 mW | sign-off power |
+| hold cells in the final database | at most 700 | not run on r16b | 1,171 `hold*`, missed | `make power-tables` |
+| core clock, `func` and `mbist` | setup at least +0.30 ns (slow), hold at least +0.10 ns (fast) | setup +0.230 ns at the output budget, **under the target**; hold +0.125 ns | setup -0.316 ns, hold -0.052 ns, failed | sign-off slack |
+| `scan_shift` | 25 MHz, hold at least +0.10 ns | setup +7.993 ns; hold +0.125 ns | +4.975 ns, -0.052 ns | sign-off slack |
+| output bus | 1.5 ns of setup (slow) and of hold (fast) a bit with the duty allowance | not run on r16b | +1.836, +1.935, +0.456, +0.919 ns | sign-off slack, `make bus-window` |
+| port registers | within 0.5 ns of the mean clock arrival | **0.5067 ns in `mbist`, failed** (sensor inputs); 0.469 ns in `func` (`bist_pass`) | 0.436 ns | sign-off clocks |
+| mean clock arrival | | 3.546 ns in `func`, 3.526 ns in `mbist` (slow) | 3.909 and 3.893 ns | sign-off clocks, `make clock-groups` |
+| clock pins | slew at typ at most 150 ps | 111.3 ps at the registers | 115.9 ps | sign-off clocks |
 | slew, load, fanout | Liberty and constraint limits | no miss | no miss | sign-off electrical |
 | swap to set clear | under 760 cycles, no lost event | 726 cycles, 0 lost | 726, 0 | bench `+test=workload` |
 | outline | die at most 9,510,000 um2, same outline | 2365 x 4021 um (9,509,665 um2) | the same | sign-off goals |
-| keep-out | 350 um, nothing below TopMetal1 | empty in the database and the filled GDS | empty | `checks/floorplan.tcl`, `checks/keepout_gds` |
-| static drop | under 2% per rail at 1.25 times peak | VDD 0.235%, VSS 0.168% at 1.25 times 29.2 mW | 0.189%, 0.161% | `make grid` |
-| current density | under 70% of the limits at 1.25 times peak | pass | pass | `checks/current_density`, `make grid` |
-| TopMetal2 spacing | 5 um beside wide lines | pass | pass | `checks/tm2_spacing` |
-| density windows | every 800 um window in its range | **Metal3 24.40% from (800, 1600) to (1600, 2400), failed**; Activ 25.74% | Metal3 25.20% in the same window | `make density-windows` |
-| fill | with the drawn fill, setup at least +0.10 ns, hold at least +0.05 ns, one-sided hold at least 0 | drawn fill: setup -0.318 ns at `bist_pass` (the sign-off miss, -0.316 ns, plus 2 ps), hold -0.028 ns at `newest[27]`, one-sided hold -0.114 ns, all three under their targets, as the misses without fill are | drawn fill: setup +0.157 ns, hold +0.131 ns, one-sided hold +0.065 ns | `make fill-coupling` |
-| DRC | no marker, no waiver | **one `M3Fil.h` marker, failed**; the kit's extra rules not run on r15b | none; extra rules not run on r14 | sign-off drc |
+| static drop | under 2% per rail at 1.25 times peak | not run on r16b | VDD 0.235%, VSS 0.168% | `make grid` |
+| density windows | every 800 um window in its range | pass; lowest Metal3 27.20%, Metal4 34.59%, Metal5 25.77%, Activ 25.73% | Metal3 24.40%, failed | `make density-windows` |
+| fill | with the drawn fill, setup at least +0.10 ns, hold at least +0.05 ns, one-sided hold at least 0 | not run on r16b | setup -0.318 ns, hold -0.028 ns, one-sided -0.114 ns | `make fill-coupling` |
+| DRC | no marker, no waiver | none; the kit's extra rules not run | one `M3Fil.h` marker | sign-off drc |
 | LVS | clean, no waiver | 25 of 25 | 25 of 25 | sign-off lvs |
-| scan | one chain, 25 MHz | 4,799 flops, shift passes on the final netlist | 4,799 | `checks/scan_shift` |
-| BIST | all nine macros on the final netlist | pass in 6,163 cycles | 6,163 | `checks/bist_netlist` |
-| reset | no control output unknown | pass | pass | `checks/reset_x` |
-| sensor stop | `CTRL.SEN_RST` clears no `sen_clk` register away from a rising `sen_clk` edge | `held_from_rise` and `held_to_fall` hold in every bench run | the bench fails them in `sensor_reset`, `chip_reset` and `spi` (RTL at `81fdadf`) | sign-off bench |
+| scan, BIST, reset | on the final netlist | 4,799 flops shift at 40 ns; BIST in 6,163 cycles; no control output unknown | the same | `make checks` |
+| sensor stop | `CTRL.SEN_RST` clears no `sen_clk` register away from a rising `sen_clk` edge | `held_from_rise` and `held_to_fall` hold in every bench run | the same | sign-off bench |
 | gate simulation | three random starts and all ones, synthesized and final netlist | 22 of 22 | 22 of 22 | sign-off gatesim |
-| coverage | at least 90% | 99.6% lines, 98.7% branches | 99.5%, 98.7% | sign-off coverage |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20, by the design's own bench | 27 of 30, 19 of 20 | sign-off mutants |
-| views | ports as the pin table, `out_clk` arcs within 10 ps of STA | pass (13 views); every bad view fails | pass | `make check-views`, `make check-views-bad` |
-| CI | under 20 minutes from a fresh clone with an empty HOME | 12 min 13 s at `f03ebfe`, exit status 0 | 8 min 51 s at `4d9d3b3` | `.ci/run` |
+| coverage | at least 90% | 99.6% lines, 98.7% branches | the same | sign-off coverage |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | the same | sign-off mutants |
+| views | ports as the pin table, `out_clk` arcs within 10 ps of STA | not yet read on r16b | pass | `make check-views`, `make check-views-bad` |
+| CI | under 20 minutes from a fresh clone with an empty HOME | 12 min 54 s at `0f5a608`, exit status 0 | 12 min 13 s at `f03ebfe` | `.ci/run` |
 
 ## Use
 
@@ -98,12 +90,13 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 
 ## Open
 
-- Setup at the `bist_pass` output misses by 0.316 ns in `func` and `mbist`, and at `spi_miso` by 0.105 ns in `mbist`, at the slow corner (r15b; sign-off slack fails). Both outputs have a 2.0 ns tester budget counted from the source of `clk`, and the data path from the register to the pin takes 4.12 ns, so the register's clock must arrive by 3.58 ns. r15b's tree reaches the registers at a mean of 3.909 ns, about 0.4 ns later than r14's, through trees up to 22 buffers deep; the pad reaches the register tree's root 2 mm away at 1.387 ns through two far-load buffers of the clock stage and a long-wire buffer of placement. `bist_pass`'s register is 2.3 mm from its clock gate and takes `clk` at 3.897 ns; `spi_miso`'s own multiplexer has a 0.762 ns tap wire. The 0.5 ns band of the port registers allows both clocks down to about 3.4 ns, so the band and the budget can both be met only with the tree's latency cut, at the clock stage (`runs/release_1_3_2.rst`). Trial c2, the tree stage on r15's placement with the far-load rule left off loads that are themselves tree buffers, put 53 far-load buffers where c1 put 99 and estimated the mean at 3.804 ns against c1's 4.087 ns, and the `spi_miso` register 0.255 ns before it; it was not routed or signed off, and the clock stage is unchanged. In r13 and r14 the same `spi_miso` clock came out 0.06 ns before the mean with +0.158 ns, under the +0.30 ns target.
-- Hold misses by 0.052 ns at `u_core.u_line_buffer.newest[27]` (and 0.012 ns at `newest[17]`) at the fast corner in every mode (r15b). The ECO's first round repairs hold in a session that loads both corners, which read 0.150 ns after its repair; `make hold-alone`, with the fast corner alone, reads the misses as sign-off does. The repair has not been moved into a session of one corner.
-- The Metal3 density window from (800, 1600) to (1600, 2400) holds 24.40% against 25% (`make density-windows` on r15b, and sign-off's `M3Fil.h` marker). r14 held 25.20% there. Fill keeps clear of the nets of the 20 worst setup endpoints of `func` and `mbist`, 145 and 146 nets in r15b.
-- Hold cells: 1,171 `hold*` cells in the final database against at most 700 (r14: 723): 426 at the tree stage, 151 at global route (r14: 10) and 594 in the ECO's first round (r14: 260) (`make power-tables` on r15b).
-- The kit's extra DRC rules (`make drc-extra`, over four hours) were not run on r15b's or r14's GDS. They passed on release 1.2's GDS.
-- The routing top layer stays open as a fault of the tool (`tool:` row in `signoff/pending`). The check counts the 50 signal ports, which are the kit's bond pads on TopMetal2, as routing above Metal5. `checks/floorplan.tcl` (routing group) holds every routed signal wire to Metal1 to Metal5 on the final database in `make signoff`, and fails on its bad case. signoff 1.6d still counts them on r15b's layout.
+- The port band fails by 6.7 ps on r16b: in `mbist` at the slow corner the sensor's input registers come 0.5067 ns before the mean arrival of `clk` (3.526 ns), 6 of 84 port registers over 0.5 ns (sign-off clocks). The clock stage taps the `sen_clk` multiplexer's `clk` input on a trunk net for the mean as the estimate at placement reads it, and the estimate reads a long tap wire late. The ECO's band round (`flow/eco_band.tcl`) adds one `sg13g2_buf_2` there; on r16b's database a session of the slow corner in `mbist` then read the registers 0.415 ns before the mean, and hold from the sensor pins at +0.060 ns at the slow corner (+0.501 ns at the fast one), under the +0.10 ns target. Run r16c is that round on r16b's routed database followed by the GDS, the views and sign-off, and had not ended when this text was written.
+- Setup at the output budget of `bist_pass` is +0.230 ns at the slow corner in `func` and `mbist` (r16b), under the +0.30 ns target. The path from the register's clock pin to the pin takes 4.12 ns, most of it the pad into 5 pF, and the register's clock can come no earlier than the port band allows; the ECO sets it to the middle of that window (`flow/port_clock.tcl`).
+- The `bist_pass` register's clock passes 18 `sg13g2_buf_2` delay cells after its own copy of the BIST clock gate: 12 from the clock stage, whose nearest tap within reach left it 0.9 ns early at the estimate, and 6 from the ECO.
+- The release bars on r16b ran beside the recording run and finished at 06:45, before it wrote `runs/signoff.csv`, so their record check compared r16b's figures with r15b's and failed on the setup slack (+0.230 ns against -0.316 ns). The record check was not run again after the recording.
+- Hold cells: the count on r16b is not yet read (`make power-tables`); r15b had 1,171 `hold*` cells against at most 700.
+- The kit's extra DRC rules (`make drc-extra`, over four hours) were not run on r16b's, r15b's or r14's GDS. They passed on release 1.2's GDS.
+- The routing top layer stays open as a fault of the tool (`tool:` row in `signoff/pending`). The check counts the 50 signal ports, which are the kit's bond pads on TopMetal2, as routing above Metal5. `checks/floorplan.tcl` (routing group) holds every routed signal wire to Metal1 to Metal5 on the final database in `make signoff`, and fails on its bad case. signoff 1.6d still counts them on r16b's layout (run again there).
 - Two of the 18 macro clock pins see 151.1 ps of slew at the typical corner (r15b, `make power-tables`), over the 150 ps that the plan sizes the leaves for. Sign-off's slew item counts 4,869 of the 4,887 clock pins and leaves them out; the macros' Liberty limit on `A_CLK` and `B_CLK` is 0.476 ns, which the electrical check holds.
 - The fill coupling estimate on r15b (`make fill-coupling`) stays under its targets on the paths that already miss: with the drawn fill, setup -0.318 ns at `bist_pass` and -0.108 ns at `spi_miso` in `mbist`, hold -0.028 ns at `newest[27]` and one-sided hold -0.114 ns; with fill beside every segment, -0.724 ns at `bist_pass`. No other path's bound is negative.
 - Release 1.3.2's smallest bus slack is hold at the slow corner, +0.456 ns, for the reason given for release 1.2 (`runs/bus_phase.rst`).
