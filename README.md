@@ -52,7 +52,7 @@ Figures are release 1.3.3's from run r16b (recorded in `runs/signoff.csv`), besi
 | gate simulation | three random starts and all ones, synthesized and final netlist | 22 of 22 | 22 of 22 | sign-off gatesim |
 | coverage | at least 90% | 99.6% lines, 98.7% branches | the same | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | the same | sign-off mutants |
-| views | ports as the pin table, `out_clk` arcs within 10 ps of STA | not yet read on r16b | pass | `make check-views`, `make check-views-bad` |
+| views | ports as the pin table, `out_clk` arcs within 10 ps of STA | pass (13 views); bad views not yet run on r16b | pass | `make check-views`, `make check-views-bad` |
 | CI | under 20 minutes from a fresh clone with an empty HOME | 12 min 54 s at `0f5a608`, exit status 0 | 12 min 13 s at `f03ebfe` | `.ci/run` |
 
 ## Use
