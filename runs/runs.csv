@@ -115,3 +115,9 @@ release_1_3_3_r16b,base,sign-off --release on r16b's layout (beside the recordin
 clock_groups_r16b,base,make clock-groups on r16b,,,,,,,"mean 3.526 ns at 4869 registers (mbist, slow, midway); line buffer 1374 registers at 3.737 ns (r15b 4.812); filter 150 at 3.823 ns (r15b 4.502); ungated 518 at 3.259 ns"
 hold_alone_r16b,base,make hold-alone on r16b,,,,,,,"+0.125 ns in func, scan_shift and mbist at the fast corner alone"
 density_r16b,base,make density-windows on r16b's filled GDS,,,,,,,"PASS: lowest Activ 25.73%, Metal1 37.13%, Metal2 27.30%, Metal3 27.20%, Metal4 34.59%, Metal5 25.77%"
+grid_r16b,base,make grid on r16b's sign-off,,,,,,,"PASS: drop VDD 0.161% and VSS 0.126% at peak, 0.201% and 0.157% at 1.25 times 28.88 mW; current density within 70%"
+bus_window_r16b,base,make bus-window on r16b's sign-off,,,,,,,"worst bit +1.825 ns setup at slow, +1.954 ns hold at fast; hold at slow +0.501 ns, setup at fast +0.912 ns"
+power_r16b,base,make power-tables on r16b's sign-off,,,,,,,"1660 clock tree cells (7.095 mW); 815 delay cells, 812 hold* (494 tree stage, 77 global route, 225 ECO first round, 16 ECO hold round); two macro clock pins at 151.2 ps at typ"
+endpoints_r16b,base,make endpoints on r16b's sign-off,,,,,,,"every session equal to sign-off's worst slack (setup +0.2296 ns func and mbist, +4.9028 ns scan_shift; hold +0.1255 ns)"
+fill_r16b,base,make fill-coupling on r16b,,,,,,,"drawn fill: setup +0.2296 ns, hold +0.1069 ns, one-sided hold +0.0116 ns; negative bounds only at bist_pass (-0.033 ns) and spi_miso (-0.149 ns in mbist)"
+views_bad_r16b,base,make check-views-bad on r16b's views,,,,,,,"every bad view failed as it must"

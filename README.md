@@ -32,19 +32,19 @@ Figures are release 1.3.3's from run r16b (recorded in `runs/signoff.csv`), besi
 | workload power | at most 42.0 mW at the slow corner | **28.88 mW** | 29.22 mW | sign-off power |
 | clock tree class | at most 11.0 mW | **7.10 mW** | 7.39 mW | sign-off power |
 | other classes | | sequential 7.96, macros 6.09, pads 6.23, combinational 1.50 mW | 7.97, 6.09, 6.23, 1.55 mW | sign-off power |
-| hold cells in the final database | at most 700 | not run on r16b | 1,171 `hold*`, missed | `make power-tables` |
+| hold cells in the final database | at most 700 | **815 (812 `hold*`), missed**; 494 at the tree stage | 1,171 `hold*`, missed | `make power-tables` |
 | core clock, `func` and `mbist` | setup at least +0.30 ns (slow), hold at least +0.10 ns (fast) | setup +0.230 ns at the output budget, **under the target**; hold +0.125 ns | setup -0.316 ns, hold -0.052 ns, failed | sign-off slack |
 | `scan_shift` | 25 MHz, hold at least +0.10 ns | setup +7.993 ns; hold +0.125 ns | +4.975 ns, -0.052 ns | sign-off slack |
-| output bus | 1.5 ns of setup (slow) and of hold (fast) a bit with the duty allowance | not run on r16b | +1.836, +1.935, +0.456, +0.919 ns | sign-off slack, `make bus-window` |
+| output bus | 1.5 ns of setup (slow) and of hold (fast) a bit with the duty allowance | worst bit +1.825 ns setup (slow), +1.954 ns hold (fast); hold at the slow corner +0.501 ns, setup at the fast corner +0.912 ns | +1.836, +1.935, +0.456, +0.919 ns | sign-off slack, `make bus-window` |
 | port registers | within 0.5 ns of the mean clock arrival | **0.5067 ns in `mbist`, failed** (sensor inputs); 0.469 ns in `func` (`bist_pass`) | 0.436 ns | sign-off clocks |
 | mean clock arrival | | 3.546 ns in `func`, 3.526 ns in `mbist` (slow) | 3.909 and 3.893 ns | sign-off clocks, `make clock-groups` |
 | clock pins | slew at typ at most 150 ps | 111.3 ps at the registers | 115.9 ps | sign-off clocks |
 | slew, load, fanout | Liberty and constraint limits | no miss | no miss | sign-off electrical |
 | swap to set clear | under 760 cycles, no lost event | 726 cycles, 0 lost | 726, 0 | bench `+test=workload` |
 | outline | die at most 9,510,000 um2, same outline | 2365 x 4021 um (9,509,665 um2) | the same | sign-off goals |
-| static drop | under 2% per rail at 1.25 times peak | not run on r16b | VDD 0.235%, VSS 0.168% | `make grid` |
+| static drop | under 2% per rail at 1.25 times peak | VDD 0.201%, VSS 0.157% at 1.25 times 28.88 mW | VDD 0.235%, VSS 0.168% | `make grid` |
 | density windows | every 800 um window in its range | pass; lowest Metal3 27.20%, Metal4 34.59%, Metal5 25.77%, Activ 25.73% | Metal3 24.40%, failed | `make density-windows` |
-| fill | with the drawn fill, setup at least +0.10 ns, hold at least +0.05 ns, one-sided hold at least 0 | not run on r16b | setup -0.318 ns, hold -0.028 ns, one-sided -0.114 ns | `make fill-coupling` |
+| fill | with the drawn fill, setup at least +0.10 ns, hold at least +0.05 ns, one-sided hold at least 0 | drawn fill: setup +0.230 ns, hold +0.107 ns, one-sided hold +0.012 ns | setup -0.318 ns, hold -0.028 ns, one-sided -0.114 ns | `make fill-coupling` |
 | DRC | no marker, no waiver | none; the kit's extra rules not run | one `M3Fil.h` marker | sign-off drc |
 | LVS | clean, no waiver | 25 of 25 | 25 of 25 | sign-off lvs |
 | scan, BIST, reset | on the final netlist | 4,799 flops shift at 40 ns; BIST in 6,163 cycles; no control output unknown | the same | `make checks` |
@@ -52,7 +52,7 @@ Figures are release 1.3.3's from run r16b (recorded in `runs/signoff.csv`), besi
 | gate simulation | three random starts and all ones, synthesized and final netlist | 22 of 22 | 22 of 22 | sign-off gatesim |
 | coverage | at least 90% | 99.6% lines, 98.7% branches | the same | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | the same | sign-off mutants |
-| views | ports as the pin table, `out_clk` arcs within 10 ps of STA | pass (13 views); bad views not yet run on r16b | pass | `make check-views`, `make check-views-bad` |
+| views | ports as the pin table, `out_clk` arcs within 10 ps of STA | pass (13 views); every bad view fails | pass | `make check-views`, `make check-views-bad` |
 | CI | under 20 minutes from a fresh clone with an empty HOME | 12 min 54 s at `0f5a608`, exit status 0 | 12 min 13 s at `f03ebfe` | `.ci/run` |
 
 ## Use
@@ -94,12 +94,12 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 - Setup at the output budget of `bist_pass` is +0.230 ns at the slow corner in `func` and `mbist` (r16b), under the +0.30 ns target. The path from the register's clock pin to the pin takes 4.12 ns, most of it the pad into 5 pF, and the register's clock can come no earlier than the port band allows; the ECO sets it to the middle of that window (`flow/port_clock.tcl`).
 - The `bist_pass` register's clock passes 18 `sg13g2_buf_2` delay cells after its own copy of the BIST clock gate: 12 from the clock stage, whose nearest tap within reach left it 0.9 ns early at the estimate, and 6 from the ECO.
 - The release bars on r16b ran beside the recording run and finished at 06:45, before it wrote `runs/signoff.csv`, so their record check compared r16b's figures with r15b's and failed on the setup slack (+0.230 ns against -0.316 ns). The record check was not run again after the recording.
-- Hold cells: the count on r16b is not yet read (`make power-tables`); r15b had 1,171 `hold*` cells against at most 700.
+- Hold cells: 815 in r16b's final database (812 named `hold*`: 494 at the tree stage, 77 at global route, 225 in the ECO's first round, 16 in its hold round) against at most 700 (r15b: 1,171) (`make power-tables`).
 - The kit's extra DRC rules (`make drc-extra`, over four hours) were not run on r16b's, r15b's or r14's GDS. They passed on release 1.2's GDS.
 - The routing top layer stays open as a fault of the tool (`tool:` row in `signoff/pending`). The check counts the 50 signal ports, which are the kit's bond pads on TopMetal2, as routing above Metal5. `checks/floorplan.tcl` (routing group) holds every routed signal wire to Metal1 to Metal5 on the final database in `make signoff`, and fails on its bad case. signoff 1.6d still counts them on r16b's layout (run again there).
-- Two of the 18 macro clock pins see 151.1 ps of slew at the typical corner (r15b, `make power-tables`), over the 150 ps that the plan sizes the leaves for. Sign-off's slew item counts 4,869 of the 4,887 clock pins and leaves them out; the macros' Liberty limit on `A_CLK` and `B_CLK` is 0.476 ns, which the electrical check holds.
-- The fill coupling estimate on r15b (`make fill-coupling`) stays under its targets on the paths that already miss: with the drawn fill, setup -0.318 ns at `bist_pass` and -0.108 ns at `spi_miso` in `mbist`, hold -0.028 ns at `newest[27]` and one-sided hold -0.114 ns; with fill beside every segment, -0.724 ns at `bist_pass`. No other path's bound is negative.
-- Release 1.3.2's smallest bus slack is hold at the slow corner, +0.456 ns, for the reason given for release 1.2 (`runs/bus_phase.rst`).
+- Two of the 18 macro clock pins see 151.2 ps of slew at the typical corner (r16b, `make power-tables`; r15b 151.1 ps), over the 150 ps that the plan sizes the leaves for. Sign-off's slew item counts 4,869 of the 4,887 clock pins and leaves them out; the macros' Liberty limit on `A_CLK` and `B_CLK` is 0.476 ns, which the electrical check holds.
+- The fill coupling estimate on r16b (`make fill-coupling`) meets its targets with the drawn fill (setup +0.230 ns, hold +0.107 ns, one-sided hold +0.012 ns). With fill beside every segment the bound is negative on the output paths alone: -0.033 ns at `bist_pass` and -0.149 ns at `spi_miso` in `mbist`.
+- Release 1.3.3's smallest bus slack is hold at the slow corner, +0.501 ns (r16b), for the reason given for release 1.2 (`runs/bus_phase.rst`).
 - A datapath reset clears the output port's registers a clear delay after a `clk` edge, through `u_sync_dp`, so `out_valid` falls at a time set by the reset tree. Neither sign-off nor the flow times arcs from a clear pin to a register's output, so that fall is not checked against the host's capture on `out_clk`; `out_clk` keeps a fixed phase to `clk`, so it could be timed. Found by reading the resets for the sensor stop; not run.
 - Three mutants survive at the release bars (27 of 30), of the kinds listed for release 1.2.1 (`runs/function.rst`, `runs/rtl_freeze.rst`). The mutant that makes the scanner's clear write unconditional was not drawn; it would change only macro pins and no output.
 - `bus_phase_tb` counts only in whole sign-off runs; its duty sweep is outside the release bars.
