@@ -1,7 +1,7 @@
 Release 1.3.3
 =============
 
-Release 1.3.3 has the RTL of release 1.3.2, with the sensor stop (run record RTL freeze, Release 1.3.2), and a new layout. The flow changes at the clock stage, in the ECO and in the fill, each aimed at one of release 1.3.2's three sign-off failures (run record Release 1.3.2). Run r16 is ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit ``0f5a608`` with ``build/`` on a new folder, started at 02:50 (UTC, 28 December). It built synthesis to routing and stopped at 04:16 in the ECO's setup round, where OpenROAD 26Q2 ended with a segmentation fault in ``rsz::Resizer::estimateSlewsAfterBufferRemoval``. Commit ``c63464c`` runs that round without buffer removal. Run r16b is the same command in r16's checkout brought to ``c63464c``: the stages through routing kept their hashes and were not redone, and the ECO, the GDS, the views and sign-off ran again, 04:51 to 06:48, when sign-off printed its verdict. The views were written at 05:48, and the release bars ran beside sign-off in the same checkout.
+Release 1.3.3 has the RTL of release 1.3.2, with the sensor stop (run record RTL freeze, Release 1.3.2), and a new layout. The flow changes at the clock stage, in the ECO and in the fill, each aimed at one of release 1.3.2's three sign-off failures (run record Release 1.3.2). Run r16 is ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit ``0f5a608`` with ``build/`` on a new folder, started at 02:50 (UTC, 28 December). It built synthesis to routing and stopped at 04:16 in the ECO's setup round, where OpenROAD 26Q2 ended with a segmentation fault in ``rsz::Resizer::estimateSlewsAfterBufferRemoval``. Commit ``c63464c`` runs that round without buffer removal. Run r16b is the same command in r16's checkout brought to ``c63464c``: the stages through routing kept their hashes and were not redone, and the ECO, the GDS, the views and sign-off ran again, 04:51 to 06:48, when sign-off printed its verdict. It failed the port band by 6.7 ps. Run r16c is the release's layout: in a clone of commit ``3d3632c`` brought to ``2615c82``, with a copy of r16b's ``build/flow``, the ECO's band round ran on r16b's routed database with the command lines of the ``eco`` target's tail (the band round, the last extraction and the load report), then ``make final views`` and ``signoff run signoff/kolyma_efc.toml -j 6 --record``, with the release bars beside it in the same checkout, 06:12 to 07:46.
 
 Commits:
 
@@ -10,11 +10,30 @@ Commits:
 - ``d3b34eb``: Metal3 and Metal4 fill keep closer to other metal.
 - ``0f5a608``: clock gates of large branches that come late are tapped again near the root.
 - ``c63464c``: the ECO's setup round runs without buffer removal.
+- ``3d3632c``, ``2615c82``: the ECO's band round delays a test clock multiplexer whose port registers come more than 0.45 ns before the mean.
 
 Sign-off
 --------
 
-Run r16b printed::
+Run r16c printed::
+
+    PASS  slack        63 of 63 items passed, 520 s
+    PASS  clocks       21 of 21 items passed, 781 s
+    OPEN  routing      5 of 6 items passed, 904 s
+    PASS  drc          3 of 3 items passed, 3276 s
+    PASS  lvs          25 of 25 items passed, 3420 s
+    SIGNOFF OPEN kolyma_efc (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+and the release bars beside it::
+
+    FAIL  routing      5 of 6 items passed, 917 s
+    PASS  mutants      2 of 2 items passed, 1501 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL kolyma_efc (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+The routing item is the tool's count of the 50 bond pads on TopMetal2 (``signoff/pending``). The band round added one ``sg13g2_buf_2`` ahead of the ``sen_clk`` multiplexer's ``clk`` input (the earliest port register 0.507 ns before the mean of 3.526 ns) and none at the SPI multiplexer (0.313 ns after it). The port registers now lie within 0.469 ns of the mean in ``func`` and 0.456 ns in ``mbist``, both at the ``bist_pass`` register. Hold from the sensor pins in the test modes fell from +0.163 ns to +0.060 ns at the slow corner, which is sign-off's worst hold (``hold_slack_ns``); at the fast corner it stays +0.125 ns. The project's own checks after sign-off (scan shift, reset-X, BIST on the final netlist, current density, TopMetal2 spacing, keep-out in the GDS, the floorplan check and its bad case, the views and both bus benches) were run in r16c's checkout and all passed (``make -k checks check-views test-floorplan-check bus-bench bus-bench-bad``, exit status 0).
+
+Run r16b, before the band round, printed::
 
     PASS  slack        63 of 63 items passed, 396 s
     FAIL  clocks       20 of 21 items passed, 738 s
@@ -130,6 +149,7 @@ Trials
 Not done
 --------
 
-- The port band miss above is repaired by the ECO's band round, which run r16c applies to r16b's routed database; its sign-off had not ended when this record was written.
-- The project's reports after sign-off (grid, bus window, power tables, endpoints, fill coupling, bad views) had not been run on r16b when this record was written.
+- The reports after sign-off (grid, bus window, power tables, endpoints, fill coupling, bad views) were run on r16b, not on r16c, whose layout differs by one buffer and two nets. Their figures are in the README and ``runs/runs.csv``.
+- r16c is not one ``make signoff`` from a fresh clone: it is r16b's database with the band round applied, and the ``eco`` target as committed (band round included) was not run from the start.
+- Hold from the sensor pins at the slow corner (+0.060 ns) is under the +0.10 ns target, and setup at ``bist_pass`` (+0.230 ns) under the +0.30 ns target.
 - The kit's extra DRC rules were not run on r16b's GDS.
