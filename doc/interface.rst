@@ -234,7 +234,7 @@ After ``rst_n`` rises:
 - Both sets are cleared (720 cycles), then ``STATUS.READY`` is set, ``IRQ_STATUS.READY`` is set, and window 0 begins.
 - With ``test_mode`` high and ``scan_en`` low the memory BIST starts first, and the sets are cleared after it.
 
-``CTRL.SEN_RST`` stops the sensor interface within 4 ``sen_clk`` cycles of the write. Events presented while it is set are ignored and not counted. The event FIFO is emptied, so events that were accepted but not yet written into the bitmap are lost without a count. The core datapath goes on, so the current window continues with the events that it has. After the bit is cleared, events in the first 4 ``sen_clk`` cycles are ignored, later ones are dropped and counted until the FIFO has been released, and events are accepted again at most 12 cycles of the slower clock after the write.
+``CTRL.SEN_RST`` stops the sensor interface within 4 ``sen_clk`` cycles of the write. Until the stop, events are taken as usual, so one that finds the event FIFO emptying or the bitmap not ready (as under Sensor bus) is dropped and counted. From the stop until the bit is cleared, events are ignored and not counted. The event FIFO is emptied, so events that were accepted but not yet written into the bitmap are lost without a count. The core datapath goes on, so the current window continues with the events that it has. After the bit is cleared, events in the first 4 ``sen_clk`` cycles are ignored, later ones are dropped and counted until the FIFO has been released, and events are accepted again at most 12 cycles of the slower clock after the write.
 
 ``CTRL.DP_RST`` stops the datapath within 4 ``clk`` cycles of the write. A packet that is being written into the output FIFO is lost, and one that is being sent is cut off: ``out_valid`` falls at once and the rest of the packet is never sent. The event FIFO is emptied, both sets become dirty and the clear pass starts (720 cycles). The datapath starts again once the clear pass has ended and the bit is 0, in either order. From at most 12 cycles of the slower clock after the datapath stops until at most 12 such cycles after it starts again, the sensor interface drops and counts every event. Events accepted before the drops begin are lost without a count when the FIFO is emptied. The window number starts again at 0 and the Huffman table in use is kept. Setting the bit again during a clear pass starts the pass again.
 
