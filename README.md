@@ -96,7 +96,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 - The release bars on r16b ran beside the recording run and finished at 06:45, before it wrote `runs/signoff.csv`, so their record check compared r16b's figures with r15b's and failed on the setup slack (+0.230 ns against -0.316 ns). The bars beside r16c ended 10 s after its recording and passed the record check (17 of 17).
 - Hold cells: 815 in r16b's final database (812 named `hold*`: 494 at the tree stage, 77 at global route, 225 in the ECO's first round, 16 in its hold round) against at most 700 (r15b: 1,171) (`make power-tables`).
 - The kit's extra DRC rules (`make drc-extra`, over four hours) were not run on r16c's, r16b's, r15b's or r14's GDS. They passed on release 1.2's GDS.
-- The routing top layer stays open as a fault of the tool (`tool:` row in `signoff/pending`). The check counts the 50 signal ports, which are the kit's bond pads on TopMetal2, as routing above Metal5. `checks/floorplan.tcl` (routing group) holds every routed signal wire to Metal1 to Metal5 on the final database in `make signoff`, and fails on its bad case. signoff 1.6d still counts them on r16b's and r16c's layouts (run again there).
+- The routing top layer stays open as a fault of the tool (`tool:` row in `signoff/pending`). The check counts the 50 signal ports, which are the kit's bond pads on TopMetal2, as routing above Metal5. `checks/floorplan.tcl` (routing group) holds every routed signal wire to Metal1 to Metal5 on the final database in `make signoff`, and fails on its bad case. signoff 1.6d still counts them on r16b's and r16c's layouts (run again there, and on r16c alone once more at `33f4d3e`, run r16c_routing).
 - Two of the 18 macro clock pins see 151.2 ps of slew at the typical corner (r16b, `make power-tables`; r15b 151.1 ps), over the 150 ps that the plan sizes the leaves for. Sign-off's slew item counts 4,869 of the 4,887 clock pins and leaves them out; the macros' Liberty limit on `A_CLK` and `B_CLK` is 0.476 ns, which the electrical check holds.
 - The fill coupling estimate on r16b (`make fill-coupling`) meets its targets with the drawn fill (setup +0.230 ns, hold +0.107 ns, one-sided hold +0.012 ns). With fill beside every segment the bound is negative on the output paths alone: -0.033 ns at `bist_pass` and -0.149 ns at `spi_miso` in `mbist`.
 - Release 1.3.3's smallest bus slack is hold at the slow corner, +0.501 ns (r16b), for the reason given for release 1.2 (`runs/bus_phase.rst`).
