@@ -125,3 +125,4 @@ ci_8022b4b,base,.ci/run from a fresh clone with an empty HOME,,,,,,,"exit status
 r16c,base,"ECO band round (flow/eco_band.tcl at 2615c82) on r16b's routed database, the eco target's last extraction and load report by hand, then make final views and signoff --record",0.230,,0.060,global route 0,0,550612,"SIGNOFF OPEN: 28 passed; open routing (tool row); one sg13g2_buf_2 ahead of the sen_clk multiplexer's clk input (earliest port register 0.507 ns before the mean of 3.526 ns); clocks 21 of 21, port skew 0.469 ns; hold +0.060 ns at the slow corner from the sensor pins in scan_shift and mbist, +0.125 ns at the fast corner; power 28.88 mW; DRC 3 of 3; LVS 25 of 25; 06:12 to 07:46"
 release_1_3_3,base,sign-off --release on r16c's layout (beside the recording run),0.230,,0.060,global route 0,0,550612,"SIGNOFF FAIL: 29 passed; failed routing (tool row) alone; mutants 27 of 30 and 19 of 20; record 17 of 17 against r16c's figures"
 r16c_routing,base,"signoff run --only routing on r16c's final database at 33f4d3e, the tool row tried again",,,,,,,"routing open: top_layer fails on the 50 bond pads on TopMetal2 (signoff 1.6d); inside, opens (0 of 30173), rules (0 violations), shorts and top_supply_layer pass; TopMetal1 and TopMetal2 wire length 0; 4 min 38 s at -j 4"
+ci_8f433ee,base,.ci/run from a fresh clone with an empty HOME,,,,,,,"exit status 0 in 14 min 9 s"
